@@ -1,0 +1,111 @@
+// Shared types and sizes of the arbiter core.
+package madeleine_pkg;
+
+  // PORTS AND CHANNELS
+  localparam int PORTS = 12;
+  localparam int READ_PORTS = 8;
+  localparam int WRITE_PORTS = 8;
+  localparam int CHANNELS = 2;
+  localparam int PORT_DATA = 128;
+  localparam int MEM_DATA = 256;
+  localparam int ADDR_WIDTH = 40;
+  localparam int ID_WIDTH = 4;
+  localparam int MEM_ID_WIDTH = 8;
+
+  // BUFFERS
+  localparam int TAGS = 16;          // reorder tags per channel
+  localparam int SLOTS = 16;         // write-buffer slots per channel
+  localparam int BEATS_PER_SLOT = 8;
+  localparam int RESERVED_TAGS = 2;  // held back from best-effort reads
+  localparam int RESPONSE_FIFO_DEPTH = 8;
+  localparam int WRITE_FIFO_DEPTH = 8;
+  localparam int R_BUFFER_DEPTH = 8;
+
+  // KEY CLASSES
+  localparam logic [1:0] CLASS_URGENT = 2'd0;
+  localparam logic [1:0] CLASS_BEST_EFFORT = 2'd1;
+  localparam logic [1:0] CLASS_RELAXED = 2'd2;
+
+  // CONFIGURATION WINDOW
+  localparam logic [39:0] CONFIG_BASE = 40'hFF_FFFF_0000;
+
+  // AXI RESPONSES
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  // Port index of each media port: disp 0-3, cam 4-7, be 8-11.
+  function automatic int read_port_index(input int read_port);
+    return (read_port < 4) ? read_port : read_port + 4;
+  endfunction
+
+  function automatic int write_port_index(input int write_port);
+    return write_port + 4;
+  endfunction
+
+  // Memory burst request as presented by a port
+  typedef struct packed {
+    logic        valid;
+    logic        channel;
+    logic        write;
+    logic        best_effort;
+    logic [17:0] key;
+    logic [2:0]  beats_m1;
+    logic [39:5] addr;
+    logic        start_half;
+    logic [4:0]  halves;
+    logic        last;
+    logic [3:0]  id;
+  } port_req_t;
+
+  // Tag or slot returned for a grant
+  typedef struct packed {
+    logic       valid;
+    logic [3:0] port;
+    logic [3:0] slot;
+  } alloc_t;
+
+  // Head of a read port's response FIFO
+  typedef struct packed {
+    logic       valid;
+    logic       channel;
+    logic [3:0] tag;
+  } rsp_head_t;
+
+  // One 128-bit beat from a response lane
+  typedef struct packed {
+    logic         valid;
+    logic [3:0]   port;
+    logic [127:0] data;
+    logic [3:0]   id;
+    logic [1:0]   resp;
+    logic         last;
+    logic         done;
+  } rsp_beat_t;
+
+  // Oldest granted write of a port whose data is still to come
+  typedef struct packed {
+    logic       valid;
+    logic       channel;
+    logic [3:0] slot;
+    logic       best_effort;
+    logic [4:0] halves;
+    logic       start_half;
+  } w_head_t;
+
+  // One registered W beat of a port
+  typedef struct packed {
+    logic         valid;
+    logic [127:0] data;
+    logic [15:0]  strb;
+    logic         last;
+  } w_beat_t;
+
+  // Write response toward a port
+  typedef struct packed {
+    logic       valid;
+    logic [3:0] port;
+    logic [3:0] id;
+    logic [1:0] resp;
+  } bresp_t;
+
+endpackage
