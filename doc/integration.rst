@@ -1,0 +1,281 @@
+Madeleine-ARB integration notes
+===============================
+
+``madeleine_arb`` is one flat hard block with a 4:1 outline, 400 x 100 um at
+the first trial, fixed at RTL freeze. Media ports are on the north edge in the
+pipes' order, memory ports on the south edge, and test pins on the west edge.
+The east edge has no pins. Signals use M1 to M7, and M8 and M9 carry power
+only, fed from bumps on a 50 um grid over the block.
+
+
+Pins
+----
+
+Every pin is placed by script from its interface and order. The table gives
+the order of ports and channels on each edge. Within a channel the signals
+follow the order of the tables in ``interface.rst``, and the bits of a bus run
+in index order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 40 40
+
+   * - Edge
+     - Layer
+     - Order
+     - Positions at the first trial (x or y in um)
+   * - north
+     - M5
+     - west to east: disp0, disp1, disp2, disp3, cam0, cam1, cam2, cam3,
+       be0, be1, be2, be3. Within a port AR, R, AW, W, B, ``line``,
+       ``pixel``, bit 0 to the west.
+     - disp ports 25.6 wide from x = 0, cam ports 27.6 wide from 102.3, be
+       ports 46.8 wide from 212.8, mean pitch 0.114
+   * - south
+     - M5
+     - west to east: mem0, ``por_n``, ``clk``, ``rst_n``, mem1. mem0 runs B,
+       AW, W, AR, R with bit 0 to the west, and mem1 is its mirror image
+       (R, AR, W, AW, B with bit 0 to the east).
+     - mem0 from 0 to 198, ``por_n`` at 199, ``clk`` at 200, ``rst_n`` at
+       201, mem1 from 202 to 400, mean pitch 0.284
+   * - west
+     - M4
+     - north to south: ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``,
+       ``scan_out[1]`` and so on to chain 63, then ``bist_mode``,
+       ``bist_done``, ``bist_fail``, ``scan_en``, ``test_mode``,
+       ``test_rst_n``, ``test_clk``
+     - 135 pins over 100, mean pitch 0.74, ``test_clk`` nearest the clock
+       root at the south centre
+
+The memory-port order puts each channel's W pins near its RAMs and its R pins
+below its reorder bank. The pin counts are 3,504 north, 1,399 south and 135
+west, 5,038 in all. If the chain count changes at scan insertion, the west
+edge keeps the same order with the new count.
+
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Pins
+     - func and bist
+     - shift
+     - capture
+   * - media ports
+     - ``clk``, 530 ps input and output delay
+     - 4 ns of 10 ns
+     - 4 ns of 10 ns
+   * - memory ports
+     - ``clk``, 590 ps
+     - 4 ns of 10 ns
+     - 4 ns of 10 ns
+   * - ``scan_in``, ``scan_out``
+     - 40% of the period
+     - group clock of the chain, 4 ns of 10 ns
+     - 4 ns of 10 ns
+   * - ``bist_done``, ``bist_fail``
+     - ``clk``, 40% of the period
+     - 4 ns of 10 ns
+     - 4 ns of 10 ns
+   * - ``por_n``, ``rst_n``
+     - ``clk``, 40% of the period, into a synchronizer
+     - 4 ns of 10 ns
+     - 4 ns of 10 ns
+   * - ``test_mode``, ``scan_en``, ``bist_mode``
+     - static, set by case analysis
+     - static
+     - static
+   * - ``test_rst_n``
+     - ``test_clk``, 40% of the period, no effect in these modes
+     - ``test_clk``, into a synchronizer
+     - ``test_clk``, into a synchronizer
+
+``clk`` runs at 850 MHz (1.176 ns) and ``test_clk`` at 400 MHz (2.5 ns),
+asynchronous to each other. In shift and capture, each pin is timed against
+the group clock of the register behind it. The group is the quarter of the die
+that holds the register, from g0 in the west to g3 in the east.
+
+Case analysis for the constraints of each mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - bist_mode
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - ``clk``, ``test_clk``
+   * - ``bist``
+     - 0
+     - 0
+     - 1
+     - ``clk``, ``test_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - ``clk``, ``test_clk``, ``shift_clk0`` to ``shift_clk3``
+   * - ``capture``
+     - 1
+     - 0
+     - 0
+     - ``clk``, ``test_clk``, ``capture_clk``
+
+
+Scan pins
+---------
+
+The shift clocks run at 100 MHz (10 ns) and rise 2.5 ns apart in group order.
+Chain k starts in group ``floor(4k / C)`` for C chains, and 64 chains are
+planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 22 46
+
+   * - Chains
+     - Group
+     - Shift clock
+     - Rising edge in the 10 ns period
+   * - 0 to 15
+     - g0
+     - ``shift_clk0``
+     - 0 ns
+   * - 16 to 31
+     - g1
+     - ``shift_clk1``
+     - 2.5 ns
+   * - 32 to 47
+     - g2
+     - ``shift_clk2``
+     - 5 ns
+   * - 48 to 63
+     - g3
+     - ``shift_clk3``
+     - 7.5 ns
+
+``scan_in[k]`` may change up to 4 ns after the rising edge of its chain's
+group clock and is taken at the next one. ``scan_out[k]`` comes from the last
+flop of chain k and is valid from 6 ns after the rising edge of that flop's
+group clock until the next rising edge. That group is the chain's own unless
+the chain steps into a later group for balance. The stitched chain list,
+handed off with the netlist, gives the group of each chain's first and last
+flop and its length. In capture every group is clocked by ``capture_clk``
+(phase 0), which rises at 0 ns.
+
+
+Test protocol
+-------------
+
+The group clock muxes switch only between low inputs, and every group gets
+the same number of shift edges. This holds when the test program keeps these
+rules:
+
+- ``test_mode`` and ``scan_en`` change only after ``test_rst_n`` has been low
+  for at least 8 ``test_clk`` cycles, which stops every phase. They stay
+  stable for at least 4 ``test_clk`` cycles before ``test_rst_n`` rises again.
+- ``clk`` is held low while ``test_mode`` changes.
+- ``test_rst_n`` changes at the same offset from ``test_clk`` for its rising
+  and falling edges.
+
+With ``test_rst_n`` high for 4m - 2 ``test_clk`` cycles, the generator gives
+exactly m sets of four phase pulses, even when each edge of ``test_rst_n`` is
+taken one ``test_clk`` cycle early or late. A set is one shift in shift mode
+and one capture pulse in capture mode. A pattern is applied as follows:
+
+#. With ``clk`` low and ``test_rst_n`` low, set ``test_mode`` to 1 and
+   ``scan_en`` to 1.
+#. Shift L bits in by holding ``test_rst_n`` high for 4L - 2 cycles, then
+   low.
+#. Set ``scan_en`` to 0 and capture once by holding ``test_rst_n`` high for 2
+   cycles, then low.
+#. Set ``scan_en`` to 1 and shift the result out while the next pattern
+   shifts in, as in step 2.
+#. To leave test mode, set ``test_mode`` and ``scan_en`` to 0 with ``clk``
+   low and ``test_rst_n`` low, then apply ``por_n`` before functional use,
+   because the core holds the last pattern.
+
+In test mode the reset synchronizers and the drain are bypassed, so ``por_n``
+and ``rst_n`` reach the core reset directly and are ordinary inputs of the
+patterns. In functional use ``test_rst_n`` is held low, which keeps the shift
+phases stopped.
+
+
+Reset sequencing
+----------------
+
+- At power-up, ``clk`` runs and ``por_n`` is low for at least 8 ``clk`` cycles
+  after the supplies are stable, with ``test_mode`` and ``bist_mode`` at 0.
+  The fabric and the media masters must be reset with ``por_n``, because
+  bursts in flight are abandoned. The ports open at most 8 cycles after
+  ``por_n`` rises.
+- To reset the core in a running system, ``rst_n`` is held low for at least
+  8 cycles. The fabric and the media pipes may keep running. The block drains,
+  for at most 4,096 cycles, then resets its core, and opens its ports at most
+  8 cycles after ``rst_n`` is high and the drain has ended. A system that
+  also resets the fabric uses ``por_n``, or ``rst_n`` and the time-out.
+- For the memory BIST, after a reset and with no traffic, raise ``bist_mode``, wait for
+  ``bist_done`` (at most 4,000 cycles), read ``bist_fail``, and lower
+  ``bist_mode``. The BIST register stays readable through be0 until the next
+  run or core reset.
+- ``test_rst_n`` has no effect in functional use.
+
+The outcome of each reset at the ports is specified in ``interface.rst``.
+
+
+Power
+-----
+
+Bump sites lie at x = 25 + 50i (i from 0 to 7) and y = 25 + 50j (j from 0 to
+1) on the first-trial die. VDD sits where i + j is even and VSS where it is
+odd, so each rail has 8 bumps. The static drop limit is 3% per rail at 1.25
+times the worst power, which the block takes in full because it has one
+level. IR reports are handed off for the functional workload (both channels at
+full beat rate) and for shift (all chains shifting random data).
+
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Contents
+   * - GDS
+     - merged layout of the routed block with the RAM layouts. The register
+       file has no layout in the kit and is left as a black box.
+   * - LEF
+     - abstract with outline, pins and layers, obstructions on M1 to M7,
+       and power on M8 and M9
+   * - Liberty
+     - timing model of the block at SS (0.63 V, 100 C) and FF (0.77 V,
+       0 C)
+   * - netlist
+     - Verilog of the routed block with scan chains, lockup latches and
+       macros
+   * - SPEF
+     - parasitics of the routed block at each corner
+   * - SDC
+     - one file per mode: ``func``, ``bist``, ``shift``, ``capture``
+   * - chain list
+     - each chain with its length and the groups of its first and last flop
+   * - pin order
+     - every pin with its edge, layer and position
+   * - IR reports
+     - static drop per rail for the functional and the shift workload
+
+Timing through the macros rests on typical-only Liberty views at 0.7 V, with
+a 10% derate, so every figure that depends on them is an estimate.
