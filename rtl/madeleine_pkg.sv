@@ -108,4 +108,67 @@ package madeleine_pkg;
     logic [1:0] resp;
   } bresp_t;
 
+  // Tag table entry written at allocation
+  typedef struct packed {
+    logic       valid;
+    logic [3:0] tag;
+    logic [3:0] port;
+    logic [3:0] id;
+    logic [2:0] beats_m1;
+    logic       start_half;
+    logic [4:0] halves;
+    logic       last;
+    logic       best_effort;
+  } tag_write_t;
+
+  // Write-buffer slot entry written at allocation
+  typedef struct packed {
+    logic        valid;
+    logic [3:0]  slot;
+    logic [3:0]  port;
+    logic [3:0]  id;
+    logic [2:0]  beats_m1;
+    logic [39:5] addr;
+  } slot_write_t;
+
+  // Tag or slot handed back to its free list
+  typedef struct packed {
+    logic       valid;
+    logic [3:0] index;
+  } release_t;
+
+  // Strobe code of one 128-bit half in the write buffer
+  localparam logic [1:0] STROBE_NONE = 2'b00;
+  localparam logic [1:0] STROBE_ALL = 2'b01;
+  localparam logic [1:0] STROBE_PARTIAL = 2'b10;
+
+  // Memory burst waiting in a port's request queue
+  typedef struct packed {
+    logic [39:5] addr;
+    logic        start_half;
+    logic [4:0]  halves;
+    logic [2:0]  beats_m1;
+    logic        last;
+    logic [3:0]  id;
+    logic        channel;
+    logic        window;       // configuration access, answered inside the port
+    logic [11:0] start_line;   // requested line at acceptance (L0)
+  } queue_entry_t;
+
+  // Signed 16-bit a < b as a two-level compare of 4-bit groups, which keeps the urgent
+  // compare short on the preemption paths.
+  function automatic logic signed_less(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] a_offset;
+    logic [15:0] b_offset;
+    logic [3:0] group_less;
+    logic [3:0] group_equal;
+    a_offset = a ^ 16'h8000;
+    b_offset = b ^ 16'h8000;
+    for (int g = 0; g < 4; g++) begin
+      group_less[g] = a_offset[g*4 +: 4] < b_offset[g*4 +: 4];
+      group_equal[g] = a_offset[g*4 +: 4] == b_offset[g*4 +: 4];
+    end
+    return group_less[3] | (group_equal[3] & group_less[2]) | (group_equal[3] & group_equal[2] & group_less[1]) | (group_equal[3] & group_equal[2] & group_equal[1] & group_less[0]);
+  endfunction
+
 endpackage

@@ -1,0 +1,256 @@
+// One write fill lane: takes a port's W beats over the fill bus into two row holding registers.
+module fill_lane
+  import madeleine_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    claim,              // load the burst below at the end of this cycle
+  input  logic [2:0]              claim_port,         // write port 0..7
+  input  logic [3:0]              claim_slot,
+  input  logic [4:0]              claim_start,        // start_half
+  input  logic [4:0]              claim_end,          // start_half + halves
+  input  logic                    claim_best_effort,
+  input  logic                    stop,               // preempted: save the running burst
+  input  w_beat_t                 bus,                // W beat of the port that fill_sel selects
+  output logic [WRITE_PORTS-1:0]  fill_sel,
+  input  logic [1:0]              buffer_written,     // holding register written to the RAM this cycle
+  output logic [1:0]              buffer_pending,
+  output logic [1:0][5:0]         buffer_row,
+  output logic [1:0][511:0]       buffer_data,
+  output logic                    buffer_first,       // older of two pending registers
+  output logic                    code_write,
+  output logic [3:0]              code_slot,
+  output logic [3:0]              code_half,
+  output logic [1:0]              code,
+  output logic                    group_write,
+  output logic                    group_index,
+  output logic [3:0]              group_entry,
+  output logic [15:0]             group_strobe,
+  input  logic [1:0]              group_release,
+  output logic                    filled,             // last beat of the running burst taken
+  output logic [3:0]              filled_slot,
+  output logic                    filled_has_group,
+  output logic                    filled_group,
+  output logic                    complete,           // last row of a burst written to the RAM
+  output logic [3:0]              complete_slot,
+  output logic                    running_valid,
+  output logic                    running_best_effort,
+  output logic                    next_valid,
+  output logic                    stopped_valid,
+  output logic [2:0][2:0]         context_port,       // running, next, stopped
+  output logic [2:0]              context_valid
+);
+
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] port;
+    logic [3:0] slot;
+    logic [4:0] position;
+    logic [4:0] end_half;
+    logic       final_half;                         // position is the burst's last half
+    logic       best_effort;
+    logic       has_buffer;
+    logic       buffer;
+    logic       has_group;
+    logic       group;
+  } fill_context_t;
+
+  fill_context_t running;
+  fill_context_t next;
+  fill_context_t stopped;
+  logic [1:0] group_busy;
+
+  assign running_valid = running.valid;
+  assign running_best_effort = running.best_effort;
+  assign next_valid = next.valid;
+  assign stopped_valid = stopped.valid;
+  assign context_port = {stopped.port, next.port, running.port};
+  assign context_valid = {stopped.valid, next.valid, running.valid};
+
+  // TAKE
+  logic take;
+  logic strobe_all;
+  logic strobe_none;
+  logic take_partial;
+  logic free_group;
+  logic [4:0] position_next;
+  logic row_done;
+  logic burst_done;
+
+  assign take = (|fill_sel) & bus.valid;
+  assign strobe_all = &bus.strb;
+  assign strobe_none = ~(|bus.strb);
+  assign take_partial = take & ~strobe_all & ~strobe_none;
+  assign free_group = group_busy[0];
+  assign position_next = running.position + 5'd1;
+  assign row_done = take & ((running.position[1:0] == 2'd3) | running.final_half);
+  assign burst_done = take & running.final_half;
+
+  assign code_write = take;
+  assign code_slot = running.slot;
+  assign code_half = running.position[3:0];
+  assign code = strobe_all ? STROBE_ALL : (strobe_none ? STROBE_NONE : STROBE_PARTIAL);
+  assign group_write = take_partial;
+  assign group_index = running.has_group ? running.group : free_group;
+  assign group_entry = running.position[3:0];
+  assign group_strobe = bus.strb;
+
+  assign filled = burst_done;
+  assign filled_slot = running.slot;
+  assign filled_has_group = running.has_group | take_partial;
+  assign filled_group = group_index;
+
+  // HOLDING REGISTERS
+  // A burst is complete only when its last row has reached the RAM, so the drain never
+  // reads a row that still sits in a holding register.
+  logic [1:0] pending_after;
+  logic [1:0] buffer_final;
+
+  assign complete = |(buffer_written & buffer_final);
+  assign complete_slot = buffer_written[1] ? buffer_row[1][5:2] : buffer_row[0][5:2];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      pending_after[b] = (buffer_pending[b] & ~buffer_written[b]) | (row_done & (running.buffer == 1'(b)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      buffer_pending <= '0;
+      buffer_first <= 1'b0;
+    end else begin
+      buffer_pending <= pending_after;
+      if (row_done) begin
+        buffer_first <= pending_after[~running.buffer] ? ~running.buffer : running.buffer;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (row_done & (running.buffer == 1'(b))) begin
+        buffer_row[b] <= {running.slot, running.position[3:2]};
+        buffer_final[b] <= burst_done;
+      end
+      for (int q = 0; q < 4; q++) begin
+        if (take & (running.buffer == 1'(b)) & (running.position[1:0] == 2'(q))) begin
+          buffer_data[b][q*128 +: 128] <= bus.data;
+        end
+      end
+    end
+  end
+
+  // STROBE GROUPS
+  logic [1:0] group_busy_after;
+
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      group_busy_after[g] = (group_busy[g] & ~group_release[g]) | (take_partial & ~running.has_group & (free_group == 1'(g)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      group_busy <= '0;
+    end else begin
+      group_busy <= group_busy_after;
+    end
+  end
+
+  // CONTEXTS
+  // A stopped burst keeps its holding register and group and resumes before any queued burst.
+  fill_context_t advanced;
+  fill_context_t claimed;
+  fill_context_t running_next;
+  fill_context_t next_next;
+  fill_context_t stopped_next;
+  logic [1:0] spare;
+  logic group_ready;
+
+  always_comb begin
+    advanced = running;
+    if (take) begin
+      advanced.position = position_next;
+      advanced.final_half = running.position + 5'd2 == running.end_half;
+    end
+    if (take_partial & ~running.has_group) begin
+      advanced.has_group = 1'b1;
+      advanced.group = free_group;
+    end
+    if (row_done) begin
+      advanced.has_buffer = 1'b0;
+    end
+
+    claimed = '0;
+    claimed.valid = 1'b1;
+    claimed.port = claim_port;
+    claimed.slot = claim_slot;
+    claimed.position = claim_start;
+    claimed.end_half = claim_end;
+    claimed.final_half = claim_start + 5'd1 == claim_end;
+    claimed.best_effort = claim_best_effort;
+
+    running_next = advanced;
+    next_next = next;
+    stopped_next = stopped;
+    if (burst_done) begin
+      if (stopped.valid) begin
+        running_next = stopped;
+        stopped_next = '0;
+      end else begin
+        running_next = next;
+        next_next = '0;
+      end
+    end
+    if (claim) begin
+      if (~running_next.valid) begin
+        running_next = claimed;
+      end else begin
+        next_next = claimed;
+      end
+    end
+
+    for (int b = 0; b < 2; b++) begin
+      spare[b] = ~pending_after[b] & ~(stopped_next.valid & stopped_next.has_buffer & (stopped_next.buffer == 1'(b)));
+    end
+    if (running_next.valid & ~running_next.has_buffer & (|spare)) begin
+      running_next.has_buffer = 1'b1;
+      running_next.buffer = ~spare[0];
+    end
+
+    group_ready = running_next.has_group | ~group_busy_after[0] | ~group_busy_after[1];
+  end
+
+  // A stop acts only at the registers: the running burst, as advanced by this cycle's beat,
+  // becomes the stopped one, the queued burst is dropped and the fill select falls. A lane is
+  // never stopped while a claim for it is pending.
+  fill_context_t stopping;
+
+  always_comb begin
+    stopping = advanced;
+    stopping.valid = running.valid & ~burst_done;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      running <= '0;
+      next <= '0;
+      stopped <= '0;
+      fill_sel <= '0;
+    end else if (stop) begin
+      running <= '0;
+      next <= '0;
+      stopped <= stopping;
+      fill_sel <= '0;
+    end else begin
+      running <= running_next;
+      next <= next_next;
+      stopped <= stopped_next;
+      for (int i = 0; i < WRITE_PORTS; i++) begin
+        fill_sel[i] <= running_next.valid & running_next.has_buffer & group_ready & (running_next.port == 3'(i));
+      end
+    end
+  end
+
+endmodule

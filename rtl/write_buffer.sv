@@ -1,0 +1,673 @@
+// Write buffer of one memory channel: fill lanes, strobes, AW and W issue, B return.
+module write_buffer
+  import madeleine_pkg::*;
+#(
+  parameter int CHANNEL = 0
+) (
+  input  logic                       clk,
+  input  logic                       reset,
+  input  logic                       drain,          // reset drain running: no new AW
+  input  slot_write_t                slot_write,
+  output release_t                   slot_release,
+  input  w_head_t [WRITE_PORTS-1:0]  w_head,         // write port order: cam0..3, be0..3
+  input  w_beat_t [WRITE_PORTS-1:0]  w_beat,
+  output logic [1:0][WRITE_PORTS-1:0] fill_sel,      // per fill lane, one-hot over the write ports
+  input  logic [3:0][15:0]           write_slack,    // cam0..3, registered
+  input  logic [3:0][15:0]           write_threshold,
+  input  logic [3:0]                 write_enable,
+  output logic                       mem_awvalid,
+  input  logic                       mem_awready,
+  output logic [39:0]                mem_awaddr,
+  output logic [7:0]                 mem_awid,
+  output logic [7:0]                 mem_awlen,
+  output logic [2:0]                 mem_awsize,
+  output logic [1:0]                 mem_awburst,
+  output logic                       mem_wvalid,
+  input  logic                       mem_wready,
+  output logic [255:0]               mem_wdata,
+  output logic [31:0]                mem_wstrb,
+  output logic                       mem_wlast,
+  input  logic                       mem_bvalid,
+  output logic                       mem_bready,
+  input  logic [7:0]                 mem_bid,
+  input  logic [1:0]                 mem_bresp,
+  output bresp_t                     bresp,
+  output logic                       busy,           // W owed or B outstanding
+  input  logic                       bist_mode,
+  input  logic                       bist_ram_enable,
+  input  logic                       bist_ram_write_enable,
+  input  logic [5:0]                 bist_ram_address,
+  input  logic [255:0]               bist_ram_write_data,
+  output logic [1:0][255:0]          bist_ram_read_data
+);
+  localparam int QUEUE_ENTRIES = 16;
+
+  // SLOT TABLE
+  logic [SLOTS-1:0] allocated;
+  logic [SLOTS-1:0] complete;
+  logic [SLOTS-1:0][39:5] slot_addr;
+  logic [SLOTS-1:0][2:0] slot_beats_m1;
+  logic [SLOTS-1:0][3:0] slot_port;
+  logic [SLOTS-1:0][3:0] slot_id;
+  logic [SLOTS-1:0][31:0] slot_code;
+  logic [SLOTS-1:0] slot_has_group;
+  logic [SLOTS-1:0][1:0] slot_group;
+
+  logic [1:0] lane_filled;
+  logic [1:0][3:0] lane_filled_slot;
+  logic [1:0] lane_filled_has_group;
+  logic [1:0] lane_filled_group;
+  logic [1:0] lane_complete;
+  logic [1:0][3:0] lane_complete_slot;
+  logic [1:0] lane_code_write;
+  logic [1:0][3:0] lane_code_slot;
+  logic [1:0][3:0] lane_code_half;
+  logic [1:0][1:0] lane_code;
+  logic drained;
+  logic [3:0] drained_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      allocated <= '0;
+      complete <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (slot_write.valid & (slot_write.slot == 4'(s))) begin
+          allocated[s] <= 1'b1;
+          complete[s] <= 1'b0;
+        end else begin
+          if (drained & (drained_slot == 4'(s))) begin
+            allocated[s] <= 1'b0;
+          end
+          if ((lane_filled[0] & (lane_filled_slot[0] == 4'(s))) | (lane_filled[1] & (lane_filled_slot[1] == 4'(s)))) begin
+            complete[s] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_write.valid & (slot_write.slot == 4'(s))) begin
+        slot_addr[s] <= slot_write.addr;
+        slot_beats_m1[s] <= slot_write.beats_m1;
+        slot_port[s] <= slot_write.port;
+        slot_id[s] <= slot_write.id;
+        slot_code[s] <= '0;
+        slot_has_group[s] <= 1'b0;
+      end else begin
+        for (int l = 0; l < 2; l++) begin
+          if (lane_code_write[l] & (lane_code_slot[l] == 4'(s))) begin
+            slot_code[s][lane_code_half[l]*2 +: 2] <= lane_code[l];
+          end
+          if (lane_filled[l] & (lane_filled_slot[l] == 4'(s))) begin
+            slot_has_group[s] <= lane_filled_has_group[l];
+            slot_group[s] <= {1'(l), lane_filled_group[l]};
+          end
+        end
+      end
+    end
+  end
+
+  // STROBE GROUPS
+  // Group 2*lane+g belongs to fill lane "lane"; entry k holds the strobes of half k.
+  logic [3:0][15:0][15:0] group_strobes;
+  logic [1:0] lane_group_write;
+  logic [1:0] lane_group_index;
+  logic [1:0][3:0] lane_group_entry;
+  logic [1:0][15:0] lane_group_strobe;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      for (int g = 0; g < 2; g++) begin
+        for (int k = 0; k < 16; k++) begin
+          if (lane_group_write[l] & (lane_group_index[l] == 1'(g)) & (lane_group_entry[l] == 4'(k))) begin
+            group_strobes[l*2+g][k] <= lane_group_strobe[l];
+          end
+        end
+      end
+    end
+  end
+
+  // WRITE HEADS
+  // The heads arrive over long wires and are registered here before the slot lookups.
+  w_head_t [WRITE_PORTS-1:0] head;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head <= '0;
+    end else begin
+      head <= w_head;
+    end
+  end
+
+  // FILL CANDIDATES
+  // A write port is a candidate when its oldest unfilled write is a slot of this channel
+  // still waiting for data and no lane holds it.
+  logic [1:0][2:0] lane_context_valid;
+  logic [1:0][2:0][2:0] lane_context_port;
+  logic [1:0] lane_running_valid;
+  logic [1:0] lane_running_best_effort;
+  logic [1:0] lane_next_valid;
+  logic [1:0] lane_stopped_valid;
+  logic claim_pending;
+  logic claim_lane;
+  logic [2:0] claim_port;
+  logic [3:0] claim_slot;
+  logic [4:0] claim_start;
+  logic [4:0] claim_end;
+  logic claim_best_effort;
+  logic [WRITE_PORTS-1:0] served;
+  logic [WRITE_PORTS-1:0] available;
+  logic [WRITE_PORTS-1:0] waiting;
+  logic [WRITE_PORTS-1:0] candidate;
+  logic [3:0] urgent;
+  logic [3:0] urgent_seen;                        // urgent one cycle ago, for the claim choice
+  logic [3:0] wanted;
+  logic [3:0] wanted_claim;
+
+  always_comb begin
+    for (int i = 0; i < WRITE_PORTS; i++) begin
+      served[i] = claim_pending & (claim_port == 3'(i));
+      for (int l = 0; l < 2; l++) begin
+        for (int c = 0; c < 3; c++) begin
+          served[i] = served[i] | (lane_context_valid[l][c] & (lane_context_port[l][c] == 3'(i)));
+        end
+      end
+      available[i] = head[i].valid & (head[i].channel == CHANNEL[0]) & allocated[head[i].slot] & ~complete[head[i].slot];
+      candidate[i] = waiting[i] & ~served[i];
+    end
+    for (int i = 0; i < 4; i++) begin
+      urgent[i] = write_enable[i] & signed_less(write_slack[i], write_threshold[i]);
+      wanted[i] = urgent[i] & candidate[i];
+      wanted_claim[i] = urgent_seen[i] & candidate[i];
+    end
+  end
+
+  // The table lookups behind a candidate are registered, which keeps them off the urgent
+  // stop path. Ports held by a lane in either cycle are masked, so a stale entry never claims.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      waiting <= '0;
+      urgent_seen <= '0;
+    end else begin
+      waiting <= available & ~served;
+      urgent_seen <= urgent;
+    end
+  end
+
+  // CLAIM
+  // One burst is claimed a cycle, into an idle lane first. An urgent camera with no idle
+  // lane stops a lane that fills a best-effort burst; the lane's fill select drops in the
+  // same cycle. Otherwise the burst queues behind a lane's running burst.
+  logic [WRITE_PORTS-1:0] rotate_after;
+  logic [WRITE_PORTS-1:0] late_candidate;
+  logic [WRITE_PORTS-1:0] pick;
+  logic [2:0] pick_port;
+  logic any_pick;
+  logic any_wanted;
+  logic any_wanted_claim;
+  logic [1:0] lane_pending;
+  logic [1:0] lane_idle;
+  logic [1:0] lane_room;
+  logic [1:0] lane_open;                          // no running or queued burst: a claim runs at once
+  logic [1:0] lane_preemptable;
+  logic [1:0] lane_stop;
+  logic claim;
+  logic claim_lane_next;
+
+  assign late_candidate = candidate & rotate_after;
+  assign any_wanted = |wanted;
+  assign any_wanted_claim = |wanted_claim;
+
+  always_comb begin
+    pick = '0;
+    if (any_wanted_claim) begin
+      for (int i = 3; i >= 0; i--) begin
+        if (wanted_claim[i]) begin
+          pick = WRITE_PORTS'(1) << i;
+        end
+      end
+    end else if (|late_candidate) begin
+      for (int i = WRITE_PORTS - 1; i >= 0; i--) begin
+        if (late_candidate[i]) begin
+          pick = WRITE_PORTS'(1) << i;
+        end
+      end
+    end else begin
+      for (int i = WRITE_PORTS - 1; i >= 0; i--) begin
+        if (candidate[i]) begin
+          pick = WRITE_PORTS'(1) << i;
+        end
+      end
+    end
+    pick_port = '0;
+    for (int i = 0; i < WRITE_PORTS; i++) begin
+      pick_port = pick_port | (3'(i) & {3{pick[i]}});
+    end
+  end
+
+  assign any_pick = |pick;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      lane_pending[l] = claim_pending & (claim_lane == 1'(l));
+      lane_idle[l] = ~(|lane_context_valid[l]) & ~lane_pending[l];
+      lane_room[l] = ~lane_next_valid[l] & ~lane_pending[l];
+      lane_open[l] = ~lane_running_valid[l] & ~lane_next_valid[l] & ~lane_pending[l];
+      lane_preemptable[l] = lane_running_valid[l] & lane_running_best_effort[l] & ~lane_stopped_valid[l] & ~lane_pending[l];
+    end
+  end
+
+  // The stop needs no claim of its own: the stopped lane has no running burst in the next
+  // cycle, and the urgent port is claimed into it then.
+  always_comb begin
+    lane_stop = '0;
+    if (any_wanted & ~lane_open[0] & ~lane_open[1]) begin
+      if (lane_preemptable[0]) begin
+        lane_stop[0] = 1'b1;
+      end else if (lane_preemptable[1]) begin
+        lane_stop[1] = 1'b1;
+      end
+    end
+    claim = 1'b0;
+    claim_lane_next = 1'b0;
+    if (any_pick & lane_idle[0]) begin
+      claim = 1'b1;
+    end else if (any_pick & lane_idle[1]) begin
+      claim = 1'b1;
+      claim_lane_next = 1'b1;
+    end else if (any_pick & lane_open[0]) begin
+      claim = 1'b1;
+    end else if (any_pick & lane_open[1]) begin
+      claim = 1'b1;
+      claim_lane_next = 1'b1;
+    end else if (any_pick & ~(any_wanted_claim & (|lane_preemptable)) & lane_room[0]) begin
+      claim = 1'b1;
+    end else if (any_pick & ~(any_wanted_claim & (|lane_preemptable)) & lane_room[1]) begin
+      claim = 1'b1;
+      claim_lane_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      claim_pending <= 1'b0;
+      rotate_after <= '0;
+    end else begin
+      claim_pending <= claim & ~(|lane_stop);
+      if (claim & ~any_wanted_claim) begin
+        for (int i = 0; i < WRITE_PORTS; i++) begin
+          rotate_after[i] <= (3'(i) > pick_port);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (claim) begin
+      claim_lane <= claim_lane_next;
+      claim_port <= pick_port;
+      claim_slot <= head[pick_port].slot;
+      claim_start <= {4'd0, head[pick_port].start_half};
+      claim_end <= {4'd0, head[pick_port].start_half} + head[pick_port].halves;
+      claim_best_effort <= head[pick_port].best_effort;
+    end
+  end
+
+  // FILL LANES
+  logic phase;                                    // 0: drain reads the RAM, 1: a holding register is written
+  logic [1:0][1:0] buffer_pending;
+  logic [1:0][1:0][5:0] buffer_row;
+  logic [1:0][1:0][511:0] buffer_data;
+  logic [1:0] buffer_first;
+  logic [1:0][1:0] buffer_written;
+  logic [1:0][1:0] group_release;
+  w_beat_t [1:0] bus;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      bus[l] = '0;
+      for (int i = 0; i < WRITE_PORTS; i++) begin
+        bus[l] = bus[l] | (w_beat[i] & {$bits(w_beat_t){fill_sel[l][i]}});
+      end
+    end
+  end
+
+  for (genvar l = 0; l < 2; l++) begin : gen_lane
+    fill_lane u_lane (
+      .clk                (clk),
+      .reset              (reset),
+      .claim              (lane_pending[l]),
+      .claim_port         (claim_port),
+      .claim_slot         (claim_slot),
+      .claim_start        (claim_start),
+      .claim_end          (claim_end),
+      .claim_best_effort  (claim_best_effort),
+      .stop               (lane_stop[l]),
+      .bus                (bus[l]),
+      .fill_sel           (fill_sel[l]),
+      .buffer_written     (buffer_written[l]),
+      .buffer_pending     (buffer_pending[l]),
+      .buffer_row         (buffer_row[l]),
+      .buffer_data        (buffer_data[l]),
+      .buffer_first       (buffer_first[l]),
+      .code_write         (lane_code_write[l]),
+      .code_slot          (lane_code_slot[l]),
+      .code_half          (lane_code_half[l]),
+      .code               (lane_code[l]),
+      .group_write        (lane_group_write[l]),
+      .group_index        (lane_group_index[l]),
+      .group_entry        (lane_group_entry[l]),
+      .group_strobe       (lane_group_strobe[l]),
+      .group_release      (group_release[l]),
+      .filled             (lane_filled[l]),
+      .filled_slot        (lane_filled_slot[l]),
+      .filled_has_group   (lane_filled_has_group[l]),
+      .filled_group       (lane_filled_group[l]),
+      .complete           (lane_complete[l]),
+      .complete_slot      (lane_complete_slot[l]),
+      .running_valid      (lane_running_valid[l]),
+      .running_best_effort(lane_running_best_effort[l]),
+      .next_valid         (lane_next_valid[l]),
+      .stopped_valid      (lane_stopped_valid[l]),
+      .context_port       (lane_context_port[l]),
+      .context_valid      (lane_context_valid[l])
+    );
+  end
+
+  // ROW WRITE
+  // Odd cycles write one pending holding register; the lanes take turns when both wait.
+  logic write_turn;
+  logic [1:0] lane_waiting;
+  logic write_lane;
+  logic write_buffer_index;
+  logic write_go;
+  logic [5:0] write_row;
+  logic [511:0] write_data;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      lane_waiting[l] = |buffer_pending[l];
+    end
+    write_go = phase & (|lane_waiting);
+    write_lane = (&lane_waiting) ? write_turn : lane_waiting[1];
+    write_buffer_index = (&buffer_pending[write_lane]) ? buffer_first[write_lane] : buffer_pending[write_lane][1];
+    buffer_written = '0;
+    buffer_written[write_lane][write_buffer_index] = write_go;
+    write_row = '0;
+    write_data = '0;
+    for (int l = 0; l < 2; l++) begin
+      for (int b = 0; b < 2; b++) begin
+        write_row = write_row | (buffer_row[l][b] & {6{buffer_written[l][b]}});
+        write_data = write_data | (buffer_data[l][b] & {512{buffer_written[l][b]}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      phase <= 1'b0;
+      write_turn <= 1'b0;
+    end else begin
+      phase <= ~phase;
+      if (write_go & (&lane_waiting)) begin
+        write_turn <= ~write_lane;
+      end
+    end
+  end
+
+  // AW QUEUE
+  // Complete slots wait here in completion order; sixteen places hold every slot. One row
+  // is written a cycle, so at most one slot completes a cycle. The oldest slot is held in a
+  // register ahead of the AW pin register, which keeps the queue read off the table lookup.
+  logic [QUEUE_ENTRIES-1:0][3:0] ready_queue;
+  logic [3:0] ready_read;
+  logic [3:0] ready_write;
+  logic [4:0] ready_count;
+  logic ready_pop;
+  logic aw_valid;
+  logic aw_load;
+  logic [3:0] aw_slot;
+
+  assign aw_load = (~mem_awvalid | mem_awready) & aw_valid & ~drain;
+  assign ready_pop = (~aw_valid | aw_load) & (ready_count != 5'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready_read <= '0;
+      ready_write <= '0;
+      ready_count <= '0;
+      aw_valid <= 1'b0;
+    end else begin
+      ready_write <= ready_write + 4'(|lane_complete);
+      ready_read <= ready_read + 4'(ready_pop);
+      ready_count <= ready_count + 5'(|lane_complete) - 5'(ready_pop);
+      if (~aw_valid | aw_load) begin
+        aw_valid <= ready_count != 5'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|lane_complete) begin
+      ready_queue[ready_write] <= lane_complete[1] ? lane_complete_slot[1] : lane_complete_slot[0];
+    end
+    if (ready_pop) begin
+      aw_slot <= ready_queue[ready_read];
+    end
+  end
+
+  // AW PIN REGISTER
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mem_awvalid <= 1'b0;
+    end else if (~mem_awvalid | mem_awready) begin
+      mem_awvalid <= aw_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (aw_load) begin
+      mem_awaddr <= {slot_addr[aw_slot], 5'd0};
+      mem_awid <= {slot_port[aw_slot], slot_id[aw_slot]};
+      mem_awlen <= {5'd0, slot_beats_m1[aw_slot]};
+    end
+  end
+
+  assign mem_awsize = 3'd5;
+  assign mem_awburst = 2'b01;
+
+  // W QUEUE
+  // Slots whose AW has been issued, in AW order.
+  logic [QUEUE_ENTRIES-1:0][3:0] drain_queue;
+  logic [3:0] drain_read;
+  logic [3:0] drain_write;
+  logic [4:0] drain_count;
+  logic fetch;
+  logic fetch_last_row;
+  logic [3:0] fetch_slot;
+  logic [2:0] fetch_beat;
+
+  assign fetch_slot = drain_queue[drain_read];
+  assign fetch_last_row = {1'b0, fetch_beat} + 4'd1 >= {1'b0, slot_beats_m1[fetch_slot]};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drain_read <= '0;
+      drain_write <= '0;
+      drain_count <= '0;
+      fetch_beat <= '0;
+    end else begin
+      drain_write <= drain_write + 4'(aw_load);
+      drain_read <= drain_read + 4'(fetch & fetch_last_row);
+      drain_count <= drain_count + 5'(aw_load) - 5'(fetch & fetch_last_row);
+      if (fetch) begin
+        fetch_beat <= fetch_last_row ? 3'd0 : fetch_beat + 3'd2;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (aw_load) begin
+      drain_queue[drain_write] <= aw_slot;
+    end
+  end
+
+  // W DRAIN
+  // The macros hold their read data until the next read, so the row just read stays at
+  // their outputs while its two beats move to the pin register. The next row is read on an
+  // even cycle once both beats have left.
+  logic [1:0][255:0] read_data;
+  logic [1:0] row_valid;
+  logic [3:0] row_slot;
+  logic [2:0] row_beat;
+  logic pin_free;
+  logic load_pin;
+  logic source_index;
+  logic [255:0] source_data;
+  logic [3:0] source_slot;
+  logic [2:0] source_beat;
+  logic [1:0] row_left;
+  logic [31:0] source_strobe;
+  logic [3:0] source_code;
+  logic [1:0] source_group;
+  logic [3:0] pin_slot;
+
+  assign pin_free = ~mem_wvalid | mem_wready;
+  assign load_pin = pin_free & (|row_valid);
+  assign source_index = ~row_valid[0];
+  assign source_data = read_data[source_index];
+  assign source_slot = row_slot;
+  assign source_beat = row_beat + 3'(source_index);
+
+  always_comb begin
+    row_left = row_valid;
+    if (load_pin) begin
+      row_left[source_index] = 1'b0;
+    end
+  end
+
+  assign fetch = ~phase & (drain_count != 5'd0) & (row_left == 2'b00);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_valid <= '0;
+    end else if (fetch) begin
+      row_valid <= {fetch_beat != slot_beats_m1[fetch_slot], 1'b1};
+    end else begin
+      row_valid <= row_left;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch) begin
+      row_slot <= fetch_slot;
+      row_beat <= fetch_beat;
+    end
+  end
+
+  // Strobes of the beat: two codes, and a group entry for a partial half.
+  always_comb begin
+    source_code = slot_code[source_slot][source_beat*4 +: 4];
+    source_group = slot_group[source_slot];
+    for (int h = 0; h < 2; h++) begin
+      case (source_code[h*2 +: 2])
+        STROBE_ALL: source_strobe[h*16 +: 16] = 16'hFFFF;
+        STROBE_PARTIAL: source_strobe[h*16 +: 16] = group_strobes[source_group][{source_beat, 1'(h)}];
+        default: source_strobe[h*16 +: 16] = 16'h0000;
+      endcase
+    end
+  end
+
+  // W PIN REGISTER
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mem_wvalid <= 1'b0;
+    end else if (pin_free) begin
+      mem_wvalid <= load_pin;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_pin) begin
+      mem_wdata <= source_data;
+      mem_wstrb <= source_strobe;
+      mem_wlast <= source_beat == slot_beats_m1[source_slot];
+      pin_slot <= source_slot;
+    end
+  end
+
+  // SLOT RELEASE
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drained <= 1'b0;
+    end else begin
+      drained <= mem_wvalid & mem_wready & mem_wlast;
+    end
+    drained_slot <= pin_slot;
+  end
+
+  assign slot_release.valid = drained;
+  assign slot_release.index = drained_slot;
+
+  always_comb begin
+    group_release = '0;
+    group_release[slot_group[drained_slot][1]][slot_group[drained_slot][0]] = drained & slot_has_group[drained_slot];
+  end
+
+  // RAM
+  logic ram_enable;
+  logic [5:0] ram_address;
+
+  assign ram_enable = fetch | write_go;
+  assign ram_address = phase ? write_row : {fetch_slot, fetch_beat[2:1]};
+
+  for (genvar m = 0; m < 2; m++) begin : gen_ram
+    sram_64x256 u_ram (
+      .clk              (clk),
+      .bist_mode        (bist_mode),
+      .enable           (ram_enable),
+      .write_enable     (phase),
+      .address          (ram_address),
+      .write_data       (write_data[m*256 +: 256]),
+      .read_data        (read_data[m]),
+      .bist_enable      (bist_ram_enable),
+      .bist_write_enable(bist_ram_write_enable),
+      .bist_address     (bist_ram_address),
+      .bist_write_data  (bist_ram_write_data)
+    );
+  end
+
+  assign bist_ram_read_data = read_data;
+
+  // B
+  // The memory ID carries the port, so B goes straight back to it.
+  logic [4:0] b_outstanding;
+
+  assign mem_bready = 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bresp <= '0;
+      b_outstanding <= '0;
+    end else begin
+      bresp.valid <= mem_bvalid;
+      bresp.port <= mem_bid[7:4];
+      bresp.id <= mem_bid[3:0];
+      bresp.resp <= mem_bresp;
+      b_outstanding <= b_outstanding + 5'(mem_awvalid & mem_awready) - 5'(bresp.valid);
+    end
+  end
+
+  // BUSY
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= mem_awvalid | (drain_count != 5'd0) | (|row_valid) | mem_wvalid | (b_outstanding != 5'd0);
+    end
+  end
+
+endmodule
