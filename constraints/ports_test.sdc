@@ -1,0 +1,26 @@
+# SCAN PORTS
+# Chain i is planned in group i/16, and its scan_in and scan_out are timed on that group's clock.
+set chains [llength [get_ports scan_in*]]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set planned [expr {$chain * 4 / $chains}]
+    set bits [get_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]]
+    set_group_budgets $scan_clocks $outside $scan_budget $bits $planned $locate_groups
+}
+
+# TEST AND BIST CONTROLS
+# The memory BIST and the reset control are planned in quarter 1.
+set controls [get_ports {test_mode scan_en bist_mode bist_done bist_fail}]
+set_group_budgets $group_clocks $outside $test_budget $controls 1 $locate_groups
+
+# RESETS
+set_group_budgets $group_clocks $outside $test_budget [get_ports {rst_n por_n}] 1 $locate_groups
+set_port_budget [dict get $outside test_clk] $test_clock_budget [get_ports test_rst_n]
+if {$resets_asynchronous} {
+    # rst_n and por_n reach only the reset synchronizer here, so they are bounded to one core period past their budget, with no hold check.
+    set_max_delay [expr {$test_budget + 1176}] -ignore_clock_latency -from [get_ports {rst_n por_n}]
+    set_false_path -hold -from [get_ports {rst_n por_n}]
+}
+
+# test_rst_n meets the synchronizer of the phase generator in every mode, so it is bounded to one test clock period past its budget, with no hold check.
+set_max_delay [expr {$test_clock_budget + 2500}] -ignore_clock_latency -from [get_ports test_rst_n]
+set_false_path -hold -from [get_ports test_rst_n]
