@@ -1,0 +1,2 @@
+PNR_TOOL ?= laypnr
+PNR_RUN = $(PNR_TOOL) -exit
