@@ -1,0 +1,67 @@
+# MACRO ROW
+# Channel 0 lies west of the centre line and channel 1, its mirror image, east
+# of it. A pair is an MY macro, its pin channel and an R0 macro, so both pin
+# edges face the channel and the back edges of neighbouring pairs abut.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+
+set macros_by_master [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend macros_by_master [[$inst getMaster] getName] [$inst getName]
+  }
+}
+# Name order puts a channel's macros together, channel 0 first.
+dict for {master names} $macros_by_master {
+  dict set macros_by_master $master [lsort -dictionary $names]
+}
+
+proc macro_width {master} {
+  global dbu
+  set m [[ord::get_db] findMaster $master]
+  return [expr {[$m getWidth] / double($dbu)}]
+}
+
+set channel_pairs [list $macro_pairs_channel0 [lreverse $macro_pairs_channel0]]
+set row_width $macro_row_centre_gap
+foreach pair $macro_pairs_channel0 {
+  lassign $pair master channel
+  set row_width [expr {$row_width + 2 * (2 * [macro_width $master] + $channel)}]
+}
+set centre [expr {($core_lx + $core_ux) / 2.0}]
+set x [expr {$core_lx + round(($centre - $row_width / 2.0 - $core_lx) / $site_width) * $site_width}]
+set row_y [expr {$core_ly + $macro_row_south_band}]
+
+set next_index [dict create]
+foreach pairs $channel_pairs channel_index {0 1} {
+  set used [dict create]
+  foreach pair $pairs {
+    lassign $pair master channel
+    set names [dict get $macros_by_master $master]
+    set half [expr {[llength $names] / 2}]
+    set start [expr {$channel_index * $half}]
+    set taken [expr {[dict exists $used $master] ? [dict get $used $master] : 0}]
+    set west [lindex $names [expr {$start + $taken}]]
+    set east [lindex $names [expr {$start + $taken + 1}]]
+    dict set used $master [expr {$taken + 2}]
+    set width [macro_width $master]
+    place_macro -macro_name $west -location [list [format %.3f $x] [format %.3f $row_y]] -orientation MY -exact
+    set x [expr {$x + $width + $channel}]
+    place_macro -macro_name $east -location [list [format %.3f $x] [format %.3f $row_y]] -orientation R0 -exact
+    set x [expr {$x + $width}]
+    puts [format "MACRO channel %d pair %s | %.2f um | %s at x %.3f" $channel_index $west $channel $east $x]
+  }
+  if {$channel_index == 0} {
+    set x [expr {$x + $macro_row_centre_gap}]
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}

@@ -1,0 +1,74 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# CLOCK NETS
+# The group clocks and the clock gates' outputs wait for the clock tree, so
+# the repairs in placement leave them unbuffered.
+proc hold_clock_nets {hold} {
+  global scan_group_driver
+  set block [ord::get_db_block]
+  set clock_nets {}
+  foreach inst [$block getInsts] {
+    if {[regexp $scan_group_driver [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend clock_nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  for {set index 0} {$index < [llength $clock_nets]} {incr index} {
+    foreach iterm [[lindex $clock_nets $index] getITerms] {
+      set gate_output [[$iterm getInst] findITerm GCLK]
+      if {[[$iterm getMTerm] getName] eq "CLK" && $gate_output ne "NULL" && [$gate_output getNet] ne "NULL"} {
+        lappend clock_nets [$gate_output getNet]
+      }
+    }
+  }
+  foreach net $clock_nets {
+    $net setDoNotTouch $hold
+  }
+  return [llength $clock_nets]
+}
+puts "CLOCK [hold_clock_nets 1] clock nets held until the tree"
+
+# GLOBAL PLACEMENT
+# The first pass places the swapped flops; the chains follow from it.
+global_placement -timing_driven -virtual_cts -density $place_density -overflow $place_overflow -random_seed $place_seed
+estimate_parasitics -placement
+report_stage_timing global_place_unstitched
+
+hold_clock_nets 0
+source [file join [file dirname [info script]] scan_stitch.tcl]
+hold_clock_nets 1
+
+# A second, incremental pass places and sizes the chains and the scan enable
+# tree with the rest. Flops that it pushes over a group boundary are put back.
+global_placement -incremental -timing_driven -density $place_density -overflow $place_overflow -random_seed $place_seed
+keep_flops_in_groups
+estimate_parasitics -placement
+report_stage_timing global_place
+
+# DETAILED PLACEMENT
+repair_design
+legalize_in_groups
+improve_placement
+legalize_in_groups
+
+# The chains are stitched again in the final order of the flops, so that
+# each link runs to a neighbour.
+lassign [stitch_chains] shortest longest
+puts "SCAN chains stitched again: $shortest to $longest flops"
+repair_design
+legalize_in_groups
+check_placement
+estimate_parasitics -placement
+report_stage_timing place
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/place.drv.rpt
+
+hold_clock_nets 0
+write_db $build_dir/place.odb
+write_def $build_dir/place.def
+
+# CONGESTION
+puts "CONGESTION routes clean: [check_routability -allow_congestion -report_file $build_dir/reports/place.congestion.rpt]"

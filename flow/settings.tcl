@@ -1,0 +1,118 @@
+# SETUP
+set design_top madeleine_arb
+set thread_count 8
+set platform_dir /opt/orfs/flow/platforms/asap7
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+set macro_masters {fakeregfile_128x64 fakeram7_64x256}
+set library_flavors {RVT LVT}
+set library_groups {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+  SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDF* ICG* *_SL}
+set ocv_late 1.05
+set ocv_early 0.95
+set macro_late_derate 1.10                ;# typical-only macro views carry 10 % more
+
+# FLOORPLAN
+# Outline: "fixed" takes outline_size, "utilization" sizes a 4:1 core so that
+# cells (after the scan swap) and macros fill core_utilization of it.
+set outline_mode utilization
+set outline_size {400.0 100.0}
+set outline_aspect 4.0
+set core_utilization 0.50
+set utilization_tolerance 0.08            ;# repair and taps come on top of the outline's share
+set core_margin 2.16                      ;# a multiple of the row height and the M4 pitch
+set site_name asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+
+# MACROS
+# West to east from the row's start: a pair is {master channel}; the west
+# macro of a pair is mirrored (MY) so that both pin edges face its channel.
+set macro_row_south_band 17.28            ;# logic band below the row, um
+set macro_row_height 46.8
+set macro_pairs_channel0 {{fakeregfile_128x64 15.12} {fakeregfile_128x64 15.12} {fakeram7_64x256 19.98}}
+set macro_row_centre_gap 16.2             ;# clock root and north-south wiring
+set macro_halo 0.54                       ;# rows stay this far from a macro
+set macro_grid_halo 0.2                   ;# under the row halo, so the rails beside a macro keep their straps
+set macro_min_channel 15.0
+set macro_min_row_piece 14.0              ;# shorter row pieces beside a macro get no taps
+
+# PINS
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_corner_keepout 4.0
+set pin_north_ports {disp0 disp1 disp2 disp3 cam0 cam1 cam2 cam3 be0 be1 be2 be3}
+set pin_south_west_port mem0
+set pin_south_east_port mem1
+set pin_south_centre {rst_n clk por_n}
+set pin_south_centre_pitch 2.0
+set pin_west_ports {test_clk test_rst_n test_mode scan_en bist_mode bist_done bist_fail}
+set pin_signal_order {
+  arvalid arready araddr arid arlen arsize arburst
+  rvalid rready rdata rid rresp rlast
+  awvalid awready awaddr awid awlen awsize awburst
+  wvalid wready wdata wstrb wlast
+  bvalid bready bid bresp
+  line pixel}
+
+# POWER
+set supply_voltage 0.63
+set tapcell_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_reach 30.0                        ;# sign-off's distance from a cell to its tap
+set bump_pitch 50.0                       ;# VDD and VSS bumps alternate on this grid
+set bump_pad 16.0
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.30}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.32 pitch 10.8 offset 1.0}
+set top_strap_width 1.6                   ;# M8 and M9 allow 2 um at most
+set top_strap_pitch 10.0                  ;# a fifth of the bump pitch: a pair centred under every bump row and column
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m7_m8 0.114
+set cut_pitch_m8_m9 0.114
+set ir_power_w [expr {1.25 * 0.160}]
+set ir_limit_pct 3.0
+
+# SCAN
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_exclude_patterns {*sync* *u_test_clocks*}
+set scan_max_chain 400
+set scan_balance 0.10
+set scan_groups 4
+# The group clock muxes, by instance name
+set scan_group_driver {^u_test_clocks\.g_group\\?\[([0-9]+)\\?\]\.u_mode_mux\.u_cell$}
+set scan_strip_width 5.0
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_enable_leaf 32                   ;# flops on one leaf buffer of the scan enable tree
+set scan_enable_fanout 6
+set scan_enable_master BUFx8_ASAP7_75t_R
+set scan_enable_top_master BUFx12f_ASAP7_75t_R
+
+# PLACE
+set signal_layers M2-M7                   ;# M1 carries rails and cell pins
+set clock_layers M4-M7
+set place_density 0.50
+set place_overflow 0.05
+set region_density_limit 0.60
+set region_bin 10.0
+set place_seed 1
+
+# CLOCK TREE
+set cts_root_buffer BUFx12f_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_max_skew 30
+set cts_hold_margin 10
+
+# ROUTE
+set route_layer_adjustments {M2 0.5 M3 0.3 M4-M7 0.2}
