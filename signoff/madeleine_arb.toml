@@ -1,0 +1,63 @@
+include = "signoff/madeleine_arb.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/madeleine_arb.synth.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tests/models/sram_fault_pkg.sv", "tests/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tests/models/sram_fault_pkg.sv", "tests/models/fakeram7_64x256.sv"]
+
+# POWER
+[power]
+workload = "test=workload"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added in layout; the RTL carries the scan ports with scan_out tied low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "por_n"]
+modes = ["func", "bist"]
+reason = "reset pins, each into a two-flop synchronizer in reset_control"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "por_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the synchronizers are bypassed and the tester changes both resets only while the shift clocks are stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["test_rst_n"]
+reason = "test reset pin into the two-flop synchronizer of the phase generator"
