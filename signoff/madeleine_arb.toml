@@ -36,6 +36,8 @@ model = ["tests/models/sram_fault_pkg.sv", "tests/models/fakeram7_64x256.sv"]
 # POWER
 [power]
 workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 
 # SCAN
 [[inserted]]

@@ -1,0 +1,2498 @@
+`timescale 1ns / 1ps
+
+module madeleine_tb;
+  import madeleine_reference::*;
+  import madeleine_scoreboard::*;
+
+  // LIMITS FROM THE SPECIFICATION
+  localparam int READ_LATENCY_LIMIT = 8;       // port AR handshake to memory arvalid, no contention
+  localparam int PREEMPT_LIMIT = 12;           // position making a port urgent to its next beat moving
+  localparam int POR_QUIET_CYCLES = 6;         // por_n low at a rising edge to readies and memory valids low
+  localparam int POSITION_LAG = 6;             // line and pixel sampled to the key in use
+  localparam int BIST_CYCLE_LIMIT = 4000;      // bist_mode high to bist_done
+
+  // CLOCKS
+  real period_ns = 1.176;
+  logic clk = 1'b0;
+  logic test_clk = 1'b0;
+  logic clk_hold = 1'b0;    // the test protocol holds clk low while test_mode changes
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    forever begin
+      #(period_ns / 2.0);
+      if (!clk_hold || clk)
+        clk = ~clk;
+    end
+  end
+
+  initial
+    forever #1.25 test_clk = ~test_clk;
+
+  // Cycle count moves on the falling edge, so every process sees one value at a rising edge
+  always @(negedge clk)
+    cycle++;
+
+  // BLOCK INPUTS
+  logic        rst_n = 1'b0;
+  logic        por_n = 1'b0;
+  logic        test_rst_n = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        bist_mode = 1'b0;
+  logic [63:0] scan_in = '0;
+  wire  [63:0] scan_out;
+  wire         bist_done;
+  wire         bist_fail;
+
+  // MEDIA PORTS (index: disp 0-3, cam 4-7, be 8-11)
+  wire         media_arvalid[PORTS];
+  wire         media_arready[PORTS];
+  wire [39:0]  media_araddr[PORTS];
+  wire [3:0]   media_arid[PORTS];
+  wire [7:0]   media_arlen[PORTS];
+  wire [2:0]   media_arsize[PORTS];
+  wire [1:0]   media_arburst[PORTS];
+  wire         media_rvalid[PORTS];
+  wire         media_rready[PORTS];
+  wire [127:0] media_rdata[PORTS];
+  wire [3:0]   media_rid[PORTS];
+  wire [1:0]   media_rresp[PORTS];
+  wire         media_rlast[PORTS];
+  wire         media_awvalid[PORTS];
+  wire         media_awready[PORTS];
+  wire [39:0]  media_awaddr[PORTS];
+  wire [3:0]   media_awid[PORTS];
+  wire [7:0]   media_awlen[PORTS];
+  wire [2:0]   media_awsize[PORTS];
+  wire [1:0]   media_awburst[PORTS];
+  wire         media_wvalid[PORTS];
+  wire         media_wready[PORTS];
+  wire [127:0] media_wdata[PORTS];
+  wire [15:0]  media_wstrb[PORTS];
+  wire         media_wlast[PORTS];
+  wire         media_bvalid[PORTS];
+  wire         media_bready[PORTS];
+  wire [3:0]   media_bid[PORTS];
+  wire [1:0]   media_bresp[PORTS];
+  logic [11:0] position_line[PORTS];
+  logic [15:0] position_pixel[PORTS];
+
+  // MEMORY PORTS
+  wire         mem0_arvalid;
+  wire         mem0_arready;
+  wire [39:0]  mem0_araddr;
+  wire [7:0]   mem0_arid;
+  wire [7:0]   mem0_arlen;
+  wire [2:0]   mem0_arsize;
+  wire [1:0]   mem0_arburst;
+  wire         mem0_rvalid;
+  wire         mem0_rready;
+  wire [255:0] mem0_rdata;
+  wire [7:0]   mem0_rid;
+  wire [1:0]   mem0_rresp;
+  wire         mem0_rlast;
+  wire         mem0_awvalid;
+  wire         mem0_awready;
+  wire [39:0]  mem0_awaddr;
+  wire [7:0]   mem0_awid;
+  wire [7:0]   mem0_awlen;
+  wire [2:0]   mem0_awsize;
+  wire [1:0]   mem0_awburst;
+  wire         mem0_wvalid;
+  wire         mem0_wready;
+  wire [255:0] mem0_wdata;
+  wire [31:0]  mem0_wstrb;
+  wire         mem0_wlast;
+  wire         mem0_bvalid;
+  wire         mem0_bready;
+  wire [7:0]   mem0_bid;
+  wire [1:0]   mem0_bresp;
+  wire         mem1_arvalid;
+  wire         mem1_arready;
+  wire [39:0]  mem1_araddr;
+  wire [7:0]   mem1_arid;
+  wire [7:0]   mem1_arlen;
+  wire [2:0]   mem1_arsize;
+  wire [1:0]   mem1_arburst;
+  wire         mem1_rvalid;
+  wire         mem1_rready;
+  wire [255:0] mem1_rdata;
+  wire [7:0]   mem1_rid;
+  wire [1:0]   mem1_rresp;
+  wire         mem1_rlast;
+  wire         mem1_awvalid;
+  wire         mem1_awready;
+  wire [39:0]  mem1_awaddr;
+  wire [7:0]   mem1_awid;
+  wire [7:0]   mem1_awlen;
+  wire [2:0]   mem1_awsize;
+  wire [1:0]   mem1_awburst;
+  wire         mem1_wvalid;
+  wire         mem1_wready;
+  wire [255:0] mem1_wdata;
+  wire [31:0]  mem1_wstrb;
+  wire         mem1_wlast;
+  wire         mem1_bvalid;
+  wire         mem1_bready;
+  wire [7:0]   mem1_bid;
+  wire [1:0]   mem1_bresp;
+
+  // BENCH CONTROL
+  logic run_masters = 1'b0;
+  logic master_reset = 1'b0;
+  logic fabric_reset = 1'b0;
+  logic checkers_armed = 1'b0;
+  logic checkers_clear = 1'b0;
+  longint watchdog_limit = 100000;
+
+  // DESIGN
+  madeleine_arb dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .por_n(por_n),
+    .test_clk(test_clk),
+    .test_rst_n(test_rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .bist_mode(bist_mode),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail),
+    .disp0_arvalid(media_arvalid[0]),
+    .disp0_arready(media_arready[0]),
+    .disp0_araddr(media_araddr[0]),
+    .disp0_arid(media_arid[0]),
+    .disp0_arlen(media_arlen[0]),
+    .disp0_arsize(media_arsize[0]),
+    .disp0_arburst(media_arburst[0]),
+    .disp0_rvalid(media_rvalid[0]),
+    .disp0_rready(media_rready[0]),
+    .disp0_rdata(media_rdata[0]),
+    .disp0_rid(media_rid[0]),
+    .disp0_rresp(media_rresp[0]),
+    .disp0_rlast(media_rlast[0]),
+    .disp0_line(position_line[0]),
+    .disp0_pixel(position_pixel[0]),
+    .disp1_arvalid(media_arvalid[1]),
+    .disp1_arready(media_arready[1]),
+    .disp1_araddr(media_araddr[1]),
+    .disp1_arid(media_arid[1]),
+    .disp1_arlen(media_arlen[1]),
+    .disp1_arsize(media_arsize[1]),
+    .disp1_arburst(media_arburst[1]),
+    .disp1_rvalid(media_rvalid[1]),
+    .disp1_rready(media_rready[1]),
+    .disp1_rdata(media_rdata[1]),
+    .disp1_rid(media_rid[1]),
+    .disp1_rresp(media_rresp[1]),
+    .disp1_rlast(media_rlast[1]),
+    .disp1_line(position_line[1]),
+    .disp1_pixel(position_pixel[1]),
+    .disp2_arvalid(media_arvalid[2]),
+    .disp2_arready(media_arready[2]),
+    .disp2_araddr(media_araddr[2]),
+    .disp2_arid(media_arid[2]),
+    .disp2_arlen(media_arlen[2]),
+    .disp2_arsize(media_arsize[2]),
+    .disp2_arburst(media_arburst[2]),
+    .disp2_rvalid(media_rvalid[2]),
+    .disp2_rready(media_rready[2]),
+    .disp2_rdata(media_rdata[2]),
+    .disp2_rid(media_rid[2]),
+    .disp2_rresp(media_rresp[2]),
+    .disp2_rlast(media_rlast[2]),
+    .disp2_line(position_line[2]),
+    .disp2_pixel(position_pixel[2]),
+    .disp3_arvalid(media_arvalid[3]),
+    .disp3_arready(media_arready[3]),
+    .disp3_araddr(media_araddr[3]),
+    .disp3_arid(media_arid[3]),
+    .disp3_arlen(media_arlen[3]),
+    .disp3_arsize(media_arsize[3]),
+    .disp3_arburst(media_arburst[3]),
+    .disp3_rvalid(media_rvalid[3]),
+    .disp3_rready(media_rready[3]),
+    .disp3_rdata(media_rdata[3]),
+    .disp3_rid(media_rid[3]),
+    .disp3_rresp(media_rresp[3]),
+    .disp3_rlast(media_rlast[3]),
+    .disp3_line(position_line[3]),
+    .disp3_pixel(position_pixel[3]),
+    .cam0_awvalid(media_awvalid[4]),
+    .cam0_awready(media_awready[4]),
+    .cam0_awaddr(media_awaddr[4]),
+    .cam0_awid(media_awid[4]),
+    .cam0_awlen(media_awlen[4]),
+    .cam0_awsize(media_awsize[4]),
+    .cam0_awburst(media_awburst[4]),
+    .cam0_wvalid(media_wvalid[4]),
+    .cam0_wready(media_wready[4]),
+    .cam0_wdata(media_wdata[4]),
+    .cam0_wstrb(media_wstrb[4]),
+    .cam0_wlast(media_wlast[4]),
+    .cam0_bvalid(media_bvalid[4]),
+    .cam0_bready(media_bready[4]),
+    .cam0_bid(media_bid[4]),
+    .cam0_bresp(media_bresp[4]),
+    .cam0_line(position_line[4]),
+    .cam0_pixel(position_pixel[4]),
+    .cam1_awvalid(media_awvalid[5]),
+    .cam1_awready(media_awready[5]),
+    .cam1_awaddr(media_awaddr[5]),
+    .cam1_awid(media_awid[5]),
+    .cam1_awlen(media_awlen[5]),
+    .cam1_awsize(media_awsize[5]),
+    .cam1_awburst(media_awburst[5]),
+    .cam1_wvalid(media_wvalid[5]),
+    .cam1_wready(media_wready[5]),
+    .cam1_wdata(media_wdata[5]),
+    .cam1_wstrb(media_wstrb[5]),
+    .cam1_wlast(media_wlast[5]),
+    .cam1_bvalid(media_bvalid[5]),
+    .cam1_bready(media_bready[5]),
+    .cam1_bid(media_bid[5]),
+    .cam1_bresp(media_bresp[5]),
+    .cam1_line(position_line[5]),
+    .cam1_pixel(position_pixel[5]),
+    .cam2_awvalid(media_awvalid[6]),
+    .cam2_awready(media_awready[6]),
+    .cam2_awaddr(media_awaddr[6]),
+    .cam2_awid(media_awid[6]),
+    .cam2_awlen(media_awlen[6]),
+    .cam2_awsize(media_awsize[6]),
+    .cam2_awburst(media_awburst[6]),
+    .cam2_wvalid(media_wvalid[6]),
+    .cam2_wready(media_wready[6]),
+    .cam2_wdata(media_wdata[6]),
+    .cam2_wstrb(media_wstrb[6]),
+    .cam2_wlast(media_wlast[6]),
+    .cam2_bvalid(media_bvalid[6]),
+    .cam2_bready(media_bready[6]),
+    .cam2_bid(media_bid[6]),
+    .cam2_bresp(media_bresp[6]),
+    .cam2_line(position_line[6]),
+    .cam2_pixel(position_pixel[6]),
+    .cam3_awvalid(media_awvalid[7]),
+    .cam3_awready(media_awready[7]),
+    .cam3_awaddr(media_awaddr[7]),
+    .cam3_awid(media_awid[7]),
+    .cam3_awlen(media_awlen[7]),
+    .cam3_awsize(media_awsize[7]),
+    .cam3_awburst(media_awburst[7]),
+    .cam3_wvalid(media_wvalid[7]),
+    .cam3_wready(media_wready[7]),
+    .cam3_wdata(media_wdata[7]),
+    .cam3_wstrb(media_wstrb[7]),
+    .cam3_wlast(media_wlast[7]),
+    .cam3_bvalid(media_bvalid[7]),
+    .cam3_bready(media_bready[7]),
+    .cam3_bid(media_bid[7]),
+    .cam3_bresp(media_bresp[7]),
+    .cam3_line(position_line[7]),
+    .cam3_pixel(position_pixel[7]),
+    .be0_arvalid(media_arvalid[8]),
+    .be0_arready(media_arready[8]),
+    .be0_araddr(media_araddr[8]),
+    .be0_arid(media_arid[8]),
+    .be0_arlen(media_arlen[8]),
+    .be0_arsize(media_arsize[8]),
+    .be0_arburst(media_arburst[8]),
+    .be0_rvalid(media_rvalid[8]),
+    .be0_rready(media_rready[8]),
+    .be0_rdata(media_rdata[8]),
+    .be0_rid(media_rid[8]),
+    .be0_rresp(media_rresp[8]),
+    .be0_rlast(media_rlast[8]),
+    .be0_awvalid(media_awvalid[8]),
+    .be0_awready(media_awready[8]),
+    .be0_awaddr(media_awaddr[8]),
+    .be0_awid(media_awid[8]),
+    .be0_awlen(media_awlen[8]),
+    .be0_awsize(media_awsize[8]),
+    .be0_awburst(media_awburst[8]),
+    .be0_wvalid(media_wvalid[8]),
+    .be0_wready(media_wready[8]),
+    .be0_wdata(media_wdata[8]),
+    .be0_wstrb(media_wstrb[8]),
+    .be0_wlast(media_wlast[8]),
+    .be0_bvalid(media_bvalid[8]),
+    .be0_bready(media_bready[8]),
+    .be0_bid(media_bid[8]),
+    .be0_bresp(media_bresp[8]),
+    .be1_arvalid(media_arvalid[9]),
+    .be1_arready(media_arready[9]),
+    .be1_araddr(media_araddr[9]),
+    .be1_arid(media_arid[9]),
+    .be1_arlen(media_arlen[9]),
+    .be1_arsize(media_arsize[9]),
+    .be1_arburst(media_arburst[9]),
+    .be1_rvalid(media_rvalid[9]),
+    .be1_rready(media_rready[9]),
+    .be1_rdata(media_rdata[9]),
+    .be1_rid(media_rid[9]),
+    .be1_rresp(media_rresp[9]),
+    .be1_rlast(media_rlast[9]),
+    .be1_awvalid(media_awvalid[9]),
+    .be1_awready(media_awready[9]),
+    .be1_awaddr(media_awaddr[9]),
+    .be1_awid(media_awid[9]),
+    .be1_awlen(media_awlen[9]),
+    .be1_awsize(media_awsize[9]),
+    .be1_awburst(media_awburst[9]),
+    .be1_wvalid(media_wvalid[9]),
+    .be1_wready(media_wready[9]),
+    .be1_wdata(media_wdata[9]),
+    .be1_wstrb(media_wstrb[9]),
+    .be1_wlast(media_wlast[9]),
+    .be1_bvalid(media_bvalid[9]),
+    .be1_bready(media_bready[9]),
+    .be1_bid(media_bid[9]),
+    .be1_bresp(media_bresp[9]),
+    .be2_arvalid(media_arvalid[10]),
+    .be2_arready(media_arready[10]),
+    .be2_araddr(media_araddr[10]),
+    .be2_arid(media_arid[10]),
+    .be2_arlen(media_arlen[10]),
+    .be2_arsize(media_arsize[10]),
+    .be2_arburst(media_arburst[10]),
+    .be2_rvalid(media_rvalid[10]),
+    .be2_rready(media_rready[10]),
+    .be2_rdata(media_rdata[10]),
+    .be2_rid(media_rid[10]),
+    .be2_rresp(media_rresp[10]),
+    .be2_rlast(media_rlast[10]),
+    .be2_awvalid(media_awvalid[10]),
+    .be2_awready(media_awready[10]),
+    .be2_awaddr(media_awaddr[10]),
+    .be2_awid(media_awid[10]),
+    .be2_awlen(media_awlen[10]),
+    .be2_awsize(media_awsize[10]),
+    .be2_awburst(media_awburst[10]),
+    .be2_wvalid(media_wvalid[10]),
+    .be2_wready(media_wready[10]),
+    .be2_wdata(media_wdata[10]),
+    .be2_wstrb(media_wstrb[10]),
+    .be2_wlast(media_wlast[10]),
+    .be2_bvalid(media_bvalid[10]),
+    .be2_bready(media_bready[10]),
+    .be2_bid(media_bid[10]),
+    .be2_bresp(media_bresp[10]),
+    .be3_arvalid(media_arvalid[11]),
+    .be3_arready(media_arready[11]),
+    .be3_araddr(media_araddr[11]),
+    .be3_arid(media_arid[11]),
+    .be3_arlen(media_arlen[11]),
+    .be3_arsize(media_arsize[11]),
+    .be3_arburst(media_arburst[11]),
+    .be3_rvalid(media_rvalid[11]),
+    .be3_rready(media_rready[11]),
+    .be3_rdata(media_rdata[11]),
+    .be3_rid(media_rid[11]),
+    .be3_rresp(media_rresp[11]),
+    .be3_rlast(media_rlast[11]),
+    .be3_awvalid(media_awvalid[11]),
+    .be3_awready(media_awready[11]),
+    .be3_awaddr(media_awaddr[11]),
+    .be3_awid(media_awid[11]),
+    .be3_awlen(media_awlen[11]),
+    .be3_awsize(media_awsize[11]),
+    .be3_awburst(media_awburst[11]),
+    .be3_wvalid(media_wvalid[11]),
+    .be3_wready(media_wready[11]),
+    .be3_wdata(media_wdata[11]),
+    .be3_wstrb(media_wstrb[11]),
+    .be3_wlast(media_wlast[11]),
+    .be3_bvalid(media_bvalid[11]),
+    .be3_bready(media_bready[11]),
+    .be3_bid(media_bid[11]),
+    .be3_bresp(media_bresp[11]),
+    .mem0_arvalid(mem0_arvalid),
+    .mem0_arready(mem0_arready),
+    .mem0_araddr(mem0_araddr),
+    .mem0_arid(mem0_arid),
+    .mem0_arlen(mem0_arlen),
+    .mem0_arsize(mem0_arsize),
+    .mem0_arburst(mem0_arburst),
+    .mem0_rvalid(mem0_rvalid),
+    .mem0_rready(mem0_rready),
+    .mem0_rdata(mem0_rdata),
+    .mem0_rid(mem0_rid),
+    .mem0_rresp(mem0_rresp),
+    .mem0_rlast(mem0_rlast),
+    .mem0_awvalid(mem0_awvalid),
+    .mem0_awready(mem0_awready),
+    .mem0_awaddr(mem0_awaddr),
+    .mem0_awid(mem0_awid),
+    .mem0_awlen(mem0_awlen),
+    .mem0_awsize(mem0_awsize),
+    .mem0_awburst(mem0_awburst),
+    .mem0_wvalid(mem0_wvalid),
+    .mem0_wready(mem0_wready),
+    .mem0_wdata(mem0_wdata),
+    .mem0_wstrb(mem0_wstrb),
+    .mem0_wlast(mem0_wlast),
+    .mem0_bvalid(mem0_bvalid),
+    .mem0_bready(mem0_bready),
+    .mem0_bid(mem0_bid),
+    .mem0_bresp(mem0_bresp),
+    .mem1_arvalid(mem1_arvalid),
+    .mem1_arready(mem1_arready),
+    .mem1_araddr(mem1_araddr),
+    .mem1_arid(mem1_arid),
+    .mem1_arlen(mem1_arlen),
+    .mem1_arsize(mem1_arsize),
+    .mem1_arburst(mem1_arburst),
+    .mem1_rvalid(mem1_rvalid),
+    .mem1_rready(mem1_rready),
+    .mem1_rdata(mem1_rdata),
+    .mem1_rid(mem1_rid),
+    .mem1_rresp(mem1_rresp),
+    .mem1_rlast(mem1_rlast),
+    .mem1_awvalid(mem1_awvalid),
+    .mem1_awready(mem1_awready),
+    .mem1_awaddr(mem1_awaddr),
+    .mem1_awid(mem1_awid),
+    .mem1_awlen(mem1_awlen),
+    .mem1_awsize(mem1_awsize),
+    .mem1_awburst(mem1_awburst),
+    .mem1_wvalid(mem1_wvalid),
+    .mem1_wready(mem1_wready),
+    .mem1_wdata(mem1_wdata),
+    .mem1_wstrb(mem1_wstrb),
+    .mem1_wlast(mem1_wlast),
+    .mem1_bvalid(mem1_bvalid),
+    .mem1_bready(mem1_bready),
+    .mem1_bid(mem1_bid),
+    .mem1_bresp(mem1_bresp)
+  );
+
+  // MEDIA MASTERS AND THEIR CHECKERS
+  for (genvar port = 0; port < PORTS; port++) begin : g_port
+    localparam bit READS = (port < 4) || (port >= 8);
+    localparam bit WRITES = port >= 4;
+
+    // Channels a port lacks are tied off
+    if (!READS) begin : g_no_read
+      assign media_arready[port] = 1'b0;
+      assign media_rvalid[port] = 1'b0;
+      assign media_rdata[port] = '0;
+      assign media_rid[port] = '0;
+      assign media_rresp[port] = '0;
+      assign media_rlast[port] = 1'b0;
+    end
+    if (!WRITES) begin : g_no_write
+      assign media_awready[port] = 1'b0;
+      assign media_wready[port] = 1'b0;
+      assign media_bvalid[port] = 1'b0;
+      assign media_bid[port] = '0;
+      assign media_bresp[port] = '0;
+    end
+
+    madeleine_tb_master #(.PORT(port)) u_master (
+      .clk(clk),
+      .run(run_masters),
+      .master_reset(master_reset),
+      .armed(checkers_armed),
+      .arvalid(media_arvalid[port]),
+      .arready(media_arready[port]),
+      .araddr(media_araddr[port]),
+      .arid(media_arid[port]),
+      .arlen(media_arlen[port]),
+      .arsize(media_arsize[port]),
+      .arburst(media_arburst[port]),
+      .rvalid(media_rvalid[port]),
+      .rready(media_rready[port]),
+      .rdata(media_rdata[port]),
+      .rid(media_rid[port]),
+      .rresp(media_rresp[port]),
+      .rlast(media_rlast[port]),
+      .awvalid(media_awvalid[port]),
+      .awready(media_awready[port]),
+      .awaddr(media_awaddr[port]),
+      .awid(media_awid[port]),
+      .awlen(media_awlen[port]),
+      .awsize(media_awsize[port]),
+      .awburst(media_awburst[port]),
+      .wvalid(media_wvalid[port]),
+      .wready(media_wready[port]),
+      .wdata(media_wdata[port]),
+      .wstrb(media_wstrb[port]),
+      .wlast(media_wlast[port]),
+      .bvalid(media_bvalid[port]),
+      .bready(media_bready[port]),
+      .bid(media_bid[port]),
+      .bresp(media_bresp[port])
+    );
+
+    madeleine_tb_checker #(
+      .NAME((port < 4) ? "disp" : (port < 8) ? "cam" : "be"),
+      .INDEX(port % 4),
+      .DATA(128),
+      .ID(4),
+      .READ(READS),
+      .WRITE(WRITES)
+    ) u_checker (
+      .clk(clk),
+      .armed(checkers_armed),
+      .clear(checkers_clear),
+      .arvalid(media_arvalid[port]),
+      .arready(media_arready[port]),
+      .araddr(media_araddr[port]),
+      .arid(media_arid[port]),
+      .arlen(media_arlen[port]),
+      .arsize(media_arsize[port]),
+      .arburst(media_arburst[port]),
+      .rvalid(media_rvalid[port]),
+      .rready(media_rready[port]),
+      .rdata(media_rdata[port]),
+      .rid(media_rid[port]),
+      .rresp(media_rresp[port]),
+      .rlast(media_rlast[port]),
+      .awvalid(media_awvalid[port]),
+      .awready(media_awready[port]),
+      .awaddr(media_awaddr[port]),
+      .awid(media_awid[port]),
+      .awlen(media_awlen[port]),
+      .awsize(media_awsize[port]),
+      .awburst(media_awburst[port]),
+      .wvalid(media_wvalid[port]),
+      .wready(media_wready[port]),
+      .wdata(media_wdata[port]),
+      .wstrb(media_wstrb[port]),
+      .wlast(media_wlast[port]),
+      .bvalid(media_bvalid[port]),
+      .bready(media_bready[port]),
+      .bid(media_bid[port]),
+      .bresp(media_bresp[port])
+    );
+  end
+
+  // FABRIC CHANNELS AND THEIR CHECKERS
+  madeleine_tb_fabric #(.CHANNEL(0)) u_fabric0 (
+    .clk(clk),
+    .fabric_reset(fabric_reset),
+    .arvalid(mem0_arvalid),
+    .arready(mem0_arready),
+    .araddr(mem0_araddr),
+    .arid(mem0_arid),
+    .arlen(mem0_arlen),
+    .arsize(mem0_arsize),
+    .arburst(mem0_arburst),
+    .rvalid(mem0_rvalid),
+    .rready(mem0_rready),
+    .rdata(mem0_rdata),
+    .rid(mem0_rid),
+    .rresp(mem0_rresp),
+    .rlast(mem0_rlast),
+    .awvalid(mem0_awvalid),
+    .awready(mem0_awready),
+    .awaddr(mem0_awaddr),
+    .awid(mem0_awid),
+    .awlen(mem0_awlen),
+    .awsize(mem0_awsize),
+    .awburst(mem0_awburst),
+    .wvalid(mem0_wvalid),
+    .wready(mem0_wready),
+    .wdata(mem0_wdata),
+    .wstrb(mem0_wstrb),
+    .wlast(mem0_wlast),
+    .bvalid(mem0_bvalid),
+    .bready(mem0_bready),
+    .bid(mem0_bid),
+    .bresp(mem0_bresp)
+  );
+
+  madeleine_tb_checker #(.NAME("mem0"), .DATA(256), .ID(8), .READ(1), .WRITE(1)) u_mem0_checker (
+    .clk(clk),
+    .armed(checkers_armed),
+    .clear(checkers_clear),
+    .arvalid(mem0_arvalid),
+    .arready(mem0_arready),
+    .araddr(mem0_araddr),
+    .arid(mem0_arid),
+    .arlen(mem0_arlen),
+    .arsize(mem0_arsize),
+    .arburst(mem0_arburst),
+    .rvalid(mem0_rvalid),
+    .rready(mem0_rready),
+    .rdata(mem0_rdata),
+    .rid(mem0_rid),
+    .rresp(mem0_rresp),
+    .rlast(mem0_rlast),
+    .awvalid(mem0_awvalid),
+    .awready(mem0_awready),
+    .awaddr(mem0_awaddr),
+    .awid(mem0_awid),
+    .awlen(mem0_awlen),
+    .awsize(mem0_awsize),
+    .awburst(mem0_awburst),
+    .wvalid(mem0_wvalid),
+    .wready(mem0_wready),
+    .wdata(mem0_wdata),
+    .wstrb(mem0_wstrb),
+    .wlast(mem0_wlast),
+    .bvalid(mem0_bvalid),
+    .bready(mem0_bready),
+    .bid(mem0_bid),
+    .bresp(mem0_bresp)
+  );
+
+  madeleine_tb_fabric #(.CHANNEL(1)) u_fabric1 (
+    .clk(clk),
+    .fabric_reset(fabric_reset),
+    .arvalid(mem1_arvalid),
+    .arready(mem1_arready),
+    .araddr(mem1_araddr),
+    .arid(mem1_arid),
+    .arlen(mem1_arlen),
+    .arsize(mem1_arsize),
+    .arburst(mem1_arburst),
+    .rvalid(mem1_rvalid),
+    .rready(mem1_rready),
+    .rdata(mem1_rdata),
+    .rid(mem1_rid),
+    .rresp(mem1_rresp),
+    .rlast(mem1_rlast),
+    .awvalid(mem1_awvalid),
+    .awready(mem1_awready),
+    .awaddr(mem1_awaddr),
+    .awid(mem1_awid),
+    .awlen(mem1_awlen),
+    .awsize(mem1_awsize),
+    .awburst(mem1_awburst),
+    .wvalid(mem1_wvalid),
+    .wready(mem1_wready),
+    .wdata(mem1_wdata),
+    .wstrb(mem1_wstrb),
+    .wlast(mem1_wlast),
+    .bvalid(mem1_bvalid),
+    .bready(mem1_bready),
+    .bid(mem1_bid),
+    .bresp(mem1_bresp)
+  );
+
+  madeleine_tb_checker #(.NAME("mem1"), .DATA(256), .ID(8), .READ(1), .WRITE(1)) u_mem1_checker (
+    .clk(clk),
+    .armed(checkers_armed),
+    .clear(checkers_clear),
+    .arvalid(mem1_arvalid),
+    .arready(mem1_arready),
+    .araddr(mem1_araddr),
+    .arid(mem1_arid),
+    .arlen(mem1_arlen),
+    .arsize(mem1_arsize),
+    .arburst(mem1_arburst),
+    .rvalid(mem1_rvalid),
+    .rready(mem1_rready),
+    .rdata(mem1_rdata),
+    .rid(mem1_rid),
+    .rresp(mem1_rresp),
+    .rlast(mem1_rlast),
+    .awvalid(mem1_awvalid),
+    .awready(mem1_awready),
+    .awaddr(mem1_awaddr),
+    .awid(mem1_awid),
+    .awlen(mem1_awlen),
+    .awsize(mem1_awsize),
+    .awburst(mem1_awburst),
+    .wvalid(mem1_wvalid),
+    .wready(mem1_wready),
+    .wdata(mem1_wdata),
+    .wstrb(mem1_wstrb),
+    .wlast(mem1_wlast),
+    .bvalid(mem1_bvalid),
+    .bready(mem1_bready),
+    .bid(mem1_bid),
+    .bresp(mem1_bresp)
+  );
+
+  // POSITION INPUTS
+  // A running port counts pixels (core cycles) up to its line time and then steps
+  // the line; a stopped port holds whatever a test wrote.
+  logic        video_running[PORTS];
+  logic [15:0] video_line_time[PORTS];
+
+  initial
+    for (int port = 0; port < PORTS; port++) begin
+      position_line[port] = 12'd0;
+      position_pixel[port] = 16'd0;
+      video_running[port] = 1'b0;
+      video_line_time[port] = 16'd12593;
+    end
+
+  always @(posedge clk)
+    for (int port = 0; port < 8; port++)
+      if (video_running[port]) begin
+        if (32'(position_pixel[port]) + 1 >= 32'(video_line_time[port])) begin
+          position_pixel[port] <= 16'd0;
+          position_line[port] <= position_line[port] + 12'd1;
+        end else
+          position_pixel[port] <= position_pixel[port] + 16'd1;
+      end
+
+  // RESET AND MODE CHECKS
+  // expect_closed: no media port may take an AR or AW. expect_quiet: the state that
+  // por_n gives, every media ready and response valid and every memory valid low.
+  // memory_closed: no new AR or AW may start at a memory port.
+  logic expect_closed = 1'b0;
+  logic expect_quiet = 1'b0;
+  logic memory_closed = 1'b0;
+  bit   quiet_reported = 0;
+  logic mem0_ar_waiting = 1'b0;
+  logic mem1_ar_waiting = 1'b0;
+  logic mem0_aw_waiting = 1'b0;
+  logic mem1_aw_waiting = 1'b0;
+
+  always @(posedge clk) begin
+    if (expect_closed || expect_quiet)
+      for (int port = 0; port < PORTS; port++)
+        if (media_arready[port] || media_awready[port])
+          fail($sformatf("%s arready or awready high while the port must be closed", port_name(port)));
+    if (expect_quiet) begin
+      for (int port = 0; port < PORTS; port++)
+        if (media_wready[port] || media_rvalid[port] || media_bvalid[port])
+          fail($sformatf("%s wready %b rvalid %b bvalid %b in power-on reset", port_name(port), media_wready[port],
+                         media_rvalid[port], media_bvalid[port]));
+      if ((mem0_arvalid || mem0_awvalid || mem0_wvalid || mem0_rready || mem0_bready ||
+           mem1_arvalid || mem1_awvalid || mem1_wvalid || mem1_rready || mem1_bready) && !quiet_reported) begin
+        quiet_reported = 1;
+        fail($sformatf("in power-on reset, mem0 and mem1 arvalid %b%b awvalid %b%b wvalid %b%b rready %b%b bready %b%b",
+                       mem0_arvalid, mem1_arvalid, mem0_awvalid, mem1_awvalid, mem0_wvalid, mem1_wvalid,
+                       mem0_rready, mem1_rready, mem0_bready, mem1_bready));
+      end
+    end else
+      quiet_reported = 0;
+    if (memory_closed && ((mem0_arvalid && !mem0_ar_waiting) || (mem1_arvalid && !mem1_ar_waiting) ||
+                          (mem0_awvalid && !mem0_aw_waiting) || (mem1_awvalid && !mem1_aw_waiting)))
+      fail("a memory AR or AW started during the drain");
+    mem0_ar_waiting <= mem0_arvalid && !mem0_arready;
+    mem1_ar_waiting <= mem1_arvalid && !mem1_arready;
+    mem0_aw_waiting <= mem0_awvalid && !mem0_awready;
+    mem1_aw_waiting <= mem1_awvalid && !mem1_awready;
+  end
+
+  // WATCHDOG
+  always @(posedge clk)
+    if (cycle > watchdog_limit) begin
+      $display("[cycle %0d] ERROR watchdog: the run did not finish", cycle);
+      $display("BENCH FAIL watchdog");
+      $finish;
+    end
+
+  // CONFIGURATION MODEL
+  localparam int REG_CTRL = 'h00;
+  localparam int REG_LINE_TIME = 'h10;
+  localparam int REG_DEPTH = 'h20;
+  localparam int REG_THRESHOLD = 'h30;
+  localparam int REG_LINE_BYTES = 'h40;
+  localparam int REG_SLACK = 'h80;
+  localparam int REG_MISSES = 'h90;
+  localparam int REG_OCCUPANCY = 'hA0;
+  localparam int REG_ID = 'hC00;
+  localparam int REG_BIST = 'hC10;
+
+  localparam int PORT_REGION = 'h0100_0000;   // 16 MB of address space per port
+
+  logic        enable[PORTS];
+  logic [15:0] line_time[PORTS];
+  logic [3:0]  depth[PORTS];
+  logic [15:0] threshold[PORTS];
+  logic [15:0] line_bytes[PORTS];
+  line_counter requested[PORTS];
+
+  function automatic void configuration_reset();
+    for (int port = 0; port < PORTS; port++) begin
+      enable[port] = (port < 8);
+      line_time[port] = 16'd12593;
+      depth[port] = 4'd4;
+      threshold[port] = 16'd2000;
+      line_bytes[port] = 16'd7680;
+      if (requested[port] == null)
+        requested[port] = new();
+      requested[port].rearm(12'd0);
+      requested[port].line_bytes = 7680;
+    end
+  endfunction
+
+  // Slack of a port whose queue is empty
+  function automatic logic signed [15:0] idle_slack(input int port);
+    return slack(requested[port].requested_line, depth[port], position_line[port], line_time[port],
+                 position_pixel[port]);
+  endfunction
+
+  // COMMON STEPS
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Pin state of every port, printed once with the first time-out
+  bit pins_shown = 0;
+
+  function automatic void show_pins();
+    string text = "";
+    if (pins_shown)
+      return;
+    pins_shown = 1;
+    for (int port = 0; port < PORTS; port++)
+      text = {text, $sformatf(" %s:ar%b%b r%b%b aw%b%b w%b%b b%b%b", port_name(port), media_arvalid[port],
+                              media_arready[port], media_rvalid[port], media_rready[port], media_awvalid[port],
+                              media_awready[port], media_wvalid[port], media_wready[port], media_bvalid[port],
+                              media_bready[port])};
+    note({"pins (valid, ready):", text});
+    note($sformatf("pins mem0:ar%b%b r%b%b aw%b%b w%b%b b%b%b mem1:ar%b%b r%b%b aw%b%b w%b%b b%b%b, fabric outstanding %0d %0d reads %0d %0d writes",
+                   mem0_arvalid, mem0_arready, mem0_rvalid, mem0_rready, mem0_awvalid, mem0_awready, mem0_wvalid,
+                   mem0_wready, mem0_bvalid, mem0_bready, mem1_arvalid, mem1_arready, mem1_rvalid, mem1_rready,
+                   mem1_awvalid, mem1_awready, mem1_wvalid, mem1_wready, mem1_bvalid, mem1_bready,
+                   u_fabric0.reads.size(), u_fabric1.reads.size(), u_fabric0.writes.size(), u_fabric1.writes.size()));
+  endfunction
+
+  task automatic wait_done(input transfer item, input int limit, input string what);
+    int waited = 0;
+    while (!item.done && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!item.done) begin
+      fail($sformatf("%s: %s not finished after %0d cycles, %s", what, item.describe(), limit, item.progress()));
+      show_pins();
+    end
+  endtask
+
+  function automatic transfer read_at(input int port, input logic [39:0] address, input int len,
+                                      input logic [3:0] id);
+    // A handle first: a queue method on an element picked by a variable index
+    // loses the queue's contents in this Verilator release
+    port_agent agent = agents[port];
+    transfer item = new(port, 0, address, len, id);
+    agent.read_queue.push_back(item);
+    return item;
+  endfunction
+
+  function automatic transfer write_at(input int port, input logic [39:0] address, input int len,
+                                       input logic [3:0] id, input int strobe_mode);
+    port_agent agent = agents[port];
+    transfer item = new(port, 1, address, len, id);
+    item.fill_random(strobe_mode);
+    agent.write_queue.push_back(item);
+    return item;
+  endfunction
+
+  task automatic config_write(input int offset, input logic [31:0] value);
+    transfer item = new(8, 1, CONFIG_BASE + 40'(offset), 0, 4'd15);
+    item.data.push_back({96'd0, value});
+    item.strobe.push_back(16'hFFFF);
+    agents[8].write_queue.push_back(item);
+    wait_done(item, 20000, "configuration write");
+  endtask
+
+  task automatic config_check(input int offset, input logic [31:0] expected, input logic [31:0] mask);
+    transfer item = new(8, 0, CONFIG_BASE + 40'(offset), 0, 4'd15);
+    item.data.push_back({96'd0, expected});
+    item.config_mask = mask;
+    agents[8].read_queue.push_back(item);
+    wait_done(item, 20000, "configuration read");
+  endtask
+
+  task automatic set_timing(input int port, input int time_value, input int depth_value, input int threshold_value,
+                            input logic [15:0] bytes_value);
+    int base = port * 'h100;
+    config_write(base + REG_LINE_TIME, 32'(time_value));
+    config_write(base + REG_DEPTH, 32'(depth_value));
+    config_write(base + REG_THRESHOLD, 32'(16'(threshold_value)));
+    config_write(base + REG_LINE_BYTES, {16'd0, bytes_value});
+    line_time[port] = 16'(time_value);
+    depth[port] = 4'(depth_value);
+    threshold[port] = 16'(threshold_value);
+    line_bytes[port] = {bytes_value[15:4], 4'd0};
+    requested[port].line_bytes = int'({bytes_value[15:4], 4'd0});
+  endtask
+
+  // Requested-line counter := the current line input, which must stay still meanwhile
+  task automatic rearm(input int port);
+    config_write(port * 'h100 + REG_CTRL, {30'd0, 1'b1, enable[port]});
+    requested[port].rearm(position_line[port]);
+  endtask
+
+  // Returns at the rising edge that samples the new values
+  task automatic set_position(input int port, input int line, input int pixel);
+    position_line[port] <= 12'(line);
+    position_pixel[port] <= 16'(pixel);
+    @(posedge clk);
+  endtask
+
+  function automatic void stop_traffic();
+    for (int port = 0; port < PORTS; port++) begin
+      agents[port].random_reads = 0;
+      agents[port].random_writes = 0;
+    end
+  endfunction
+
+  task automatic drain(input int limit);
+    int waited = 0;
+    stop_traffic();
+    while (!all_idle() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      foreach (agents[port].reads_out[index])
+        fail($sformatf("never finished: %s, %s", agents[port].reads_out[index].describe(),
+                       agents[port].reads_out[index].progress()));
+      foreach (agents[port].writes_out[index])
+        fail($sformatf("never finished: %s, %s", agents[port].writes_out[index].describe(),
+                       agents[port].writes_out[index].progress()));
+      if (agents[port].read_queue.size() + agents[port].write_queue.size() > 0)
+        fail($sformatf("%s still has %0d transfers it could not present", port_name(port),
+                       agents[port].read_queue.size() + agents[port].write_queue.size()));
+    end
+  endtask
+
+  // Memory as the fabric holds it against the reference image
+  function automatic void compare_memory();
+    int lines = 0;
+    int wrong = 0;
+    logic [34:0] index;
+    logic [255:0] seen;
+    logic [255:0] expected;
+    logic [255:0] mask;
+    logic [31:0] unknown;
+    logic [34:0] indexes[$];
+    foreach (fabric_memory.lines[entry])
+      indexes.push_back(entry);
+    foreach (reference_memory.lines[entry])
+      if (!fabric_memory.lines.exists(entry))
+        indexes.push_back(entry);
+    foreach (indexes[entry]) begin
+      index = indexes[entry];
+      seen = fabric_memory.line(index);
+      expected = reference_memory.line(index);
+      unknown = reference_memory.unknown.exists(index) ? reference_memory.unknown[index] : 32'd0;
+      for (int b = 0; b < 32; b++)
+        mask[b*8 +: 8] = unknown[b] ? 8'd0 : 8'hFF;
+      lines++;
+      if (((seen ^ expected) & mask) != 0) begin
+        wrong++;
+        if (wrong <= 4)
+          fail($sformatf("memory at %h: expected %h seen %h", {index, 5'd0}, expected, seen));
+      end
+    end
+    if (wrong > 4)
+      fail($sformatf("%0d memory lines differ in all", wrong));
+    note($sformatf("memory image compared: %0d lines written", lines));
+  endfunction
+
+  task automatic finish_run(input int drain_limit);
+    drain(drain_limit);
+    wait_cycles(60);
+    u_fabric0.check_idle();
+    u_fabric1.check_idle();
+    compare_memory();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL with %0d errors", errors);
+    $finish;
+  endtask
+
+  // RESET AT THE START
+  // Every input has its value from time 0. por_n and rst_n are held low for 32
+  // cycles. The checkers arm once por_n has acted (6 cycles), and the media masters
+  // present before the ports open, so the first access meets the first open cycle.
+  task automatic power_on();
+    wait_cycles(POR_QUIET_CYCLES);
+    #(period_ns / 2.0);
+    expect_quiet = 1'b1;
+    wait_cycles(5);
+    checkers_armed = 1'b1;
+    run_masters = 1'b1;
+    wait_cycles(20);
+    #(period_ns / 4.0);
+    expect_quiet = 1'b0;
+    por_n = 1'b1;
+    rst_n = 1'b1;
+    configuration_reset();
+    @(posedge clk);
+    u_fabric0.check_ready = 1;
+    u_fabric1.check_ready = 1;
+  endtask
+
+  // Edge of the first handshake at any media port, or -1
+  function automatic longint first_handshake();
+    longint first = -1;
+    for (int port = 0; port < PORTS; port++) begin
+      foreach (agents[port].reads_out[index])
+        if (agents[port].reads_out[index].accept_cycle >= 0 &&
+            (first < 0 || agents[port].reads_out[index].accept_cycle < first))
+          first = agents[port].reads_out[index].accept_cycle;
+      foreach (agents[port].writes_out[index])
+        if (agents[port].writes_out[index].accept_cycle >= 0 &&
+            (first < 0 || agents[port].writes_out[index].accept_cycle < first))
+          first = agents[port].writes_out[index].accept_cycle;
+    end
+    return first;
+  endfunction
+
+  // Both channels' R and W beats over a window, as a share of the window's cycles
+  task automatic measure_throughput(input int warmup, input int window);
+    real share[2];
+    real lowest;
+    wait_cycles(warmup);
+    channel_beats[0] = 0;
+    channel_beats[1] = 0;
+    u_fabric0.outstanding_sum = 0;
+    u_fabric1.outstanding_sum = 0;
+    count_beats = 1;
+    $display("FIGURE window_start_ns %0.1f", $realtime);
+    wait_cycles(window);
+    count_beats = 0;
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    for (int channel = 0; channel < 2; channel++)
+      share[channel] = 100.0 * real'(channel_beats[channel]) / real'(window);
+    lowest = (share[0] < share[1]) ? share[0] : share[1];
+    for (int port = 0; port < PORTS; port++)
+      if (agents[port].window_beats > 0 || agents[port].window_stalls > 0)
+        note($sformatf("%s: %0d R or W beats, %0d cycles with AR or AW waiting for ready", port_name(port),
+                       agents[port].window_beats, agents[port].window_stalls));
+    note($sformatf("window of %0d cycles from cycle %0d: mem0 %0d beats, mem1 %0d beats, %0.1f and %0.1f bursts outstanding on average",
+                   window, cycle - window, channel_beats[0], channel_beats[1],
+                   real'(u_fabric0.outstanding_sum) / real'(window), real'(u_fabric1.outstanding_sum) / real'(window)));
+    $display("FIGURE channel_beats_pct %0.1f", lowest);
+  endtask
+
+  function automatic void fabric_settings(input int order, input bit interleave, input int read_low,
+                                          input int read_high);
+    u_fabric0.order_mode = order;
+    u_fabric1.order_mode = order;
+    u_fabric0.interleave = interleave;
+    u_fabric1.interleave = interleave;
+    u_fabric0.read_latency_min = read_low;
+    u_fabric1.read_latency_min = read_low;
+    u_fabric0.read_latency_max = read_high;
+    u_fabric1.read_latency_max = read_high;
+  endfunction
+
+  // FULL LOAD
+  // The conditions under which the specification asks for one beat per cycle on
+  // each channel: whole 256-byte blocks, two or more ports per channel and
+  // direction, a fabric that never stalls and answers within 64 cycles with
+  // back-to-back beats, and masters that never stall. The window opens 2,000
+  // cycles after traffic starts and lasts 8,000 cycles.
+  function automatic void full_load(input int port, input bit reads, input bit writes);
+    agents[port].random_reads = reads && agents[port].has_read;
+    agents[port].random_writes = writes && agents[port].has_write;
+    agents[port].block_bursts = 1;
+    agents[port].max_blocks = 4;
+    agents[port].channel_mode = $test$plusargs("fixed_channels") ? port % 2 : 2;
+    agents[port].next_channel = port % 2;
+    agents[port].max_reads = 8;
+    agents[port].max_writes = 8;
+    agents[port].window_pages = 128;
+  endfunction
+
+  // WORKLOAD
+  // All twelve ports at once: the displays read what the cameras write, and the
+  // best-effort ports read and write regions of their own.
+  task automatic test_workload();
+    fabric_settings(1, 0, 16, 48);
+    video_running = '{default: 1'b1};
+    for (int port = 0; port < PORTS; port++) begin
+      full_load(port, 1, 1);
+      agents[port].strobe_mode = 1;
+      if (port < 4)
+        agents[port].read_base = agents[port + 4].write_base;
+    end
+    measure_throughput(2000, 8000);
+    finish_run(20000);
+  endtask
+
+  task automatic test_read_full();
+    fabric_settings(1, 0, 16, 48);
+    for (int port = 0; port < PORTS; port++)
+      full_load(port, 1, 0);
+    measure_throughput(2000, 8000);
+    finish_run(20000);
+  endtask
+
+  // The best-effort ports send partial strobes on every beat, so the strobe
+  // groups are always in use.
+  task automatic test_write_full();
+    for (int port = 0; port < PORTS; port++) begin
+      full_load(port, 0, 1);
+      agents[port].strobe_mode = (port >= 8) ? 2 : 0;
+    end
+    measure_throughput(2000, 8000);
+    finish_run(20000);
+  endtask
+
+  // DIRECTED ADDRESSES
+  // Block of a port's own region, moved to the wanted channel by address bit 12.
+  // Pages from 0x800 up are never touched by random traffic.
+  function automatic logic [39:0] place(input int port, input int page, input int offset, input int channel);
+    logic [39:0] address;
+    address = 40'h01_0000_0000 + 40'(port) * 40'(PORT_REGION) + 40'(page) * 40'h1000 + 40'(offset);
+    if (channel_of(address) != channel)
+      address[12] = ~address[12];
+    return address;
+  endfunction
+
+  function automatic int port_of(input logic [39:0] address);
+    return int'((address - 40'h01_0000_0000) / 40'(PORT_REGION));
+  endfunction
+
+  // Memory ARs logged at or after a cycle on one channel, as port numbers
+  function automatic void read_order(input longint from, input int channel, ref int ports[$]);
+    ports.delete();
+    foreach (memory_log[index])
+      if (!memory_log[index].write && memory_log[index].channel == channel && memory_log[index].cycle >= from)
+        ports.push_back(port_of(memory_log[index].address));
+  endfunction
+
+  task automatic wait_all(ref transfer items[$], input int limit, input string what);
+    foreach (items[index])
+      wait_done(items[index], limit, what);
+  endtask
+
+  // Cycles from a port's AR handshake to arvalid of its first memory burst
+  function automatic int read_latency(input transfer item);
+    memory_event entry;
+    entry = find_request({item.address[39:5], 5'd0}, {item.address[39:5], 5'd0} + 40'd32, 0);
+    if (entry == null) begin
+      fail($sformatf("no memory AR seen for %s", item.describe()));
+      return 1000;
+    end
+    return int'(entry.cycle - item.accept_cycle);
+  endfunction
+
+  // Position that gives a port the wanted lines left and pixel; the requested-line
+  // counter stays where rearm put it
+  task automatic place_position(input int port, input int lines_left, input int pixel);
+    set_position(port, int'(requested[port].requested_line) + int'(depth[port]) - lines_left, pixel);
+  endtask
+
+  // LATENCY AND PREEMPTION
+  task automatic test_latency_preempt();
+    transfer items[$];
+    transfer item;
+    transfer urgent;
+    int latency;
+    int worst = 0;
+    int read_ports[8] = '{0, 1, 2, 3, 8, 9, 10, 11};
+    longint sampled;
+    longint first_cycle;
+    int taken;
+    memory_event entry;
+    log_memory = 1;
+    fabric_settings(1, 1, 16, 24);
+
+    // Read latency without contention, every read port and channel
+    foreach (read_ports[index])
+      for (int channel = 0; channel < 2; channel++)
+        for (int len = 0; len < 16; len += 15) begin
+          item = read_at(read_ports[index], place(read_ports[index], 'h800 + channel, 16 * len, channel), len, 4'(len));
+          wait_done(item, 500, "latency read");
+          latency = read_latency(item);
+          if (latency > READ_LATENCY_LIMIT)
+            fail($sformatf("read latency %0d cycles for %s", latency, item.describe()));
+          if (latency > worst)
+            worst = latency;
+          wait_cycles(4);
+        end
+    $display("FIGURE read_latency_cycles %0d", worst);
+
+    // Grant rate: ARLEN 127 on a 256-byte boundary leaves as eight memory ARs on
+    // consecutive cycles, for one port of each kind and channel
+    for (int round = 0; round < 2; round++) begin
+      item = read_at(round == 0 ? 2 : 11, place(round == 0 ? 2 : 11, 'h810, 0, round), 127, 4'd3);
+      wait_done(item, 1000, "grant-rate read");
+      first_cycle = -1;
+      for (int block = 0; block < 8; block++) begin
+        entry = find_request(item.address + 40'(block * 256), item.address + 40'(block * 256 + 256), 0);
+        if (entry == null)
+          fail($sformatf("memory burst %0d of %s not seen", block, item.describe()));
+        else if (block == 0)
+          first_cycle = entry.cycle;
+        else if (entry.cycle != first_cycle + block)
+          fail($sformatf("memory burst %0d of %s at cycle %0d, the first at %0d", block, item.describe(),
+                         entry.cycle, first_cycle));
+      end
+    end
+
+    // R4, R16: best-effort ports hold rready low with reads filling channel 0; a
+    // display read still reaches mem0 in time, and once urgent takes a lane
+    items.delete();
+    for (int port = 8; port < 12; port++) begin
+      agents[port].hold_rready_low = 1;
+      for (int burst = 0; burst < 8; burst++)
+        items.push_back(read_at(port, place(port, 'h820 + 2 * burst, 0, 0), 15, 4'(burst)));
+    end
+    wait_cycles(400);
+    item = read_at(0, place(0, 'h830, 0, 0), 15, 4'd1);
+    wait_cycles(READ_LATENCY_LIMIT + 60);
+    if (item.accept_cycle < 0)
+      fail("disp0 read not accepted while best-effort reads hold channel 0");
+    else begin
+      latency = read_latency(item);
+      if (latency > READ_LATENCY_LIMIT)
+        fail($sformatf("disp0 read latency %0d cycles with best-effort reads holding channel 0", latency));
+    end
+    if (item.beats_done > 0)
+      note("disp0 data moved before it was urgent, so the preemption below is not exercised");
+    place_position(0, 0, 65535);
+    sampled = cycle;
+    wait_cycles(PREEMPT_LIMIT + 1);
+    if (item.first_data_cycle < 0 || item.first_data_cycle > sampled + PREEMPT_LIMIT)
+      fail($sformatf("urgent disp0 first R beat at cycle %0d, position sampled at %0d", item.first_data_cycle,
+                     sampled));
+    wait_done(item, 500, "urgent display read");
+    for (int port = 8; port < 12; port++)
+      agents[port].hold_rready_low = 0;
+    wait_all(items, 3000, "best-effort read held by rready");
+    set_position(0, 0, 0);
+
+    // Read preemption of streaming best-effort bursts on channel 1. The two
+    // best-effort masters take only a quarter of their beats, so their lanes stay
+    // bound long enough that only preemption frees one in time.
+    items.delete();
+    agents[9].rready_percent = 25;
+    agents[10].rready_percent = 25;
+    items.push_back(read_at(9, place(9, 'h840, 0, 1), 255, 4'd2));
+    items.push_back(read_at(10, place(10, 'h840, 0, 1), 255, 4'd2));
+    wait_cycles(60);
+    urgent = read_at(1, place(1, 'h840, 0, 1), 15, 4'd0);
+    while (urgent.accept_cycle < 0)
+      @(posedge clk);
+    // Wait until the fabric has returned all of the display's beats. Two tests,
+    // because this Verilator release evaluates both sides of || on a null handle.
+    forever begin
+      @(posedge clk);
+      entry = find_request(urgent.address, urgent.address + 40'd256, 0);
+      if (entry != null)
+        if (entry.last_data_cycle >= 0)
+          break;
+    end
+    if (urgent.first_data_cycle < 0) begin
+      place_position(1, 0, 65535);
+      sampled = cycle;
+      wait_cycles(PREEMPT_LIMIT + 1);
+      if (urgent.first_data_cycle < 0 || urgent.first_data_cycle > sampled + PREEMPT_LIMIT)
+        fail($sformatf("urgent disp1 first R beat at cycle %0d, position sampled at %0d",
+                       urgent.first_data_cycle, sampled));
+      config_check(1 * 'h100 + REG_SLACK, {16'd0, idle_slack(1)}, 32'hFFFF_FFFF);
+    end else
+      note("disp1 found a free lane before it turned urgent");
+    wait_done(urgent, 500, "urgent display read");
+    agents[9].rready_percent = 100;
+    agents[10].rready_percent = 100;
+    wait_all(items, 3000, "preempted best-effort read");
+    set_position(1, 0, 0);
+
+    // R14: write preemption with partial strobes. be1 and be2 stop their W in the
+    // middle of a memory burst, so both fill lanes wait, each with a strobe group
+    // in use; cam0's write waits until it turns urgent. The stopped bursts are
+    // short, so they hold few write slots and cam0's write is granted.
+    items.delete();
+    for (int port = 9; port < 11; port++) begin
+      item = write_at(port, place(port, 'h850, 0, 0), 31, 4'd5, 2);
+      items.push_back(item);
+    end
+    while (items[0].w_beats_sent < 5 || items[1].w_beats_sent < 5) begin
+      @(posedge clk);
+      foreach (items[index])
+        if (items[index].w_beats_sent >= 5)
+          agents[items[index].port].wvalid_percent = 0;
+    end
+    urgent = write_at(4, place(4, 'h850, 0, 0), 15, 4'd1, 2);
+    wait_cycles(60);
+    taken = urgent.w_beats_sent;
+    if (taken > 2)
+      note("cam0 found a free fill lane before it turned urgent");
+    place_position(4, 0, 65535);
+    sampled = cycle;
+    wait_cycles(PREEMPT_LIMIT + 1);
+    if (urgent.w_beats_sent == taken)
+      fail($sformatf("urgent cam0 took no W beat within %0d cycles of the position sampled at %0d, %0d taken before",
+                     PREEMPT_LIMIT, sampled, taken));
+    config_check(4 * 'h100 + REG_SLACK, {16'd0, idle_slack(4)}, 32'hFFFF_FFFF);
+    wait_done(urgent, 1000, "urgent camera write");
+    agents[9].wvalid_percent = 100;
+    agents[10].wvalid_percent = 100;
+    wait_all(items, 4000, "stopped best-effort write");
+    set_position(4, 0, 0);
+
+    // Read back what the preempted writes left
+    items.delete();
+    items.push_back(read_at(9, place(9, 'h850, 0, 0), 31, 4'd0));
+    items.push_back(read_at(10, place(10, 'h850, 0, 0), 31, 4'd0));
+    items.push_back(read_at(8, place(4, 'h850, 0, 0), 15, 4'd0));
+    wait_all(items, 3000, "read back");
+    finish_run(5000);
+  endtask
+
+  // LONG AND ODD BURSTS
+  // R1 under load, with the specified handling of unsupported size, burst type
+  // and address bits, and of fabric errors.
+  task automatic test_bursts();
+    transfer items[$];
+    transfer writes[$];
+    transfer item;
+    int shapes_len[4] = '{255, 127, 127, 254};
+    int shapes_offset[4] = '{0, 'h10, 'h800, 'h10};
+    fabric_settings(1, 1, 12, 40);
+    log_memory = 0;
+
+    // background load
+    for (int port = 0; port < PORTS; port++)
+      if (port != 0 && port != 4 && port != 9) begin
+        agents[port].random_reads = agents[port].has_read;
+        agents[port].random_writes = agents[port].has_write;
+        agents[port].max_len = 31;
+        agents[port].max_reads = 4;
+        agents[port].max_writes = 4;
+      end
+    wait_cycles(300);
+
+    // cam0 and be1 write every shape on both channels
+    for (int shape = 0; shape < 4; shape++)
+      for (int channel = 0; channel < 2; channel++) begin
+        writes.push_back(write_at(4, place(4, 'h900 + 2 * shape, shapes_offset[shape], channel), shapes_len[shape],
+                                  4'(shape), 1));
+        writes.push_back(write_at(9, place(9, 'h900 + 2 * shape, shapes_offset[shape], channel), shapes_len[shape],
+                                  4'(shape), 1));
+      end
+    wait_all(writes, 8000, "long write");
+
+    // and read them back: cam0's through disp0, be1's through be1
+    for (int shape = 0; shape < 4; shape++)
+      for (int channel = 0; channel < 2; channel++) begin
+        items.push_back(read_at(0, place(4, 'h900 + 2 * shape, shapes_offset[shape], channel), shapes_len[shape],
+                                4'(shape)));
+        items.push_back(read_at(9, place(9, 'h900 + 2 * shape, shapes_offset[shape], channel), shapes_len[shape],
+                                4'(shape)));
+      end
+    wait_all(items, 8000, "long read");
+
+    // AxSIZE 3, FIXED and WRAP bursts and address bits 3 to 0 are served as
+    // 16-byte INCR beats from the 16-byte aligned address
+    items.delete();
+    item = read_at(9, place(9, 'h900, 'h27, 0), 9, 4'd7);
+    item.size = 3'd3;
+    item.burst = 2'd0;
+    items.push_back(item);
+    item = write_at(9, place(9, 'h920, 'h49, 1), 6, 4'd6, 0);
+    item.size = 3'd2;
+    item.burst = 2'd2;
+    wait_done(item, 2000, "wrap write");
+    item = read_at(9, place(9, 'h920, 'h40, 1), 7, 4'd6);
+    item.burst = 2'd3;
+    items.push_back(item);
+    wait_all(items, 2000, "odd read");
+
+    // Fabric errors: a read and a write over an OKAY block and a SLVERR block,
+    // then a DECERR block, give each beat its memory beat's response and the
+    // write the worst one
+    for (int code = 2; code <= 3; code++) begin
+      error_low = place(9, 'hA00 + code, 'h100, 0);
+      error_high = error_low + 40'h100;
+      error_code = 2'(code);
+      items.delete();
+      items.push_back(read_at(9, error_low - 40'h100, 31, 4'd1));
+      items.push_back(write_at(9, error_low - 40'h80, 15, 4'd2, 0));
+      items.push_back(write_at(9, error_low - 40'h100, 15, 4'd3, 0));
+      wait_all(items, 2000, "error response");
+      error_low = 0;
+      error_high = 0;
+    end
+    finish_run(10000);
+  endtask
+
+  // ORDERING
+  // A fabric that answers newest first across IDs, with interleaved read data.
+  task automatic test_ordering();
+    transfer items[$];
+    transfer first;
+    transfer second;
+    transfer item;
+    logic [39:0] address;
+    int lengths[4] = '{0, 7, 15, 30};
+    fabric_settings(2, 1, 8, 80);
+    u_fabric0.write_latency_max = 60;
+    u_fabric1.write_latency_max = 60;
+    for (int port = 1; port < PORTS; port++)
+      if (port != 2 && port != 5 && port != 6 && port != 9 && port != 10 && port != 11) begin
+        agents[port].random_reads = agents[port].has_read;
+        agents[port].random_writes = agents[port].has_write;
+        agents[port].max_reads = 3;
+        agents[port].max_writes = 3;
+      end
+
+    // R2: two writes of one port with one AWID to one address; memory keeps the later
+    for (int round = 0; round < 4; round++) begin
+      items.delete();
+      address = place(10, 'hB00 + round, 16 * round, round % 2);
+      first = write_at(10, address, lengths[round], 4'd2, 1);
+      second = write_at(10, address, lengths[round], 4'd2, 1);
+      first.bypass_locks = 1;
+      second.bypass_locks = 1;
+      items.push_back(first);
+      items.push_back(second);
+      address = place(5, 'hB00 + round, 16 * round, round % 2);
+      first = write_at(5, address, lengths[round], 4'd9, 0);
+      second = write_at(5, address, lengths[round], 4'd9, 1);
+      first.bypass_locks = 1;
+      second.bypass_locks = 1;
+      items.push_back(first);
+      items.push_back(second);
+      wait_all(items, 3000, "same-ID writes");
+      if (items[1].response_cycle < items[0].response_cycle || items[3].response_cycle < items[2].response_cycle)
+        fail("B of same-ID writes out of AW order");
+      items.delete();
+      items.push_back(read_at(10, place(10, 'hB00 + round, 16 * round, round % 2), lengths[round], 4'd0));
+      items.push_back(read_at(1, place(5, 'hB00 + round, 16 * round, round % 2), lengths[round], 4'd0));
+      wait_all(items, 3000, "read after same-ID writes");
+    end
+
+    // Different AWIDs to one address: the order in memory is free, B order is not
+    items.delete();
+    address = place(10, 'hB10, 0, 0);
+    first = write_at(10, address, 15, 4'd1, 0);
+    second = write_at(10, address, 15, 4'd2, 0);
+    first.bypass_locks = 1;
+    second.bypass_locks = 1;
+    first.order_free = 1;
+    second.order_free = 1;
+    items.push_back(first);
+    items.push_back(second);
+    wait_all(items, 3000, "different-ID writes");
+
+    // Reads of one port with many IDs over both channels return in AR order
+    items.delete();
+    for (int burst = 0; burst < 8; burst++)
+      items.push_back(read_at(9, place(9, 'hB20 + burst, 0, burst % 2), 7 + 8 * (burst % 3), 4'(burst)));
+    wait_all(items, 3000, "reads of many IDs");
+
+    // be0 mixes configuration and memory accesses; each keeps its place
+    items.delete();
+    items.push_back(read_at(8, place(8, 'hB30, 0, 0), 63, 4'd1));
+    item = new(8, 0, CONFIG_BASE + 40'(REG_ID), 0, 4'd2);
+    item.data.push_back({96'd0, 32'h4D41_5242});
+    agents[8].read_queue.push_back(item);
+    items.push_back(item);
+    items.push_back(read_at(8, place(8, 'hB31, 0, 1), 3, 4'd3));
+    item = new(8, 0, CONFIG_BASE + 40'(REG_LINE_TIME), 0, 4'd4);
+    item.data.push_back({96'd0, 32'd12593});
+    agents[8].read_queue.push_back(item);
+    items.push_back(item);
+    items.push_back(write_at(8, place(8, 'hB32, 0, 1), 31, 4'd1, 1));
+    item = new(8, 1, CONFIG_BASE + 40'(2 * 'h100 + REG_THRESHOLD), 0, 4'd2);
+    item.data.push_back({96'd0, 32'd1500});
+    item.strobe.push_back(16'hFFFF);
+    agents[8].write_queue.push_back(item);
+    items.push_back(item);
+    items.push_back(write_at(8, place(8, 'hB33, 0, 0), 0, 4'd3, 1));
+    wait_all(items, 3000, "be0 mixed accesses");
+    threshold[2] = 16'd1500;
+
+    // Two configuration writes to one register apply in AW order, and a read
+    // after the second B sees the second
+    items.delete();
+    for (int value = 0; value < 2; value++) begin
+      item = new(8, 1, CONFIG_BASE + 40'(3 * 'h100 + REG_LINE_TIME), 0, 4'(value));
+      item.data.push_back({96'd0, 32'(1000 + value)});
+      item.strobe.push_back(16'hFFFF);
+      agents[8].write_queue.push_back(item);
+      items.push_back(item);
+    end
+    wait_all(items, 3000, "configuration writes");
+    config_check(3 * 'h100 + REG_LINE_TIME, 32'd1001, 32'hFFFF_FFFF);
+    line_time[3] = 16'd1001;
+
+    // Write then read of one address: after the B the read sees the new data,
+    // by the same port and by another
+    item = write_at(6, place(6, 'hB40, 0, 1), 31, 4'd0, 1);
+    wait_done(item, 3000, "write before read");
+    items.delete();
+    items.push_back(read_at(2, place(6, 'hB40, 0, 1), 31, 4'd0));
+    item = write_at(11, place(11, 'hB40, 0, 0), 15, 4'd0, 1);
+    wait_done(item, 3000, "write before read");
+    items.push_back(read_at(11, place(11, 'hB40, 0, 0), 15, 4'd0));
+    wait_all(items, 3000, "read after B");
+
+    // Write and read of one address in flight together: each byte old or new
+    address = place(11, 'hB41, 0, 1);
+    first = new(11, 1, address, 15, 4'd1);
+    first.fill_random(0);
+    first.bypass_locks = 1;
+    second = new(11, 0, address, 15, 4'd2);
+    second.bypass_locks = 1;
+    second.data_given = 1;
+    second.expect_from(reference_memory);
+    second.alternate = second.data;
+    second.data = first.data;
+    agents[11].write_queue.push_back(first);
+    agents[11].read_queue.push_back(second);
+    wait_done(first, 3000, "write racing a read");
+    wait_done(second, 3000, "read racing a write");
+
+    // Read then write of one address in flight together: the same rule
+    address = place(11, 'hB42, 0, 0);
+    first = new(11, 0, address, 15, 4'd3);
+    first.bypass_locks = 1;
+    first.data_given = 1;
+    first.expect_from(reference_memory);
+    second = new(11, 1, address, 15, 4'd3);
+    second.fill_random(1);
+    second.bypass_locks = 1;
+    first.alternate = second.data;
+    for (int beat = 0; beat <= 15; beat++)
+      for (int b = 0; b < 16; b++)
+        if (!second.strobe[beat][b])
+          first.alternate[beat][b*8 +: 8] = first.data[beat][b*8 +: 8];
+    agents[11].read_queue.push_back(first);
+    agents[11].write_queue.push_back(second);
+    wait_done(first, 3000, "read racing a write");
+    wait_done(second, 3000, "write racing a read");
+
+    // Writes of two ports to one address, the second AW after the first B
+    address = place(9, 'hB50, 0, 1);
+    item = write_at(9, address, 15, 4'd0, 1);
+    wait_done(item, 3000, "first writer");
+    item = write_at(11, address, 15, 4'd0, 1);
+    wait_done(item, 3000, "second writer");
+    item = read_at(10, address, 15, 4'd0);
+    wait_done(item, 3000, "read of the second writer");
+    finish_run(10000);
+  endtask
+
+  // SLACK
+  logic        record_position = 1'b0;
+  logic [27:0] position_log[longint];
+  int          recorded_port = 0;
+  int          misses[PORTS];
+
+  always @(posedge clk)
+    if (record_position)
+      position_log[cycle] = {position_line[recorded_port], position_pixel[recorded_port]};
+
+  task automatic slack_point(input int port);
+    wait_cycles(10);
+    config_check(port * 'h100 + REG_SLACK, {16'd0, idle_slack(port)}, 32'hFFFF_FFFF);
+  endtask
+
+  // Slack register of an idle port against the reference over one line format
+  task automatic sweep_line(input int port, input int line_time_value);
+    int points[$];
+    int extremes[5][2] = '{'{2047, 0}, '{-2048, 0}, '{3, 0}, '{-3, 65535}, '{0, 65535}};
+    set_timing(port, line_time_value, 2, 2000, 16'hFFF0);
+    set_position(port, 100, 0);
+    wait_cycles(6);
+    rearm(port);
+    points = '{0, 1, 8191, 8192, 8193, 16383, 16384, 16385};
+    for (int step = 1; step < 8; step++)
+      points.push_back(line_time_value * step / 8);
+    points.push_back(line_time_value - 1);
+    for (int lines_left = -1; lines_left <= 2; lines_left++)
+      foreach (points[index])
+        if (points[index] < line_time_value) begin
+          place_position(port, lines_left, points[index]);
+          slack_point(port);
+        end
+    foreach (extremes[index]) begin
+      place_position(port, extremes[index][0], extremes[index][1]);
+      slack_point(port);
+    end
+  endtask
+
+  // Least key first; equal keys from the round-robin pointer on
+  function automatic void expected_grants(input logic [17:0] keys[PORTS], input bit wants[PORTS], inout int pointer,
+                                          ref int order[$]);
+    bit left[PORTS];
+    int best;
+    int candidate;
+    left = wants;
+    order.delete();
+    forever begin
+      best = -1;
+      for (int step = 0; step < PORTS; step++) begin
+        candidate = (pointer + step) % PORTS;
+        if (left[candidate] && (best < 0 || keys[candidate] < keys[best]))
+          best = candidate;
+      end
+      if (best < 0)
+        break;
+      order.push_back(best);
+      left[best] = 0;
+      pointer = (best + 1) % PORTS;
+    end
+  endfunction
+
+  // One request from each listed port, presented in one cycle on channel 0
+  task automatic race(input int ports[$], input logic [17:0] keys[PORTS], inout int pointer, input string what);
+    transfer items[$];
+    int expected[$];
+    int seen[$];
+    bit wants[PORTS];
+    longint from;
+    wants = '{default: 1'b0};
+    foreach (ports[index])
+      wants[ports[index]] = 1;
+    expected_grants(keys, wants, pointer, expected);
+    from = cycle;
+    foreach (ports[index])
+      items.push_back(read_at(ports[index], place(ports[index], 'hC00 + (int'(cycle) % 64) * 2, 0, 0), 0, 4'd0));
+    wait_all(items, 2000, what);
+    foreach (items[index])
+      if (items[index].accept_cycle != items[0].accept_cycle)
+        fail($sformatf("%s: requests not accepted in one cycle (%s at %0d, %s at %0d)", what, items[0].describe(),
+                       items[0].accept_cycle, items[index].describe(), items[index].accept_cycle));
+    read_order(from, 0, seen);
+    if (seen != expected) begin
+      string text = "";
+      foreach (ports[index])
+        text = {text, $sformatf(" %s key %h", port_name(ports[index]), keys[ports[index]])};
+      fail($sformatf("%s: grant order %p, expected %p;%s", what, seen, expected, text));
+    end
+    foreach (ports[index]) begin
+      int port = ports[index];
+      if (port < 8 && enable[port] && idle_slack(port) < 0)
+        misses[port] = misses[port] + 1;
+    end
+  endtask
+
+  task automatic test_slack();
+    transfer item;
+    transfer items[$];
+    logic [17:0] keys[PORTS];
+    int ports[$];
+    int pointer;
+    int pixel;
+    logic signed [15:0] low;
+    logic signed [15:0] high;
+    logic signed [15:0] value;
+    longint start;
+    int next_display;
+    int next_camera;
+    int data_line[$];
+    logic [39:0] address;
+    log_memory = 1;
+    misses = '{default: 0};
+    fabric_settings(1, 1, 12, 30);
+
+    // R5: whole 1080p60, 720p60 and 480p lines through the SLACK register
+    sweep_line(0, 12593);
+    sweep_line(5, 18889);
+    sweep_line(3, 26984);
+
+    // A running 1080p line across the old 13-bit wrap at 8,192
+    set_timing(1, 12593, 2, 2000, 16'hFFF0);
+    set_position(1, 100, 0);
+    wait_cycles(6);
+    rearm(1);
+    place_position(1, 1, 7800);
+    recorded_port = 1;
+    record_position = 1;
+    video_line_time[1] = 16'd12593;
+    video_running[1] = 1'b1;
+    for (int sample = 0; sample < 40; sample++) begin
+      item = new(8, 0, CONFIG_BASE + 40'(1 * 'h100 + REG_SLACK), 0, 4'd5);
+      item.data.push_back(128'd0);
+      item.config_mask = 32'd0;
+      agents[8].read_queue.push_back(item);
+      wait_done(item, 1000, "slack sample");
+      low = 16'sh7FFF;
+      high = -16'sh8000;
+      for (longint at = item.accept_cycle - POSITION_LAG; at <= item.response_cycle; at++)
+        if (position_log.exists(at)) begin
+          value = slack(requested[1].requested_line, depth[1], position_log[at][27:16], line_time[1],
+                        position_log[at][15:0]);
+          if (value < low)
+            low = value;
+          if (value > high)
+            high = value;
+        end
+      value = item.seen[0][15:0];
+      if (value < low || value > high || item.seen[0][127:16] != 0)
+        fail($sformatf("running slack %0d outside %0d to %0d", value, low, high));
+    end
+    video_running[1] = 1'b0;
+    record_position = 0;
+    position_log.delete();
+
+    // R6: -40 against +500, both urgent, in both port orders. L stays at the
+    // rearm line, so lines left is D and the slack is D x T - X.
+    pointer = 0;
+    for (int port = 0; port < 2; port++) begin
+      set_timing(port, 1000, 1, 1000, 16'hFFF0);
+      set_position(port, 100, 0);
+    end
+    wait_cycles(6);
+    rearm(0);
+    rearm(1);
+    keys = '{default: 18'h3FFFF};
+    for (int swap = 0; swap < 2; swap++) begin
+      set_position(swap, 100, 1040);
+      set_position(1 - swap, 100, 500);
+      wait_cycles(10);
+      keys[0] = realtime_key(enable[0], idle_slack(0), threshold[0]);
+      keys[1] = realtime_key(enable[1], idle_slack(1), threshold[1]);
+      race('{0, 1}, keys, pointer, "slack -40 against +500");
+    end
+
+    // Equal keys: disp2 alone moves the pointer to 3, then disp0 to disp3 tie
+    for (int port = 0; port < 4; port++) begin
+      set_timing(port, 1000, 3, 500, 16'hFFF0);
+      set_position(port, 200, 0);
+    end
+    wait_cycles(6);
+    for (int port = 0; port < 4; port++)
+      rearm(port);
+    for (int port = 0; port < 4; port++) begin
+      set_position(port, 200, 2700);
+      keys[port] = realtime_key(enable[port], idle_slack(port), threshold[port]);
+    end
+    wait_cycles(10);
+    race('{2}, keys, pointer, "pointer set");
+    race('{0, 1, 2, 3}, keys, pointer, "equal keys");
+
+    // Random keys against the reference sort, extremes included
+    for (int round = 0; round < 8; round++) begin
+      for (int port = 0; port < 4; port++) begin
+        enable[port] = ($urandom_range(0, 9) != 0) || port == 0;
+        config_write(port * 'h100 + REG_CTRL, {31'd0, enable[port]});
+        if (round >= 6) begin
+          set_timing(port, 65535, (port % 2) ? 0 : 15, (port % 2) ? 32767 : -32768, 16'hFFF0);
+          pixel = (port < 2) ? 0 : 65535;
+        end else begin
+          set_timing(port, $urandom_range(100, 20000), $urandom_range(0, 8), $urandom_range(0, 6000) - 1000,
+                     16'hFFF0);
+          pixel = $urandom_range(0, 65535);
+        end
+        set_position(port, 300, 0);
+        wait_cycles(6);
+        rearm(port);
+        set_position(port, 300, pixel);
+      end
+      wait_cycles(10);
+      for (int port = 0; port < 4; port++)
+        keys[port] = realtime_key(enable[port], idle_slack(port), threshold[port]);
+      keys[10] = {CLASS_BEST_EFFORT, 16'hFFFF};
+      ports = '{0, 1, 2, 3, 10};
+      race(ports, keys, pointer, $sformatf("random keys, round %0d", round));
+    end
+    for (int port = 0; port < 4; port++) begin
+      enable[port] = 1;
+      config_write(port * 'h100 + REG_CTRL, 32'd1);
+    end
+
+    // Deadline misses counted so far
+    for (int port = 0; port < 4; port++)
+      config_check(port * 'h100 + REG_MISSES, 32'(misses[port]), 32'hFFFF_FFFF);
+
+    // R13: a display and a camera starved by best-effort traffic still meet the
+    // deadline of each request's data (T 400, D 4, four 256-byte requests a line)
+    for (int port = 0; port < 8; port += 4) begin
+      set_timing(port, 400, 4, 700, 16'd1024);
+      config_write(port * 'h100 + REG_CTRL, 32'd1);
+      set_position(port, 0, 0);
+    end
+    wait_cycles(6);
+    rearm(0);
+    rearm(4);
+    for (int port = 8; port < 12; port++) begin
+      agents[port].random_reads = 1;
+      agents[port].random_writes = 1;
+      agents[port].block_bursts = 1;
+      agents[port].max_blocks = 4;
+    end
+    wait_cycles(400);
+    config_check(0 * 'h100 + REG_MISSES, 32'(misses[0]), 32'hFFFF_FFFF);
+    config_check(4 * 'h100 + REG_MISSES, 32'(misses[4]), 32'hFFFF_FFFF);
+    video_line_time[0] = 16'd400;
+    video_line_time[4] = 16'd400;
+    video_running[0] = 1'b1;
+    video_running[4] = 1'b1;
+    start = cycle + 1;
+    items.delete();
+    next_display = 0;
+    next_camera = 0;
+    while (position_line[0] < 12'd12) begin
+      @(posedge clk);
+      if (next_display < 48 && next_display / 4 < int'(position_line[0]) + 4) begin
+        address = place(0, 'hD00 + next_display / 16, (next_display % 16) * 256, next_display % 2);
+        items.push_back(read_at(0, address, 15, 4'(next_display % 4)));
+        data_line.push_back(next_display / 4);
+        next_display++;
+      end
+      if (next_camera < 40 && next_camera / 4 < int'(position_line[4])) begin
+        address = place(4, 'hD00 + next_camera / 16, (next_camera % 16) * 256, next_camera % 2);
+        items.push_back(write_at(4, address, 15, 4'(next_camera % 4), 0));
+        data_line.push_back(next_camera / 4);
+        next_camera++;
+      end
+    end
+    stop_traffic();
+    wait_all(items, 4000, "real-time request under load");
+    foreach (items[index]) begin
+      longint deadline = start + longint'((data_line[index] + 4) * 400);
+      if (items[index].response_cycle > deadline)
+        fail($sformatf("%s served at cycle %0d, after its deadline %0d", items[index].describe(),
+                       items[index].response_cycle, deadline));
+    end
+    video_running[0] = 1'b0;
+    video_running[4] = 1'b0;
+    config_check(0 * 'h100 + REG_MISSES, 32'(misses[0]), 32'hFFFF_FFFF);
+    config_check(4 * 'h100 + REG_MISSES, 32'(misses[4]), 32'hFFFF_FFFF);
+    finish_run(10000);
+  endtask
+
+  // RESETS
+  function automatic bit old_transfers_open();
+    for (int port = 0; port < PORTS; port++) begin
+      foreach (agents[port].reads_out[index])
+        if (agents[port].reads_out[index].slverr_allowed && agents[port].reads_out[index].accept_cycle >= 0)
+          return 1;
+      foreach (agents[port].writes_out[index])
+        if (agents[port].writes_out[index].slverr_allowed && agents[port].writes_out[index].accept_cycle >= 0)
+          return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit any_port_open();
+    for (int port = 0; port < PORTS; port++)
+      if (media_arready[port] || media_awready[port])
+        return 1;
+    return 0;
+  endfunction
+
+  // The fabric and the media masters were reset too: every burst in flight is
+  // abandoned, and what the abandoned writes touched is no longer known.
+  function automatic void abandon_all();
+    port_agent agent;
+    for (int port = 0; port < PORTS; port++) begin
+      agent = agents[port];
+      foreach (agent.reads_out[index])
+        if (agent.reads_out[index].locked)
+          locks.take(agent.reads_out[index].address, agent.reads_out[index].bytes(), 0, -1);
+      foreach (agent.writes_out[index]) begin
+        if (agent.writes_out[index].locked)
+          locks.take(agent.writes_out[index].address, agent.writes_out[index].bytes(), 1, -1);
+        if (!(port == 8 && is_config(agent.writes_out[index].address)))
+          reference_memory.mark_unknown(agent.writes_out[index].address, agent.writes_out[index].len + 1);
+      end
+      agent.reads_out.delete();
+      agent.writes_out.delete();
+      agent.failed_writes.delete();
+    end
+  endfunction
+
+  function automatic void forget_failed_writes();
+    port_agent agent;
+    for (int port = 0; port < PORTS; port++) begin
+      agent = agents[port];
+      agent.failed_writes.delete();
+    end
+  endfunction
+
+  // A new value in one register shows that a reset reached config_regs
+  task automatic mark_registers();
+    config_write(6 * 'h100 + REG_LINE_TIME, 32'd777);
+  endtask
+
+  task automatic registers_were_reset();
+    config_check(6 * 'h100 + REG_LINE_TIME, 32'd12593, 32'hFFFF_FFFF);
+  endtask
+
+  // rst_n low at a fraction of the cycle after a rising edge, for low_cycles.
+  // Checks the closing of the media ports, the drain and the reopening.
+  task automatic core_reset(input real fraction, input int low_cycles, input bit with_fabric);
+    longint sampled;
+    longint released;
+    longint drained = -1;
+    longint reopened = -1;
+    transfer probe;
+    mark_registers();
+    @(posedge clk);
+    #(period_ns * fraction);
+    rst_n = 1'b0;
+    reset_window = 1;
+    for (int port = 0; port < PORTS; port++)
+      agents[port].allow_slverr();
+    if (with_fabric) begin
+      fabric_reset = 1'b1;
+      master_reset = 1'b1;
+      checkers_clear = 1'b1;
+      u_fabric0.check_ready = 0;
+      u_fabric1.check_ready = 0;
+      abandon_all();
+    end
+    @(posedge clk);
+    sampled = cycle;
+    wait_cycles(3);
+    #(period_ns / 2.0);
+    expect_closed = 1'b1;
+    wait_cycles(4);
+    #(period_ns / 2.0);
+    memory_closed = 1'b1;
+
+    // A configuration read waits at be0 and must be the first access after reset
+    probe = new(8, 0, CONFIG_BASE + 40'(6 * 'h100 + REG_LINE_TIME), 0, 4'd14);
+    probe.data.push_back({96'd0, 32'd12593});
+    agents[8].read_queue.push_front(probe);
+    while (cycle < sampled + low_cycles)
+      @(posedge clk);
+    #(period_ns * (1.0 - fraction));
+    rst_n = 1'b1;
+    @(posedge clk);
+    released = cycle;
+
+    // With the fabric and the masters in reset the drain can only end by its
+    // time-out, so the ports stay closed until then; both leave reset after it
+    if (with_fabric) begin
+      while (cycle < sampled + 4000)
+        @(posedge clk);
+      expect_closed = 1'b0;
+      while (cycle < sampled + 4096 + 40)
+        @(posedge clk);
+      memory_closed = 1'b0;
+      fabric_reset = 1'b0;
+      master_reset = 1'b0;
+      checkers_clear = 1'b0;
+      reset_window = 0;
+      u_fabric0.check_ready = 1;
+      u_fabric1.check_ready = 1;
+      wait_cycles(2);
+      if (!any_port_open())
+        fail($sformatf("ports still closed %0d cycles after rst_n, past the drain time-out", cycle - sampled));
+      note($sformatf("rst_n low at %0d for %0d cycles with the fabric reset too", sampled, low_cycles));
+    end else begin
+      expect_closed = 1'b0;
+
+      // Reopening: never while a burst from before the reset is open, and at
+      // most 8 cycles after rst_n is high and both sides are idle
+      while (reopened < 0 && cycle < sampled + 4096 + 400) begin
+        if (drained < 0 && !old_transfers_open() && u_fabric0.reads.size() + u_fabric0.writes.size() +
+            u_fabric1.reads.size() + u_fabric1.writes.size() == 0) begin
+          drained = cycle;
+          reset_window = 0;
+        end
+        if (any_port_open()) begin
+          reopened = cycle;
+          if (old_transfers_open())
+            fail("a media port opened while bursts from before the reset were still open");
+        end else
+          @(posedge clk);
+      end
+      memory_closed = 1'b0;
+      reset_window = 0;
+      if (reopened < 0)
+        fail($sformatf("ports still closed %0d cycles after rst_n", cycle - sampled));
+      else if (drained >= 0 && reopened > ((drained > released) ? drained : released) + 8)
+        fail($sformatf("ports reopened at %0d, rst_n high from %0d and the drain over at %0d", reopened, released,
+                       drained));
+      note($sformatf("rst_n low at %0d for %0d cycles, drain over by %0d, ports open at %0d", sampled, low_cycles,
+                     drained, reopened));
+    end
+    forget_failed_writes();
+    configuration_reset();
+    wait_done(probe, 2000, "first access after reset");
+  endtask
+
+  task automatic test_reset_core();
+    transfer item;
+    fabric_settings(1, 1, 12, 40);
+    u_fabric0.arready_percent = 85;
+    u_fabric1.wready_percent = 85;
+    for (int port = 0; port < PORTS; port++) begin
+      agents[port].random_reads = agents[port].has_read;
+      agents[port].random_writes = agents[port].has_write;
+      agents[port].max_len = 31;
+      agents[port].early_w = (port % 3 == 0);
+      agents[port].max_reads = 6;
+      agents[port].max_writes = 6;
+    end
+    wait_cycles(600);
+
+    // R9: reset after W beat 20 of a 64-beat burst, with reads outstanding
+    agents[9].random_writes = 0;
+    agents[9].wvalid_percent = 30;
+    item = write_at(9, place(9, 'hE00, 0, 0), 63, 4'd3, 1);
+    while (item.w_beats_sent < 20)
+      @(posedge clk);
+    agents[9].wvalid_percent = 100;
+    agents[9].random_writes = 1;
+    core_reset(0.1, 300, 0);
+    wait_cycles(500);
+
+    // Several offsets within the cycle; short pulses leave the drain to finish
+    // after rst_n has risen
+    core_reset(0.4, 8, 0);
+    wait_cycles(400);
+    core_reset(0.7, 60, 0);
+    wait_cycles(400);
+    core_reset(0.95, 12, 0);
+    wait_cycles(400);
+
+    // The fabric and the media masters reset too: the drain ends by its time-out
+    core_reset(0.55, 100, 1);
+    wait_cycles(600);
+    finish_run(10000);
+  endtask
+
+  // por_n low at a fraction of the cycle, with the fabric and masters reset too
+  task automatic power_reset(input real fraction, input int low_cycles);
+    longint sampled;
+    longint released;
+    longint opened;
+    mark_registers();
+    @(posedge clk);
+    #(period_ns * fraction);
+    por_n = 1'b0;
+    fabric_reset = 1'b1;
+    master_reset = 1'b1;
+    checkers_clear = 1'b1;
+    u_fabric0.check_ready = 0;
+    u_fabric1.check_ready = 0;
+    abandon_all();
+    @(posedge clk);
+    sampled = cycle;
+    wait_cycles(POR_QUIET_CYCLES - 1);
+    #(period_ns / 2.0);
+    expect_quiet = 1'b1;
+    while (cycle < sampled + low_cycles)
+      @(posedge clk);
+    #(period_ns * (1.0 - fraction));
+    expect_quiet = 1'b0;
+    por_n = 1'b1;
+    fabric_reset = 1'b0;
+    master_reset = 1'b0;
+    checkers_clear = 1'b0;
+    @(posedge clk);
+    released = cycle;
+    u_fabric0.check_ready = 1;
+    u_fabric1.check_ready = 1;
+    configuration_reset();
+    while (first_handshake() < 0 && cycle < released + 50)
+      @(posedge clk);
+    opened = first_handshake();
+    if (opened < 0 || opened > released + 8)
+      fail($sformatf("first handshake after por_n at cycle %0d, por_n high from %0d", opened, released));
+    registers_were_reset();
+  endtask
+
+  task automatic test_reset_power();
+    // Power-up with only por_n low and the fabric running: by edge 6 every
+    // memory valid is low, and it stays so until the ports open
+    rst_n = 1'b1;
+    for (int port = 0; port < PORTS; port++) begin
+      agents[port].random_reads = agents[port].has_read;
+      agents[port].random_writes = agents[port].has_write;
+      agents[port].max_len = 31;
+      agents[port].max_reads = 6;
+      agents[port].max_writes = 6;
+    end
+    wait_cycles(POR_QUIET_CYCLES);
+    #(period_ns / 2.0);
+    expect_quiet = 1'b1;
+    checkers_armed = 1'b1;
+    run_masters = 1'b1;
+    wait_cycles(13);
+    #(period_ns * 0.3);
+    expect_quiet = 1'b0;
+    por_n = 1'b1;
+    @(posedge clk);
+    begin
+      longint released = cycle;
+      u_fabric0.check_ready = 1;
+      u_fabric1.check_ready = 1;
+      while (first_handshake() < 0 && cycle < released + 50)
+        @(posedge clk);
+      if (first_handshake() < 0 || first_handshake() > released + 8)
+        fail($sformatf("first handshake after power-up at cycle %0d, por_n high from %0d", first_handshake(),
+                       released));
+    end
+    fabric_settings(1, 1, 12, 40);
+    wait_cycles(1200);
+
+    // Mid-traffic power-on reset of block, fabric and masters, at two offsets
+    power_reset(0.25, 12);
+    if (bist_done || bist_fail)
+      fail("bist_done or bist_fail high after por_n");
+    wait_cycles(1200);
+    power_reset(0.8, 30);
+    wait_cycles(1200);
+    finish_run(10000);
+  endtask
+
+  // MEMORY BIST
+  // One run on an idle block: bist_mode high until bist_done, then the result at
+  // the pins and in the BIST register, and a read served right after.
+  task automatic bist_run(input logic [15:0] macros, input string what);
+    longint start;
+    longint done_at = -1;
+    transfer after;
+    @(posedge clk);
+    bist_mode <= 1'b1;
+    @(posedge clk);
+    start = cycle;
+    wait_cycles(4);
+    if (bist_done)
+      fail($sformatf("%s: bist_done still high from the previous run", what));
+
+    // The run starts behind the bist_mode input register, hence the 4 cycles
+    while (!bist_done && cycle < start + BIST_CYCLE_LIMIT + 4)
+      @(posedge clk);
+    done_at = cycle;
+    if (!bist_done)
+      fail($sformatf("%s: no bist_done %0d cycles after bist_mode", what, done_at - start));
+    if (bist_fail != (macros != 0))
+      fail($sformatf("%s: bist_fail %0d", what, bist_fail));
+    wait_cycles(3);
+    @(posedge clk);
+    bist_mode <= 1'b0;
+    wait_cycles(3);
+    if (!bist_done || bist_fail != (macros != 0))
+      fail($sformatf("%s: result did not hold after bist_mode fell", what));
+    config_check(REG_BIST, {16'd0, macros[15:4], 2'b00, macros != 0, 1'b1}, 32'hFFFF_FFFF);
+    after = read_at(10, place(10, 'hF00, 0, int'(start % 2)), 7, 4'd1);
+    wait_done(after, 2000, "read after the BIST run");
+    note($sformatf("%s: bist_done after %0d cycles", what, done_at - start));
+  endtask
+
+  task automatic test_bist();
+    transfer item;
+    for (int port = 0; port < PORTS; port++)
+      if (agents[port].has_write)
+        item = write_at(port, place(port, 'hF10, 0, port % 2), 63, 4'd0, 1);
+    wait_cycles(2000);
+    drain(3000);
+    bist_run(16'h0000, "clean models");
+    bist_run(16'h0000, "clean models, second run");
+
+    // Traffic resumes without a reset
+    for (int port = 0; port < PORTS; port++) begin
+      agents[port].random_reads = agents[port].has_read;
+      agents[port].random_writes = agents[port].has_write;
+    end
+    wait_cycles(1500);
+    finish_run(10000);
+  endtask
+
+  // One fault at a time in every macro of one kind: rows 64 and up exist only in
+  // the register files, bits 64 and up only in the RAMs.
+  typedef struct {
+    sram_fault_pkg::fault_kind_t kind;
+    int row;
+    int bit_index;
+    int aggressor_row;
+    int aggressor_bit;
+    bit rising;
+    bit value;
+    logic [15:0] macros;
+    string name;
+  } fault_case_t;
+
+  task automatic test_bist_faults();
+    fault_case_t cases[$];
+    cases.push_back('{sram_fault_pkg::FAULT_STUCK_AT_0, 77, 13, 0, 0, 1, 0, 16'h0FF0, "register file stuck-at 0"});
+    cases.push_back('{sram_fault_pkg::FAULT_TRANSITION_UP, 64, 0, 0, 0, 1, 0, 16'h0FF0, "register file rising transition"});
+    cases.push_back('{sram_fault_pkg::FAULT_COUPLING_INVERT, 90, 5, 70, 5, 1, 0, 16'h0FF0,
+                      "register file inverting coupling, aggressor below"});
+    cases.push_back('{sram_fault_pkg::FAULT_COUPLING_FORCE, 66, 9, 120, 9, 0, 1, 16'h0FF0,
+                      "register file idempotent coupling, aggressor above"});
+    cases.push_back('{sram_fault_pkg::FAULT_STUCK_AT_1, 63, 255, 0, 0, 1, 0, 16'hF000, "RAM stuck-at 1"});
+    cases.push_back('{sram_fault_pkg::FAULT_TRANSITION_DOWN, 40, 100, 0, 0, 1, 0, 16'hF000, "RAM falling transition"});
+    cases.push_back('{sram_fault_pkg::FAULT_COUPLING_INVERT, 20, 71, 20, 70, 1, 0, 16'hF000,
+                      "RAM inverting coupling inside one word"});
+    cases.push_back('{sram_fault_pkg::FAULT_COUPLING_FORCE, 50, 90, 10, 90, 1, 0, 16'hF000,
+                      "RAM idempotent coupling, aggressor below"});
+    drain(3000);
+    bist_run(16'h0000, "clean models");
+    foreach (cases[index]) begin
+      sram_fault_pkg::fault_instance = "madeleine_tb.dut";
+      sram_fault_pkg::fault_row = cases[index].row;
+      sram_fault_pkg::fault_bit = cases[index].bit_index;
+      sram_fault_pkg::aggressor_row = cases[index].aggressor_row;
+      sram_fault_pkg::aggressor_bit = cases[index].aggressor_bit;
+      sram_fault_pkg::aggressor_rising = cases[index].rising;
+      sram_fault_pkg::coupling_value = cases[index].value;
+      sram_fault_pkg::fault_hits = 0;
+      sram_fault_pkg::fault_kind = cases[index].kind;
+      bist_run(cases[index].macros, cases[index].name);
+      if (sram_fault_pkg::fault_hits == 0)
+        fail($sformatf("%s: the BIST never excited the fault", cases[index].name));
+      sram_fault_pkg::fault_kind = sram_fault_pkg::FAULT_NONE;
+    end
+    finish_run(10000);
+  endtask
+
+  // TEST RESET AND CONFIGURATION REGISTERS
+  task automatic check_registers();
+    transfer item;
+    int base;
+    int missing[8] = '{'h50, 'h60, 'hB0, 'hF0, 'hC20, 'hD00, 'hFF0, 'hFFF0};
+    for (int port = 0; port < 8; port++) begin
+      base = port * 'h100;
+      config_check(base + REG_CTRL, 32'd1, 32'hFFFF_FFFF);
+      config_check(base + REG_LINE_TIME, 32'd12593, 32'hFFFF_FFFF);
+      config_check(base + REG_DEPTH, 32'd4, 32'hFFFF_FFFF);
+      config_check(base + REG_THRESHOLD, 32'd2000, 32'hFFFF_FFFF);
+      config_check(base + REG_LINE_BYTES, 32'd7680, 32'hFFFF_FFFF);
+      config_check(base + REG_MISSES, 32'd0, 32'hFFFF_FFFF);
+      config_check(base + REG_OCCUPANCY, 32'd0, 32'hFFFF_FFFF);
+    end
+    for (int port = 8; port < 12; port++) begin
+      base = port * 'h100;
+      config_write(base + REG_LINE_TIME, 32'hFFFF_FFFF);
+      config_check(base + REG_CTRL, 32'd0, 32'hFFFF_FFFF);
+      config_check(base + REG_LINE_TIME, 32'd0, 32'hFFFF_FFFF);
+      config_check(base + REG_SLACK, 32'd0, 32'hFFFF_FFFF);
+      config_check(base + REG_OCCUPANCY, 32'd0, 32'hFFFF_FFFF);
+    end
+    config_check(REG_ID, 32'h4D41_5242, 32'hFFFF_FFFF);
+    config_check(REG_BIST, 32'd0, 32'hFFFF_FFFF);
+    foreach (missing[index]) begin
+      config_write(missing[index], 32'hFFFF_FFFF);
+      config_check(missing[index], 32'd0, 32'hFFFF_FFFF);
+    end
+
+    // Field widths, read-only registers and write strobes on disp1
+    config_write('h100 + REG_CTRL, 32'hFFFF_FFFF);
+    config_check('h100 + REG_CTRL, 32'd1, 32'hFFFF_FFFF);
+    config_write('h100 + REG_LINE_TIME, 32'hABCD_1234);
+    config_check('h100 + REG_LINE_TIME, 32'h0000_1234, 32'hFFFF_FFFF);
+    config_write('h100 + REG_DEPTH, 32'hFFFF_FFF7);
+    config_check('h100 + REG_DEPTH, 32'h0000_0007, 32'hFFFF_FFFF);
+    config_write('h100 + REG_THRESHOLD, 32'hFFFF_8001);
+    config_check('h100 + REG_THRESHOLD, 32'h0000_8001, 32'hFFFF_FFFF);
+    config_write('h100 + REG_LINE_BYTES, 32'h0000_1237);
+    config_check('h100 + REG_LINE_BYTES, 32'h0000_1230, 32'hFFFF_FFFF);
+    config_write('h100 + REG_MISSES, 32'h0000_00FF);
+    config_check('h100 + REG_MISSES, 32'd0, 32'hFFFF_FFFF);
+    config_write(REG_ID, 32'd0);
+    config_check(REG_ID, 32'h4D41_5242, 32'hFFFF_FFFF);
+    item = new(8, 1, CONFIG_BASE + 40'('h100 + REG_LINE_TIME), 0, 4'd1);
+    item.data.push_back({96'd0, 32'h0000_5678});
+    item.strobe.push_back(16'h0001);
+    agents[8].write_queue.push_back(item);
+    wait_done(item, 2000, "configuration write with one strobe");
+    config_check('h100 + REG_LINE_TIME, 32'h0000_1278, 32'hFFFF_FFFF);
+
+    // Bursts: each beat is the register at its own beat address
+    item = new(8, 1, CONFIG_BASE + 40'('h200 + REG_LINE_TIME), 2, 4'd2);
+    item.data = '{{96'd0, 32'd3000}, {96'd0, 32'd9}, {96'd0, 32'hFFFF_FC18}};
+    item.strobe = '{16'hFFFF, 16'hFFFF, 16'hFFFF};
+    agents[8].write_queue.push_back(item);
+    wait_done(item, 2000, "configuration burst write");
+    item = new(8, 0, CONFIG_BASE + 40'('h200 + REG_CTRL), 4, 4'd3);
+    item.data = '{{96'd0, 32'd1}, {96'd0, 32'd3000}, {96'd0, 32'd9}, {96'd0, 32'h0000_FC18}, {96'd0, 32'd7680}};
+    agents[8].read_queue.push_back(item);
+    wait_done(item, 2000, "configuration burst read");
+  endtask
+
+  task automatic pulse_test_reset(input real offset, input int high_cycles);
+    @(posedge test_clk);
+    #(offset);
+    test_rst_n = 1'b1;
+    repeat (high_cycles)
+      @(posedge test_clk);
+    #(offset);
+    test_rst_n = 1'b0;
+    repeat (10)
+      @(posedge test_clk);
+  endtask
+
+  task automatic test_test_reset();
+    transfer item;
+    real offsets[4] = '{0.2, 0.9, 1.4, 2.3};
+
+    // test_rst_n in func mode during traffic: no effect at any port
+    config_write(2 * 'h100 + REG_LINE_TIME, 32'd4321);
+    for (int port = 0; port < PORTS; port++) begin
+      agents[port].random_reads = agents[port].has_read;
+      agents[port].random_writes = agents[port].has_write;
+      agents[port].max_reads = 4;
+      agents[port].max_writes = 4;
+    end
+    foreach (offsets[index])
+      pulse_test_reset(offsets[index], 4 * (index + 2) - 2);
+    config_check(2 * 'h100 + REG_LINE_TIME, 32'd4321, 32'hFFFF_FFFF);
+    drain(5000);
+
+    // and in bist mode
+    fork
+      bist_run(16'h0000, "BIST with test_rst_n pulses");
+      begin
+        wait_cycles(100);
+        foreach (offsets[index])
+          pulse_test_reset(offsets[index], 4 * (index + 1) - 2);
+      end
+    join
+
+    // The test protocol: shift and capture sets with test_rst_n edges at several
+    // offsets from test_clk, then back to func through por_n. Scan is stitched in
+    // layout, so scan_out stays 0 here and the shift counts are checked in the
+    // netlist scan simulation.
+    run_masters = 1'b0;
+    checkers_armed = 1'b0;
+    fabric_reset = 1'b1;
+    u_fabric0.check_ready = 0;
+    u_fabric1.check_ready = 0;
+    repeat (10)
+      @(posedge test_clk);
+    clk_hold = 1'b1;
+    repeat (2)
+      @(posedge test_clk);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    scan_in = {$urandom, $urandom};
+    repeat (4)
+      @(posedge test_clk);
+    clk_hold = 1'b0;
+    foreach (offsets[index]) begin
+      pulse_test_reset(offsets[index], 4 * 5 - 2);
+      if (scan_out != 0)
+        fail("scan_out not 0 in the RTL");
+      scan_in = {$urandom, $urandom};
+    end
+    scan_en = 1'b0;
+    repeat (4)
+      @(posedge test_clk);
+    pulse_test_reset(offsets[1], 2);
+    scan_en = 1'b1;
+    repeat (4)
+      @(posedge test_clk);
+    pulse_test_reset(offsets[2], 4 * 3 - 2);
+    clk_hold = 1'b1;
+    repeat (2)
+      @(posedge test_clk);
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    repeat (4)
+      @(posedge test_clk);
+    clk_hold = 1'b0;
+    por_n = 1'b0;
+    wait_cycles(16);
+    por_n = 1'b1;
+    fabric_reset = 1'b0;
+    checkers_clear = 1'b1;
+    @(posedge clk);
+    checkers_clear = 1'b0;
+    checkers_armed = 1'b1;
+    run_masters = 1'b1;
+    u_fabric0.check_ready = 1;
+    u_fabric1.check_ready = 1;
+    configuration_reset();
+    wait_cycles(10);
+
+    // Configuration registers after por_n, then traffic
+    check_registers();
+    for (int port = 0; port < PORTS; port++) begin
+      agents[port].random_reads = agents[port].has_read;
+      agents[port].random_writes = agents[port].has_write;
+    end
+    wait_cycles(1500);
+    finish_run(10000);
+  endtask
+
+  // RUN SELECTION
+  // Each run is its own process, which keeps the generated code of one run apart
+  // from the others.
+  string test_name = "workload";
+  logic started = 1'b0;
+
+  initial begin
+    int seed;
+    create_agents();
+    configuration_reset();
+    void'($value$plusargs("errors=%d", report_limit));
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    void'($value$plusargs("test=%s", test_name));
+    note($sformatf("run %s, clock period %0.3f ns", test_name, period_ns));
+    if (test_name != "reset_power")
+      power_on();
+    started = 1'b1;
+    if (!(test_name inside {"workload", "read_full", "write_full", "latency_preempt", "bursts", "ordering", "slack",
+                            "reset_core", "reset_power", "bist", "bist_faults", "test_reset"})) begin
+      fail($sformatf("no run named %s", test_name));
+      finish_run(0);
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "workload")
+      test_workload();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "read_full")
+      test_read_full();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "write_full")
+      test_write_full();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "latency_preempt")
+      test_latency_preempt();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "bursts")
+      test_bursts();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "ordering")
+      test_ordering();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "slack")
+      test_slack();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_core")
+      test_reset_core();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_power")
+      test_reset_power();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "bist")
+      test_bist();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "bist_faults")
+      test_bist_faults();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "test_reset")
+      test_test_reset();
+  end
+
+endmodule
