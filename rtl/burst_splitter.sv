@@ -1,4 +1,4 @@
-// AXI address input register and splitter of port bursts into memory bursts.
+// AXI address input slice and splitter of port bursts into memory bursts.
 module burst_splitter import madeleine_pkg::*; #(
   parameter bit CONFIG_WINDOW = 1'b0
 ) (
@@ -10,10 +10,9 @@ module burst_splitter import madeleine_pkg::*; #(
   input  logic [39:0] axaddr,
   input  logic [3:0]  axid,
   input  logic [7:0]  axlen,
-  output logic        accepted,            // address handshake at the pin in this cycle
+  output logic        accepted,            // an address was accepted at the previous edge
   output logic        piece_valid,
   input  logic        piece_take,
-  input  logic        room_next,           // the queue takes a push in the next cycle whatever it pops
   output logic [39:5] piece_addr,
   output logic        piece_start_half,
   output logic [4:0]  piece_halves,
@@ -25,84 +24,93 @@ module burst_splitter import madeleine_pkg::*; #(
   output logic        busy
 );
 
-  // INPUT REGISTER
-  // The input register holds the rest of the port burst and steps through its memory bursts in place.
+  // PIN SLICE
+  // An accepted address goes to the burst register when it is free and to the skid register otherwise.
+  // The ready pin is the registered emptiness of the skid register.
   logic        ready_q;
+  logic        accepted_q;
+  logic        handshake;
+  logic        skid_valid;
+  logic        skid_valid_next;
+  logic [39:4] skid_addr;
+  logic [7:0]  skid_len;
+  logic [3:0]  skid_id;
+
+  // BURST REGISTER
+  // It holds the rest of the port burst and steps through its memory bursts in place.
   logic        burst_valid;
   logic [39:4] burst_addr;                 // first port beat of the current memory burst
-  logic [8:0]  burst_left;                 // port beats left, the current memory burst included
+  logic [7:0]  burst_left_m1;              // port beats left less one, the current memory burst included
   logic [3:0]  burst_id;
+  logic        burst_free;
+  logic        advance;
 
   // CURRENT MEMORY BURST
   logic [3:0]  offset;
-  logic [4:0]  room_in_block;
   logic        fits;
   logic [3:0]  end_beat;
-  logic [4:0]  halves;
-  logic [8:0]  left_after;
+  logic [7:0]  left_after_m1;
 
   assign offset = burst_addr[7:4];
-  assign room_in_block = 5'd16 - {1'b0, offset};
-  assign fits = burst_left <= {4'd0, room_in_block};
-  assign halves = fits ? burst_left[4:0] : room_in_block;
-  assign end_beat = fits ? (offset + burst_left[3:0] - 4'd1) : 4'd15;
-  assign left_after = burst_left - {4'd0, room_in_block};
+  assign fits = (burst_left_m1[7:4] == 4'd0) & (burst_left_m1[3:0] <= ~offset);
+  assign end_beat = fits ? (offset + burst_left_m1[3:0]) : 4'd15;
+  assign left_after_m1 = burst_left_m1 + {4'd0, offset} - 8'd16;
 
-  // NEXT STATE
-  logic        advance;
-  logic        valid_next;
-  logic        last_next;
-  logic        pin_fits;
-
-  assign accepted = axvalid & ready_q;
-  assign axready = ready_q;
+  // SLICE CONTROL
+  assign handshake = axvalid & ready_q;
+  assign burst_free = ~burst_valid | (piece_take & fits);
   assign advance = piece_take & ~fits;
-  assign valid_next = accepted | (burst_valid & ~(piece_take & fits));
-  assign pin_fits = (axlen[7:4] == 4'd0) & ({1'b0, axaddr[7:4]} + {1'b0, axlen[3:0]} <= 5'd15);
-
-  always_comb begin
-    if (accepted) begin
-      last_next = pin_fits;
-    end else if (advance) begin
-      last_next = left_after <= 9'd16;
-    end else begin
-      last_next = fits;
-    end
-  end
+  assign skid_valid_next = (skid_valid | handshake) & ~burst_free;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      burst_valid <= 1'b0;
       ready_q <= 1'b0;
+      accepted_q <= 1'b0;
+      skid_valid <= 1'b0;
+      burst_valid <= 1'b0;
     end else begin
-      burst_valid <= valid_next;
-      ready_q <= ~port_close & (~valid_next | (last_next & room_next));
+      ready_q <= ~port_close & ~skid_valid_next;
+      accepted_q <= handshake;
+      skid_valid <= skid_valid_next;
+      burst_valid <= ~burst_free | skid_valid | handshake;
+    end
+  end
+
+  // The data registers load whenever they are free, with or without a handshake, so that the valid pin
+  // drives only the valid and ready registers and never the select of a wide multiplexer.
+  always_ff @(posedge clk) begin
+    if (~skid_valid) begin
+      skid_addr <= axaddr[39:4];
+      skid_len <= axlen;
+      skid_id <= axid;
     end
   end
 
   // AXI forbids a burst across 4 KB, so the block number wraps inside its page.
   always_ff @(posedge clk) begin
-    if (accepted) begin
-      burst_addr <= axaddr[39:4];
-      burst_left <= {1'b0, axlen} + 9'd1;
-      burst_id <= axid;
+    if (burst_free) begin
+      burst_addr <= skid_valid ? skid_addr : axaddr[39:4];
+      burst_left_m1 <= skid_valid ? skid_len : axlen;
+      burst_id <= skid_valid ? skid_id : axid;
     end else if (advance) begin
       burst_addr[11:8] <= burst_addr[11:8] + 4'd1;
       burst_addr[7:4] <= 4'd0;
-      burst_left <= left_after;
+      burst_left_m1 <= left_after_m1;
     end
   end
 
   // OUTPUTS
+  assign axready = ready_q;
+  assign accepted = accepted_q;
   assign piece_valid = burst_valid;
   assign piece_addr = burst_addr[39:5];
   assign piece_start_half = burst_addr[4];
-  assign piece_halves = halves;
+  assign piece_halves = {1'b0, fits ? burst_left_m1[3:0] : ~offset} + 5'd1;
   assign piece_beats_m1 = end_beat[3:1] - offset[3:1];
   assign piece_last = fits;
   assign piece_id = burst_id;
   assign piece_channel = ^burst_addr[19:12];
   assign piece_window = CONFIG_WINDOW & (burst_addr[39:16] == CONFIG_BASE[39:16]);
-  assign busy = burst_valid;
+  assign busy = burst_valid | skid_valid;
 
 endmodule

@@ -16,7 +16,7 @@ module channel_arbiter
   output logic [PORTS-1:0]        grant
 );
 
-  localparam int AR_ENTRIES = 5;                  // AR queue of channel_issue plus its pin register
+  localparam int AR_ENTRIES = 6;                  // AR queue of channel_issue plus its pin slice
 
   // HEAD OR NEXT
   logic [PORTS-1:0] won_last;
@@ -34,12 +34,15 @@ module channel_arbiter
   logic tag_ok;
   logic tag_best_effort_ok;
   logic slot_ok;
+  logic slot_best_effort_ok;
   logic ar_ok;
   logic [PORTS-1:0] competes;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      if (request[p].write) begin
+      if (request[p].write & request[p].best_effort) begin
+        competes[p] = request[p].valid & (request[p].channel == CHANNEL[0]) & slot_best_effort_ok;
+      end else if (request[p].write) begin
         competes[p] = request[p].valid & (request[p].channel == CHANNEL[0]) & slot_ok;
       end else if (request[p].best_effort) begin
         competes[p] = request[p].valid & (request[p].channel == CHANNEL[0]) & tag_best_effort_ok & ar_ok;
@@ -108,8 +111,9 @@ module channel_arbiter
   end
 
   // RESOURCE COUNTERS
-  // A grant is counted one cycle after it is made, so every eligibility flag keeps one
-  // tag, slot or AR entry back for the grant that is being decided meanwhile.
+  // The counters and their thresholds are registered, so they miss the grant decided in the
+  // cycle before. Each threshold is kept for two cases, and the registered kind of that
+  // grant picks one, which counts every grant in flight exactly.
   logic read_granted;
   logic write_granted;
   logic [4:0] free_tags;
@@ -118,13 +122,29 @@ module channel_arbiter
   logic [4:0] free_slots_next;
   logic [2:0] ar_used;
   logic [2:0] ar_used_next;
+  logic [1:0] tags_ok_after;                      // one tag left for a real-time read, without and with a read granted
+  logic [1:0] tags_best_effort_ok_after;
+  logic [1:0] slots_ok_after;
+  logic [1:0] slots_best_effort_ok_after;
+  logic wins_read;
+  logic wins_write;
 
   always_comb begin
-    read_granted = 1'b0;
-    write_granted = 1'b0;
+    wins_read = 1'b0;
+    wins_write = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
-      read_granted = read_granted | (grant[p] & ~req_head[p].write);
-      write_granted = write_granted | (grant[p] & req_head[p].write);
+      wins_read = wins_read | (wins[p] & ~request[p].write);
+      wins_write = wins_write | (wins[p] & request[p].write);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_granted <= 1'b0;
+      write_granted <= 1'b0;
+    end else begin
+      read_granted <= wins_read;
+      write_granted <= wins_write;
     end
   end
 
@@ -137,19 +157,30 @@ module channel_arbiter
       free_tags <= 5'(TAGS);
       free_slots <= 5'(SLOTS);
       ar_used <= '0;
-      tag_ok <= 1'b0;
-      tag_best_effort_ok <= 1'b0;
-      slot_ok <= 1'b0;
+      tags_ok_after <= '0;
+      tags_best_effort_ok_after <= '0;
+      slots_ok_after <= '0;
+      slots_best_effort_ok_after <= '0;
       ar_ok <= 1'b0;
     end else begin
       free_tags <= free_tags_next;
       free_slots <= free_slots_next;
       ar_used <= ar_used_next;
-      tag_ok <= ~drain & (free_tags_next >= 5'd2);
-      tag_best_effort_ok <= ~drain & (free_tags_next >= 5'(RESERVED_TAGS + 2));
-      slot_ok <= ~drain & (free_slots_next >= 5'd2);
+      tags_ok_after[0] <= ~drain & (free_tags_next >= 5'd1);
+      tags_ok_after[1] <= ~drain & (free_tags_next >= 5'd2);
+      tags_best_effort_ok_after[0] <= ~drain & (free_tags_next >= 5'(RESERVED_TAGS + 1));
+      tags_best_effort_ok_after[1] <= ~drain & (free_tags_next >= 5'(RESERVED_TAGS + 2));
+      slots_ok_after[0] <= ~drain & (free_slots_next >= 5'd1);
+      slots_ok_after[1] <= ~drain & (free_slots_next >= 5'd2);
+      slots_best_effort_ok_after[0] <= ~drain & (free_slots_next >= 5'(RESERVED_SLOTS + 1));
+      slots_best_effort_ok_after[1] <= ~drain & (free_slots_next >= 5'(RESERVED_SLOTS + 2));
       ar_ok <= ~drain & (ar_used_next <= 3'(AR_ENTRIES - 2));
     end
   end
+
+  assign tag_ok = tags_ok_after[read_granted];
+  assign tag_best_effort_ok = tags_best_effort_ok_after[read_granted];
+  assign slot_ok = slots_ok_after[write_granted];
+  assign slot_best_effort_ok = slots_best_effort_ok_after[write_granted];
 
 endmodule

@@ -11,7 +11,8 @@ module channel_issue
   output alloc_t                  alloc,
   output tag_write_t              tag_write,
   output slot_write_t             slot_write,
-  output logic                    ar_pop,
+  output logic                    ar_pop,         // AR accepted at the memory port, one cycle late
+  input  logic                    memory_hold,    // power-on or core reset: memory valids low
   output logic                    mem_arvalid,
   input  logic                    mem_arready,
   output logic [39:0]             mem_araddr,
@@ -115,6 +116,8 @@ module channel_issue
       slot_write.id <= selected.id;
       slot_write.beats_m1 <= selected.beats_m1;
       slot_write.addr <= selected.addr;
+      slot_write.start_half <= selected.start_half;
+      slot_write.halves <= selected.halves;
     end
   end
 
@@ -133,7 +136,6 @@ module channel_issue
   logic [1:0] queue_write;
   logic [2:0] queue_count;
   logic pin_valid;
-  logic pin_load;
   logic queue_push;
   logic queue_pop;
 
@@ -148,9 +150,20 @@ module channel_issue
     end
   end
 
-  assign pin_load = ~pin_valid | mem_arready;
-  assign queue_pop = pin_load & (queue_count != 3'd0);
-  assign queue_push = take_tag & ~(pin_load & (queue_count == 3'd0));
+  // The queue feeds the pin slice whenever its skid register is empty, so arready reaches
+  // no further than the slice's own load enables.
+  logic slice_ready;
+  logic slice_push;
+  logic pin_load;
+  logic skid_valid;
+  read_address_t slice_in;
+  read_address_t skid;
+
+  assign slice_ready = ~skid_valid;
+  assign slice_push = slice_ready & ((queue_count != 3'd0) | take_tag);
+  assign slice_in = (queue_count != 3'd0) ? queue_head : incoming;
+  assign queue_pop = slice_ready & (queue_count != 3'd0);
+  assign queue_push = take_tag & ~(slice_ready & (queue_count == 3'd0));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -176,18 +189,29 @@ module channel_issue
     end
   end
 
-  // AR PIN REGISTER
+  // AR PIN SLICE
+  // Output register and skid register. The hold from the reset control clears both valids,
+  // so no AR leaves before the core has been reset.
+  assign pin_load = ~pin_valid | mem_arready;
+
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset | memory_hold) begin
       pin_valid <= 1'b0;
+      skid_valid <= 1'b0;
     end else if (pin_load) begin
-      pin_valid <= (queue_count != 3'd0) | take_tag;
+      pin_valid <= skid_valid | slice_push;
+      skid_valid <= 1'b0;
+    end else if (slice_push) begin
+      skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pin_load) begin
-      pin <= (queue_count != 3'd0) ? queue_head : incoming;
+      pin <= skid_valid ? skid : slice_in;
+    end
+    if (slice_push) begin
+      skid <= slice_in;
     end
   end
 
@@ -197,13 +221,14 @@ module channel_issue
   assign mem_arlen = {5'd0, pin.beats_m1};
   assign mem_arsize = 3'd5;
   assign mem_arburst = 2'b01;
-  assign ar_pop = pin_valid & mem_arready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      ar_pop <= 1'b0;
       busy <= 1'b0;
     end else begin
-      busy <= pin_valid | (queue_count != 3'd0) | take_tag;
+      ar_pop <= pin_valid & mem_arready;
+      busy <= pin_valid | skid_valid | (queue_count != 3'd0) | take_tag;
     end
   end
 

@@ -53,7 +53,9 @@ module config_regs (
   end
 
   // REAL-TIME PORT REGISTERS
-  logic [7:0] port_hit;
+  // LINE_BYTES keeps bits 15 to 4 only, so bits 3 to 0 read 0.
+  logic [7:0]       port_hit;
+  logic [7:0][11:0] line_units;
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
@@ -69,7 +71,7 @@ module config_regs (
         line_time[p] <= 16'd12593;
         depth[p] <= 4'd4;
         threshold[p] <= 16'd2000;
-        line_bytes[p] <= 16'd7680;
+        line_units[p] <= 12'd480;
       end else begin
         port_rearm[p] <= port_hit[p] & write_q & (register_q == 4'h0) & data_q[1];
         if (port_hit[p] & write_q) begin
@@ -78,12 +80,16 @@ module config_regs (
             4'h1: line_time[p] <= data_q[15:0];
             4'h2: depth[p] <= data_q[3:0];
             4'h3: threshold[p] <= data_q[15:0];
-            4'h4: line_bytes[p] <= data_q[15:0];
+            4'h4: line_units[p] <= data_q[15:4];
             default: ;
           endcase
         end
       end
     end
+  end
+
+  for (genvar p = 0; p < 8; p++) begin : g_line_bytes
+    assign line_bytes[p] = {line_units[p], 4'd0};
   end
 
   // READ DATA
@@ -98,7 +104,7 @@ module config_regs (
         4'h1: port_value[p] = {16'd0, line_time[p]};
         4'h2: port_value[p] = {28'd0, depth[p]};
         4'h3: port_value[p] = {16'd0, threshold[p]};
-        4'h4: port_value[p] = {16'd0, line_bytes[p]};
+        4'h4: port_value[p] = {16'd0, line_units[p], 4'd0};
         4'h8: port_value[p] = {16'd0, slack[p]};
         4'h9: port_value[p] = {16'd0, misses[p]};
         4'hA: port_value[p] = {24'd0, occupancy[p]};

@@ -11,7 +11,11 @@ module fill_lane
   input  logic [4:0]              claim_end,          // start_half + halves
   input  logic                    claim_best_effort,
   input  logic                    stop,               // preempted: save the running burst
+  input  logic                    drop_next,          // the queued burst moves to the other lane
   input  w_beat_t                 bus,                // W beat of the port that fill_sel selects
+  input  logic [WRITE_PORTS-1:0]  beat_valid,         // W beat valid of every write port
+  input  logic [WRITE_PORTS-1:0]  beat_all,           // every strobe of the port's W beat set
+  input  logic [WRITE_PORTS-1:0]  beat_none,          // no strobe of the port's W beat set
   output logic [WRITE_PORTS-1:0]  fill_sel,
   input  logic [1:0]              buffer_written,     // holding register written to the RAM this cycle
   output logic [1:0]              buffer_pending,
@@ -35,7 +39,13 @@ module fill_lane
   output logic [3:0]              complete_slot,
   output logic                    running_valid,
   output logic                    running_best_effort,
+  output logic [2:0]              running_port,
+  output logic [3:0]              running_slot,
   output logic                    next_valid,
+  output logic [3:0]              next_slot,
+  output logic [4:0]              next_start,
+  output logic [4:0]              next_end,
+  output logic                    next_best_effort,
   output logic                    stopped_valid,
   output logic [2:0][2:0]         context_port,       // running, next, stopped
   output logic [2:0]              context_valid
@@ -62,7 +72,13 @@ module fill_lane
 
   assign running_valid = running.valid;
   assign running_best_effort = running.best_effort;
+  assign running_port = running.port;
+  assign running_slot = running.slot;
   assign next_valid = next.valid;
+  assign next_slot = next.slot;
+  assign next_start = next.position;
+  assign next_end = next.end_half;
+  assign next_best_effort = next.best_effort;
   assign stopped_valid = stopped.valid;
   assign context_port = {stopped.port, next.port, running.port};
   assign context_valid = {stopped.valid, next.valid, running.valid};
@@ -77,9 +93,13 @@ module fill_lane
   logic row_done;
   logic burst_done;
 
-  assign take = (|fill_sel) & bus.valid;
-  assign strobe_all = &bus.strb;
-  assign strobe_none = ~(|bus.strb);
+  // The fill select drives the wide W bus, so a copy of it decides the take and the strobe
+  // kind from flags of every port, which keeps that fan-out off the lane's own loop.
+  logic [WRITE_PORTS-1:0] take_sel;
+
+  assign take = |(take_sel & beat_valid);
+  assign strobe_all = |(take_sel & beat_all);
+  assign strobe_none = |(take_sel & beat_none);
   assign take_partial = take & ~strobe_all & ~strobe_none;
   assign free_group = group_busy[0];
   assign position_next = running.position + 5'd1;
@@ -163,6 +183,7 @@ module fill_lane
   fill_context_t advanced;
   fill_context_t claimed;
   fill_context_t running_next;
+  fill_context_t next_kept;
   fill_context_t next_next;
   fill_context_t stopped_next;
   logic [1:0] spare;
@@ -191,15 +212,16 @@ module fill_lane
     claimed.final_half = claim_start + 5'd1 == claim_end;
     claimed.best_effort = claim_best_effort;
 
+    next_kept = drop_next ? '0 : next;
     running_next = advanced;
-    next_next = next;
+    next_next = next_kept;
     stopped_next = stopped;
     if (burst_done) begin
       if (stopped.valid) begin
         running_next = stopped;
         stopped_next = '0;
       end else begin
-        running_next = next;
+        running_next = next_kept;
         next_next = '0;
       end
     end
@@ -238,17 +260,20 @@ module fill_lane
       next <= '0;
       stopped <= '0;
       fill_sel <= '0;
+      take_sel <= '0;
     end else if (stop) begin
       running <= '0;
       next <= '0;
       stopped <= stopping;
       fill_sel <= '0;
+      take_sel <= '0;
     end else begin
       running <= running_next;
       next <= next_next;
       stopped <= stopped_next;
       for (int i = 0; i < WRITE_PORTS; i++) begin
         fill_sel[i] <= running_next.valid & running_next.has_buffer & group_ready & (running_next.port == 3'(i));
+        take_sel[i] <= running_next.valid & running_next.has_buffer & group_ready & (running_next.port == 3'(i));
       end
     end
   end

@@ -3,7 +3,7 @@ module madeleine_arb
   import madeleine_pkg::*;
 #(
   parameter int QUEUE_DEPTH = 4,
-  parameter int SCAN_CHAINS = 64
+  parameter int SCAN_CHAINS = 128
 ) (
   // CLOCKS, RESETS AND TEST
   input  logic                   clk,
@@ -412,11 +412,6 @@ module madeleine_arb
   release_t [1:0][1:0] tag_release;    // channel, lane
   release_t [1:0] slot_release;
   logic [1:0] ar_pop;
-  logic [1:0] channel_arvalid;
-  logic [1:0] channel_awvalid;
-  logic [1:0] channel_wvalid;
-  logic [1:0] channel_rready;
-  logic [1:0] channel_bready;
 
   // CONFIGURATION AND STATUS
   // Real-time port index: disp0 to disp3, then cam0 to cam3.
@@ -1096,7 +1091,8 @@ module madeleine_arb
     .tag_write(tag_write[0]),
     .slot_write(slot_write[0]),
     .ar_pop(ar_pop[0]),
-    .mem_arvalid(channel_arvalid[0]),
+    .memory_hold(memory_hold),
+    .mem_arvalid(mem0_arvalid),
     .mem_arready(mem0_arready),
     .mem_araddr(mem0_araddr),
     .mem_arid(mem0_arid),
@@ -1112,9 +1108,14 @@ module madeleine_arb
     .clk(clk_group[1]),
     .reset(core_reset_q[1]),
     .tag_write(tag_write[0]),
+    .other_read_valid(tag_write[1].valid),
+    .other_read_port(tag_write[1].port),
+    .other_read_tag(tag_write[1].tag),
+    .other_release(tag_release[1]),
     .tag_release(tag_release[0]),
+    .memory_hold(memory_hold),
     .mem_rvalid(mem0_rvalid),
-    .mem_rready(channel_rready[0]),
+    .mem_rready(mem0_rready),
     .mem_rdata(mem0_rdata),
     .mem_rid(mem0_rid),
     .mem_rresp(mem0_rresp),
@@ -1142,6 +1143,9 @@ module madeleine_arb
     .reset(core_reset_q[1]),
     .drain(drain),
     .slot_write(slot_write[0]),
+    .other_write_valid(slot_write[1].valid),
+    .other_write_port(slot_write[1].port),
+    .memory_hold(memory_hold),
     .slot_release(slot_release[0]),
     .w_head(w_head),
     .w_beat(w_beat),
@@ -1149,20 +1153,20 @@ module madeleine_arb
     .write_slack(slack[7:4]),
     .write_threshold(threshold[7:4]),
     .write_enable(port_enable[7:4]),
-    .mem_awvalid(channel_awvalid[0]),
+    .mem_awvalid(mem0_awvalid),
     .mem_awready(mem0_awready),
     .mem_awaddr(mem0_awaddr),
     .mem_awid(mem0_awid),
     .mem_awlen(mem0_awlen),
     .mem_awsize(mem0_awsize),
     .mem_awburst(mem0_awburst),
-    .mem_wvalid(channel_wvalid[0]),
+    .mem_wvalid(mem0_wvalid),
     .mem_wready(mem0_wready),
     .mem_wdata(mem0_wdata),
     .mem_wstrb(mem0_wstrb),
     .mem_wlast(mem0_wlast),
     .mem_bvalid(mem0_bvalid),
-    .mem_bready(channel_bready[0]),
+    .mem_bready(mem0_bready),
     .mem_bid(mem0_bid),
     .mem_bresp(mem0_bresp),
     .bresp(channel_b[0]),
@@ -1174,13 +1178,6 @@ module madeleine_arb
     .bist_ram_write_data(bist_ram_write_data),
     .bist_ram_read_data(bist_ram_read_data[0])
   );
-
-  // Every memory-port valid and ready is held low from power-on and through the core reset.
-  assign mem0_arvalid = channel_arvalid[0] & ~memory_hold;
-  assign mem0_awvalid = channel_awvalid[0] & ~memory_hold;
-  assign mem0_wvalid = channel_wvalid[0] & ~memory_hold;
-  assign mem0_rready = channel_rready[0] & ~memory_hold;
-  assign mem0_bready = channel_bready[0] & ~memory_hold;
 
   // CHANNEL 1
   channel_arbiter #(
@@ -1209,7 +1206,8 @@ module madeleine_arb
     .tag_write(tag_write[1]),
     .slot_write(slot_write[1]),
     .ar_pop(ar_pop[1]),
-    .mem_arvalid(channel_arvalid[1]),
+    .memory_hold(memory_hold),
+    .mem_arvalid(mem1_arvalid),
     .mem_arready(mem1_arready),
     .mem_araddr(mem1_araddr),
     .mem_arid(mem1_arid),
@@ -1225,9 +1223,14 @@ module madeleine_arb
     .clk(clk_group[2]),
     .reset(core_reset_q[2]),
     .tag_write(tag_write[1]),
+    .other_read_valid(tag_write[0].valid),
+    .other_read_port(tag_write[0].port),
+    .other_read_tag(tag_write[0].tag),
+    .other_release(tag_release[0]),
     .tag_release(tag_release[1]),
+    .memory_hold(memory_hold),
     .mem_rvalid(mem1_rvalid),
-    .mem_rready(channel_rready[1]),
+    .mem_rready(mem1_rready),
     .mem_rdata(mem1_rdata),
     .mem_rid(mem1_rid),
     .mem_rresp(mem1_rresp),
@@ -1255,6 +1258,9 @@ module madeleine_arb
     .reset(core_reset_q[2]),
     .drain(drain),
     .slot_write(slot_write[1]),
+    .other_write_valid(slot_write[0].valid),
+    .other_write_port(slot_write[0].port),
+    .memory_hold(memory_hold),
     .slot_release(slot_release[1]),
     .w_head(w_head),
     .w_beat(w_beat),
@@ -1262,20 +1268,20 @@ module madeleine_arb
     .write_slack(slack[7:4]),
     .write_threshold(threshold[7:4]),
     .write_enable(port_enable[7:4]),
-    .mem_awvalid(channel_awvalid[1]),
+    .mem_awvalid(mem1_awvalid),
     .mem_awready(mem1_awready),
     .mem_awaddr(mem1_awaddr),
     .mem_awid(mem1_awid),
     .mem_awlen(mem1_awlen),
     .mem_awsize(mem1_awsize),
     .mem_awburst(mem1_awburst),
-    .mem_wvalid(channel_wvalid[1]),
+    .mem_wvalid(mem1_wvalid),
     .mem_wready(mem1_wready),
     .mem_wdata(mem1_wdata),
     .mem_wstrb(mem1_wstrb),
     .mem_wlast(mem1_wlast),
     .mem_bvalid(mem1_bvalid),
-    .mem_bready(channel_bready[1]),
+    .mem_bready(mem1_bready),
     .mem_bid(mem1_bid),
     .mem_bresp(mem1_bresp),
     .bresp(channel_b[1]),
@@ -1287,13 +1293,6 @@ module madeleine_arb
     .bist_ram_write_data(bist_ram_write_data),
     .bist_ram_read_data(bist_ram_read_data[1])
   );
-
-  // Every memory-port valid and ready is held low from power-on and through the core reset.
-  assign mem1_arvalid = channel_arvalid[1] & ~memory_hold;
-  assign mem1_awvalid = channel_awvalid[1] & ~memory_hold;
-  assign mem1_wvalid = channel_wvalid[1] & ~memory_hold;
-  assign mem1_rready = channel_rready[1] & ~memory_hold;
-  assign mem1_bready = channel_bready[1] & ~memory_hold;
 
   // RESPONSE CROSSBAR
   response_crossbar u_response_crossbar (

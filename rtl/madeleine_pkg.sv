@@ -5,18 +5,12 @@ package madeleine_pkg;
   localparam int PORTS = 12;
   localparam int READ_PORTS = 8;
   localparam int WRITE_PORTS = 8;
-  localparam int CHANNELS = 2;
-  localparam int PORT_DATA = 128;
-  localparam int MEM_DATA = 256;
-  localparam int ADDR_WIDTH = 40;
-  localparam int ID_WIDTH = 4;
-  localparam int MEM_ID_WIDTH = 8;
 
   // BUFFERS
   localparam int TAGS = 16;          // reorder tags per channel
   localparam int SLOTS = 16;         // write-buffer slots per channel
-  localparam int BEATS_PER_SLOT = 8;
   localparam int RESERVED_TAGS = 2;  // held back from best-effort reads
+  localparam int RESERVED_SLOTS = 2; // held back from best-effort writes
   localparam int RESPONSE_FIFO_DEPTH = 8;
   localparam int WRITE_FIFO_DEPTH = 8;
   localparam int R_BUFFER_DEPTH = 8;
@@ -129,6 +123,8 @@ package madeleine_pkg;
     logic [3:0]  id;
     logic [2:0]  beats_m1;
     logic [39:5] addr;
+    logic        start_half;
+    logic [4:0]  halves;
   } slot_write_t;
 
   // Tag or slot handed back to its free list

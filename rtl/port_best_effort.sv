@@ -79,7 +79,6 @@ module port_best_effort import madeleine_pkg::*; #(
   logic                   read_split_busy;
   logic                   read_pop;
   logic                   read_full;
-  logic                   read_full_next;
   logic                   read_head_valid;
   logic                   read_next_valid;
   logic                   read_head_valid_next;
@@ -104,7 +103,6 @@ module port_best_effort import madeleine_pkg::*; #(
     .accepted(read_accepted),
     .piece_valid(read_piece_valid),
     .piece_take(read_piece_take),
-    .room_next(~read_full_next),
     .piece_addr(read_piece.addr),
     .piece_start_half(read_piece.start_half),
     .piece_halves(read_piece.halves),
@@ -138,7 +136,6 @@ module port_best_effort import madeleine_pkg::*; #(
     .next_valid_next(read_next_valid_next),
     .next_data_next(read_next_after[$bits(queue_entry_t)-1:12]),
     .full(read_full),
-    .full_next(read_full_next),
     .occupancy(read_occupancy)
   );
 
@@ -153,7 +150,6 @@ module port_best_effort import madeleine_pkg::*; #(
   logic                   write_split_busy;
   logic                   write_pop;
   logic                   write_full;
-  logic                   write_full_next;
   logic                   write_head_valid;
   logic                   write_next_valid;
   logic                   write_head_valid_next;
@@ -178,7 +174,6 @@ module port_best_effort import madeleine_pkg::*; #(
     .accepted(write_accepted),
     .piece_valid(write_piece_valid),
     .piece_take(write_piece_take),
-    .room_next(~write_full_next),
     .piece_addr(write_piece.addr),
     .piece_start_half(write_piece.start_half),
     .piece_halves(write_piece.halves),
@@ -212,7 +207,6 @@ module port_best_effort import madeleine_pkg::*; #(
     .next_valid_next(write_next_valid_next),
     .next_data_next(write_next_after[$bits(queue_entry_t)-1:12]),
     .full(write_full),
-    .full_next(write_full_next),
     .occupancy(write_occupancy)
   );
 
@@ -223,8 +217,14 @@ module port_best_effort import madeleine_pkg::*; #(
 
   // PRESENTATION ORDER
   // Reads and writes alternate after each grant. A request shown as next becomes the head when the head leaves.
-  port_req_t head_q;
-  port_req_t next_q;
+  port_req_t   head_q;
+  port_req_t   next_q;
+  logic        head_valid_q;
+  logic        next_valid_q;
+  logic        head_channel_q;
+  logic        next_channel_q;
+  logic [15:0] head_age_q;               // inverted age, counting down to zero
+  logic [15:0] next_age_q;
   logic      head_exists;
   logic      next_exists;
   logic      head_is_write;
@@ -244,7 +244,7 @@ module port_best_effort import madeleine_pkg::*; #(
 
   assign granted = grant[0] | grant[1];
   assign head_has_space = head_is_write ? write_has_space : read_has_space;
-  assign local_pop = head_exists & (head_window | port_close) & ~granted & ~head_q.valid & ~next_q.valid
+  assign local_pop = head_exists & (head_window | port_close) & ~granted & ~head_valid_q & ~next_valid_q
                    & ~shown_before & head_has_space;
   assign pop = granted | local_pop;
   assign read_pop = pop & ~head_is_write;
@@ -259,7 +259,7 @@ module port_best_effort import madeleine_pkg::*; #(
   logic         next_is_write_next;
   queue_entry_t head_entry;
   queue_entry_t next_entry;
-  logic [15:0]  head_age_next;            // inverted age, counting down to zero
+  logic [15:0]  head_age_next;
   logic [15:0]  next_age_next;
   logic         head_same;
   logic         next_same;
@@ -294,14 +294,14 @@ module port_best_effort import madeleine_pkg::*; #(
 
   always_comb begin
     if (head_same) begin
-      head_age_next = head_q.key[15:0] - {15'd0, head_q.key[15:0] != 16'd0};
+      head_age_next = head_age_q - {15'd0, head_age_q != 16'd0};
     end else if (pop & next_exists) begin
-      head_age_next = next_q.key[15:0] - {15'd0, next_q.key[15:0] != 16'd0};
+      head_age_next = next_age_q - {15'd0, next_age_q != 16'd0};
     end else begin
       head_age_next = 16'hFFFF;
     end
     if (next_same) begin
-      next_age_next = next_q.key[15:0] - {15'd0, next_q.key[15:0] != 16'd0};
+      next_age_next = next_age_q - {15'd0, next_age_q != 16'd0};
     end else begin
       next_age_next = 16'hFFFF;
     end
@@ -322,44 +322,85 @@ module port_best_effort import madeleine_pkg::*; #(
       next_is_write <= 1'b0;
       head_window <= 1'b0;
       shown_before <= 1'b0;
-      head_q.valid <= 1'b0;
-      next_q.valid <= 1'b0;
-      head_q.key <= {CLASS_BEST_EFFORT, 16'hFFFF};
-      next_q.key <= {CLASS_BEST_EFFORT, 16'hFFFF};
+      head_valid_q <= 1'b0;
+      next_valid_q <= 1'b0;
+      head_age_q <= 16'hFFFF;
+      next_age_q <= 16'hFFFF;
     end else begin
       head_exists <= head_exists_next;
       next_exists <= next_exists_next;
       head_is_write <= side;
       next_is_write <= next_is_write_next;
       head_window <= head_entry.window;
-      shown_before <= head_q.valid | next_q.valid;
-      head_q.valid <= head_exists_next & ~head_entry.window & head_room & ~port_close;
-      next_q.valid <= head_exists_next & ~head_entry.window & head_room & ~port_close
+      shown_before <= head_valid_q | next_valid_q;
+      head_valid_q <= head_exists_next & ~head_entry.window & head_room & ~port_close;
+      next_valid_q <= head_exists_next & ~head_entry.window & head_room & ~port_close
                     & next_exists_next & ~next_entry.window & next_room;
-      head_q.key <= {CLASS_BEST_EFFORT, head_age_next};
-      next_q.key <= {CLASS_BEST_EFFORT, next_age_next};
+      head_age_q <= head_age_next;
+      next_age_q <= next_age_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    head_q.channel <= head_entry.channel;
-    head_q.write <= side;
-    head_q.best_effort <= 1'b1;
-    head_q.beats_m1 <= head_entry.beats_m1;
-    head_q.addr <= head_entry.addr;
-    head_q.start_half <= head_entry.start_half;
-    head_q.halves <= head_entry.halves;
-    head_q.last <= head_entry.last;
-    head_q.id <= head_entry.id;
-    next_q.channel <= next_entry.channel;
-    next_q.write <= next_is_write_next;
-    next_q.best_effort <= 1'b1;
-    next_q.beats_m1 <= next_entry.beats_m1;
-    next_q.addr <= next_entry.addr;
-    next_q.start_half <= next_entry.start_half;
-    next_q.halves <= next_entry.halves;
-    next_q.last <= next_entry.last;
-    next_q.id <= next_entry.id;
+    head_channel_q <= head_entry.channel;
+    next_channel_q <= next_entry.channel;
+  end
+
+  // The fields that only the issue stage reads come straight from the queue registers, picked by the
+  // registered side of each request, so that they are not kept twice.
+  queue_entry_t read_head_view;
+  queue_entry_t read_next_view;
+  queue_entry_t write_head_view;
+  queue_entry_t write_next_view;
+  queue_entry_t head_view;
+  queue_entry_t next_view;
+  logic         head_view_write;           // copies of the side registers for the field selects only
+  logic         next_view_write;
+  logic         next_view_second;          // next is entry 1 of the head's queue
+
+  always_ff @(posedge clk) begin
+    head_view_write <= side;
+    next_view_write <= next_is_write_next;
+    next_view_second <= next_is_write_next == side;
+  end
+
+  assign read_head_view = {read_head_bits, 12'd0};
+  assign read_next_view = {read_next_bits, 12'd0};
+  assign write_head_view = {write_head_bits, 12'd0};
+  assign write_next_view = {write_next_bits, 12'd0};
+  assign head_view = head_view_write ? write_head_view : read_head_view;
+
+  always_comb begin
+    if (next_view_write) begin
+      next_view = next_view_second ? write_next_view : write_head_view;
+    end else begin
+      next_view = next_view_second ? read_next_view : read_head_view;
+    end
+  end
+
+  always_comb begin
+    head_q.valid = head_valid_q;
+    head_q.channel = head_channel_q;
+    head_q.write = head_is_write;
+    head_q.best_effort = 1'b1;
+    head_q.key = {CLASS_BEST_EFFORT, head_age_q};
+    head_q.beats_m1 = head_view.beats_m1;
+    head_q.addr = head_view.addr;
+    head_q.start_half = head_view.start_half;
+    head_q.halves = head_view.halves;
+    head_q.last = head_view.last;
+    head_q.id = head_view.id;
+    next_q.valid = next_valid_q;
+    next_q.channel = next_channel_q;
+    next_q.write = next_is_write;
+    next_q.best_effort = 1'b1;
+    next_q.key = {CLASS_BEST_EFFORT, next_age_q};
+    next_q.beats_m1 = next_view.beats_m1;
+    next_q.addr = next_view.addr;
+    next_q.start_half = next_view.start_half;
+    next_q.halves = next_view.halves;
+    next_q.last = next_view.last;
+    next_q.id = next_view.id;
   end
 
   assign req_head = head_q;
@@ -432,6 +473,8 @@ module port_best_effort import madeleine_pkg::*; #(
   logic        write_config_valid;
   logic [11:0] write_config_offset;
   logic [31:0] write_config_data;
+  logic [3:0]  write_config_strobe;
+  logic        write_config_ready;
 
   write_tracker #(
     .CONFIG_WINDOW(CONFIG_WINDOW),
@@ -469,44 +512,92 @@ module port_best_effort import madeleine_pkg::*; #(
     .bid(bid),
     .bresp(bresp),
     .config_valid(write_config_valid),
-    .config_ready(1'b1),
+    .config_ready(write_config_ready),
     .config_offset(write_config_offset),
     .config_data(write_config_data),
+    .config_strobe(write_config_strobe),
     .outstanding(write_outstanding)
   );
 
   // CONFIGURATION REQUEST
-  // Writes go first, and a read waits a cycle when both ask together.
-  logic        request_valid_q;
-  logic        request_write_q;
-  logic [11:0] request_offset_q;
-  logic [31:0] request_data_q;
+  // Writes go first, and a read waits a cycle when both ask together. A write that leaves some of
+  // the bytes 3 to 0 unstrobed reads its register first and writes the merged word, which is safe
+  // because this port is the only one that writes the registers and its W beat waits meanwhile.
+  logic merge_busy;
 
-  assign read_config_ready = ~write_config_valid;
-  assign read_config_response = CONFIG_WINDOW & config_response_valid;
+  if (CONFIG_WINDOW) begin : g_config
+    logic        request_valid_q;
+    logic        request_write_q;
+    logic        request_merge_q;
+    logic [11:0] request_offset_q;
+    logic [31:0] request_data_q;
+    logic [1:0]  merge_response;            // the merge read's response is due in 2 and 1 cycles
+    logic        merge_start;
+    logic        merge_done;
+    logic        write_whole;
+    logic        request_new;
+    logic [31:0] strobe_mask;
+    logic [31:0] merged_data;
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      request_valid_q <= 1'b0;
-    end else begin
-      request_valid_q <= CONFIG_WINDOW & (write_config_valid | read_config_valid);
+    assign write_whole = write_config_strobe == 4'hF;
+    assign merge_start = write_config_valid & ~write_whole & ~merge_busy;
+    assign merge_done = config_response_valid & merge_response[0];
+    assign write_config_ready = (write_whole & ~merge_busy) | merge_done;
+    assign read_config_ready = ~write_config_valid & ~merge_busy;
+    assign read_config_response = config_response_valid & ~merge_response[0];
+    assign request_new = ((write_config_valid & (write_config_ready | merge_start)) | (read_config_valid & read_config_ready));
+
+    always_comb begin
+      for (int b = 0; b < 4; b++) begin
+        strobe_mask[8*b +: 8] = {8{write_config_strobe[b]}};
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (CONFIG_WINDOW & (write_config_valid | read_config_valid)) begin
-      request_write_q <= write_config_valid;
-      request_offset_q <= write_config_valid ? write_config_offset : read_config_offset;
-      request_data_q <= write_config_data;
+    assign merged_data = merge_done ? ((config_response_data & ~strobe_mask) | (write_config_data & strobe_mask))
+                                    : write_config_data;
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        request_valid_q <= 1'b0;
+        request_merge_q <= 1'b0;
+        merge_busy <= 1'b0;
+        merge_response <= 2'd0;
+      end else begin
+        request_valid_q <= request_new;
+        request_merge_q <= merge_start;
+        if (merge_start) begin
+          merge_busy <= 1'b1;
+        end else if (merge_done) begin
+          merge_busy <= 1'b0;
+        end
+        merge_response <= {request_valid_q & request_merge_q, merge_response[1]};
+      end
     end
-  end
 
-  assign config_request_valid = request_valid_q;
-  assign config_request_write = CONFIG_WINDOW & request_write_q;
-  assign config_request_offset = CONFIG_WINDOW ? request_offset_q : 12'd0;
-  assign config_request_data = CONFIG_WINDOW ? request_data_q : 32'd0;
+    always_ff @(posedge clk) begin
+      if (request_new) begin
+        request_write_q <= write_config_valid & write_config_ready;
+        request_offset_q <= write_config_valid ? write_config_offset : read_config_offset;
+        request_data_q <= merged_data;
+      end
+    end
+
+    assign config_request_valid = request_valid_q;
+    assign config_request_write = request_write_q;
+    assign config_request_offset = request_offset_q;
+    assign config_request_data = request_data_q;
+  end else begin : g_no_config
+    assign merge_busy = 1'b0;
+    assign write_config_ready = 1'b0;
+    assign read_config_ready = 1'b0;
+    assign read_config_response = 1'b0;
+    assign config_request_valid = 1'b0;
+    assign config_request_write = 1'b0;
+    assign config_request_offset = 12'd0;
+    assign config_request_data = 32'd0;
+  end
 
   assign outstanding = read_split_busy | write_split_busy | read_head_valid | write_head_valid
-                     | read_outstanding | write_outstanding;
+                     | read_outstanding | write_outstanding | merge_busy;
 
 endmodule

@@ -51,7 +51,6 @@ module port_read import madeleine_pkg::*; #(
   // ADDRESS INPUT AND SPLIT
   logic        piece_valid;
   logic        piece_take;
-  logic        queue_room_next;
   queue_entry_t piece;
   logic        split_busy;
   logic [11:0] requested_line;
@@ -69,7 +68,6 @@ module port_read import madeleine_pkg::*; #(
     .accepted(address_accepted),
     .piece_valid(piece_valid),
     .piece_take(piece_take),
-    .room_next(queue_room_next),
     .piece_addr(piece.addr),
     .piece_start_half(piece.start_half),
     .piece_halves(piece.halves),
@@ -86,7 +84,6 @@ module port_read import madeleine_pkg::*; #(
   // REQUEST QUEUE
   logic         queue_pop;
   logic         queue_full;
-  logic         queue_full_next;
   logic         head_valid;
   logic         next_valid;
   logic         head_valid_next;
@@ -97,7 +94,6 @@ module port_read import madeleine_pkg::*; #(
   queue_entry_t next_after;
 
   assign piece_take = piece_valid & (~queue_full | queue_pop);
-  assign queue_room_next = ~queue_full_next;
 
   request_queue #(
     .DEPTH(QUEUE_DEPTH),
@@ -118,7 +114,6 @@ module port_read import madeleine_pkg::*; #(
     .next_valid_next(next_valid_next),
     .next_data_next(next_after),
     .full(queue_full),
-    .full_next(queue_full_next),
     .occupancy(occupancy)
   );
 

@@ -55,7 +55,6 @@ module port_write import madeleine_pkg::*; #(
   // ADDRESS INPUT AND SPLIT
   logic        piece_valid;
   logic        piece_take;
-  logic        queue_room_next;
   queue_entry_t piece;
   logic        split_busy;
   logic [11:0] requested_line;
@@ -73,7 +72,6 @@ module port_write import madeleine_pkg::*; #(
     .accepted(address_accepted),
     .piece_valid(piece_valid),
     .piece_take(piece_take),
-    .room_next(queue_room_next),
     .piece_addr(piece.addr),
     .piece_start_half(piece.start_half),
     .piece_halves(piece.halves),
@@ -90,7 +88,6 @@ module port_write import madeleine_pkg::*; #(
   // REQUEST QUEUE
   logic         queue_pop;
   logic         queue_full;
-  logic         queue_full_next;
   logic         head_valid;
   logic         next_valid;
   logic         head_valid_next;
@@ -101,7 +98,6 @@ module port_write import madeleine_pkg::*; #(
   queue_entry_t next_after;
 
   assign piece_take = piece_valid & (~queue_full | queue_pop);
-  assign queue_room_next = ~queue_full_next;
 
   request_queue #(
     .DEPTH(QUEUE_DEPTH),
@@ -122,7 +118,6 @@ module port_write import madeleine_pkg::*; #(
     .next_valid_next(next_valid_next),
     .next_data_next(next_after),
     .full(queue_full),
-    .full_next(queue_full_next),
     .occupancy(occupancy)
   );
 
@@ -224,6 +219,7 @@ module port_write import madeleine_pkg::*; #(
   logic        config_valid;
   logic [11:0] config_offset;
   logic [31:0] config_data;
+  logic [3:0]  config_strobe;
 
   write_tracker #(
     .CONFIG_WINDOW(1'b0),
@@ -264,6 +260,7 @@ module port_write import madeleine_pkg::*; #(
     .config_ready(1'b0),
     .config_offset(config_offset),
     .config_data(config_data),
+    .config_strobe(config_strobe),
     .outstanding(tracker_outstanding)
   );
 

@@ -1,4 +1,4 @@
-// Read beat buffer of a port with its R output register at the pin.
+// Read beat buffer of a port with its R output slice at the pins.
 module r_buffer import madeleine_pkg::*; (
   input  logic         clk,
   input  logic         core_reset,
@@ -19,8 +19,8 @@ module r_buffer import madeleine_pkg::*; (
   output logic         rlast
 );
 
-  // Seven stored beats and the output register make the eight places.
-  localparam int ENTRIES = R_BUFFER_DEPTH - 1;
+  // Six stored beats, the output register and its skid register make the eight places.
+  localparam int ENTRIES = R_BUFFER_DEPTH - 2;
   localparam int BEAT = 135;
 
   logic [BEAT-1:0]               in_beat;
@@ -31,37 +31,29 @@ module r_buffer import madeleine_pkg::*; (
   logic [2:0]                    stored;
   logic [2:0]                    stored_next;
   logic [BEAT-1:0]               stored_head;
-  logic                          out_valid;
-  logic [BEAT-1:0]               next_beat;
-  logic [127:0]                  out_data;
-  logic [6:0]                    out_fields;
-  logic                          out_clk;
-  logic                          out_load;
-  logic                          out_fill;
+  logic [BEAT-1:0]               slice_in;
+  logic                          slice_ready_q;
+  logic                          slice_push;
   logic                          bypass;
   logic                          store;
   logic                          unstore;
-  logic [3:0]                    used_next;
+  logic [3:0]                    used_bound;
 
   assign in_beat = {in_data, in_id, in_resp, in_last};
 
-  // CONTROL
-  assign out_load = ~out_valid | rready;
-  assign bypass = in_valid & out_load & (stored == 3'd0);
+  // FIFO CONTROL
+  // The FIFO side sees only the registered readiness of the slice, so rready stops at the slice.
+  assign slice_push = slice_ready_q & ((stored != 3'd0) | in_valid);
+  assign bypass = in_valid & slice_ready_q & (stored == 3'd0);
   assign store = in_valid & ~bypass;
-  assign unstore = out_load & (stored != 3'd0);
-  assign out_fill = out_load & ((stored != 3'd0) | in_valid);
+  assign unstore = slice_ready_q & (stored != 3'd0);
   assign stored_next = stored + {2'd0, store} - {2'd0, unstore};
-  assign used_next = {1'b0, stored_next} + {3'd0, out_fill | (out_valid & ~out_load)};
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       write_pointer <= ENTRIES'(1);
       read_pointer <= ENTRIES'(1);
       stored <= 3'd0;
-      out_valid <= 1'b0;
-      space_ok <= 1'b1;
-      not_full <= 1'b1;
     end else begin
       if (store) begin
         write_pointer <= {write_pointer[ENTRIES-2:0], write_pointer[ENTRIES-1]};
@@ -70,11 +62,6 @@ module r_buffer import madeleine_pkg::*; (
         read_pointer <= {read_pointer[ENTRIES-2:0], read_pointer[ENTRIES-1]};
       end
       stored <= stored_next;
-      if (out_load) begin
-        out_valid <= out_fill;
-      end
-      space_ok <= used_next <= 4'd4;
-      not_full <= used_next != 4'd8;
     end
   end
 
@@ -103,7 +90,52 @@ module r_buffer import madeleine_pkg::*; (
     end
   end
 
-  // OUTPUT REGISTER
+  assign slice_in = (stored != 3'd0) ? stored_head : in_beat;
+
+  // OUTPUT SLICE
+  logic            out_valid;
+  logic            out_load;
+  logic            out_fill;
+  logic            out_clk;
+  logic [127:0]    out_data;
+  logic [6:0]      out_fields;
+  logic            skid_valid;
+  logic            skid_valid_next;
+  logic            skid_clk;
+  logic [BEAT-1:0] skid_beat;
+  logic [BEAT-1:0] out_next;
+
+  assign out_load = ~out_valid | rready;
+  assign out_fill = out_load & (skid_valid | slice_push);
+  assign skid_valid_next = skid_valid ? ~out_load : (slice_push & ~out_load);
+  assign out_next = skid_valid ? skid_beat : slice_in;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      slice_ready_q <= 1'b1;
+    end else begin
+      if (out_load) begin
+        out_valid <= skid_valid | slice_push;
+      end
+      skid_valid <= skid_valid_next;
+      slice_ready_q <= ~skid_valid_next;
+    end
+  end
+
+  // The skid register takes every beat pushed into the slice, and holds it only when the pins stall.
+  clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(slice_push),
+    .test_enable(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_beat <= slice_in;
+  end
+
   clock_gate u_out_gate (
     .clk(clk),
     .enable(out_fill),
@@ -111,22 +143,34 @@ module r_buffer import madeleine_pkg::*; (
     .gated_clk(out_clk)
   );
 
-  // The response fields reset, so that the pins show no unknown value before the first beat.
-  assign next_beat = (stored != 3'd0) ? stored_head : in_beat;
-
   always_ff @(posedge out_clk) begin
-    out_data <= next_beat[BEAT-1:7];
+    out_data <= out_next[BEAT-1:7];
   end
 
+  // The response fields reset, so that the pins show no unknown value before the first beat.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       out_fields <= '0;
     end else if (out_fill) begin
-      out_fields <= next_beat[6:0];
+      out_fields <= out_next[6:0];
     end
   end
 
-  assign empty = ~out_valid & (stored == 3'd0);
+  // SPACE
+  // Beats leaving at the pins are counted a cycle late, which only understates the free places.
+  assign used_bound = {1'b0, stored} + {3'd0, out_valid} + {3'd0, skid_valid} + {3'd0, in_valid};
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      space_ok <= 1'b1;
+      not_full <= 1'b1;
+    end else begin
+      space_ok <= used_bound <= 4'd4;
+      not_full <= used_bound != 4'(R_BUFFER_DEPTH);
+    end
+  end
+
+  assign empty = ~out_valid & ~skid_valid & (stored == 3'd0);
   assign rvalid = out_valid;
   assign rdata = out_data;
   assign rid = out_fields[6:3];

@@ -51,7 +51,6 @@ module read_tracker import madeleine_pkg::*; #(
   logic [ENTRIES-1:0][3:0]   entry_id;
   logic [ENTRIES-1:0][4:0]   entry_halves;
   logic [ENTRIES-1:0]        entry_last;
-  logic [ENTRIES-1:0][11:0]  entry_offset;
   logic                      pop;
 
   assign count_next = count + {3'd0, push} - {3'd0, pop};
@@ -93,7 +92,6 @@ module read_tracker import madeleine_pkg::*; #(
         entry_id[i] <= push_id;
         entry_halves[i] <= push_halves;
         entry_last[i] <= push_last;
-        entry_offset[i] <= CONFIG_WINDOW ? push_offset : 12'd0;
       end
       if (alloc_valid & newest_pointer[i]) begin
         entry_tag[i] <= alloc_tag;
@@ -116,7 +114,6 @@ module read_tracker import madeleine_pkg::*; #(
     head_id = '0;
     head_halves = '0;
     head_last = 1'b0;
-    head_offset = '0;
     next_channel = 1'b0;
     next_tag = '0;
     next_usable = 1'b0;
@@ -125,11 +122,32 @@ module read_tracker import madeleine_pkg::*; #(
       head_id = head_id | (entry_id[i] & {4{head_pointer[i]}});
       head_halves = head_halves | (entry_halves[i] & {5{head_pointer[i]}});
       head_last = head_last | (entry_last[i] & head_pointer[i]);
-      head_offset = head_offset | (entry_offset[i] & {12{head_pointer[i]}});
       next_channel = next_channel | (entry_channel[i] & head_pointer_next[i]);
       next_tag = next_tag | (entry_tag[i] & {4{head_pointer_next[i]}});
       next_usable = next_usable | (entry_tagged[i] & ~(push & tail_pointer[i]) & ~entry_local[i] & head_pointer_next[i]);
     end
+  end
+
+  // Only the port with the configuration window keeps a register offset per entry.
+  if (CONFIG_WINDOW) begin : g_offset
+    logic [ENTRIES-1:0][11:0] entry_offset;
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (push & tail_pointer[i]) begin
+          entry_offset[i] <= push_offset;
+        end
+      end
+    end
+
+    always_comb begin
+      head_offset = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        head_offset = head_offset | (entry_offset[i] & {12{head_pointer[i]}});
+      end
+    end
+  end else begin : g_no_offset
+    assign head_offset = 12'd0;
   end
 
   // RESPONSE HEAD TOWARD THE CHANNELS
@@ -180,15 +198,20 @@ module read_tracker import madeleine_pkg::*; #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      config_waiting <= 1'b0;
-    end else if (config_valid & config_ready) begin
-      config_waiting <= 1'b1;
-    end else if (config_response_valid) begin
-      config_waiting <= 1'b0;
+  if (CONFIG_WINDOW) begin : g_config_wait
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        config_waiting <= 1'b0;
+      end else if (config_valid & config_ready) begin
+        config_waiting <= 1'b1;
+      end else if (config_response_valid) begin
+        config_waiting <= 1'b0;
+      end
     end
+  end else begin : g_no_config_wait
+    assign config_waiting = 1'b0;
   end
+
 
   assign pop = (lane_beat & rsp_beat.done) | (local_beat & head_final);
 

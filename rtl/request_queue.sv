@@ -18,7 +18,6 @@ module request_queue #(
   output logic             next_valid_next,
   output logic [WIDTH-1:0] next_data_next,
   output logic             full,
-  output logic             full_next,
   output logic [3:0]       occupancy
 );
 
@@ -98,7 +97,6 @@ module request_queue #(
   assign next_valid_next = valid_next[1];
   assign next_data_next = load[1] ? entry_in[1] : entry[1];
   assign full = valid[DEPTH-1];
-  assign full_next = valid_next[DEPTH-1];
 
   always_comb begin
     occupancy = '0;

@@ -14,6 +14,7 @@ module response_lane
   input  logic               claim_last,
   input  logic               claim_best_effort,
   input  logic               stop,               // preempted: no beat at this boundary, drop both tags
+  input  logic               drop_queued,        // the queued tag moves to the other lane
   input  logic               space_ok,           // r_space_ok of the head tag's port
   input  logic [1:0][3:0]    returned,           // memory beats returned: head, queued
   input  logic [1:0]         resp,               // accumulated response of the head tag
@@ -25,6 +26,7 @@ module response_lane
   output logic [1:0][3:0]    context_tag,
   output logic               head_best_effort,
   output logic [4:0]         head_next_half,     // saved into the tag table when stopped
+  output logic               head_fetching,      // head has entries left to read, so the queued tag has none in the lane
   output logic               finish,             // last beat of the head tag leaves this cycle, not stopped
   output rsp_beat_t          beat
 );
@@ -70,6 +72,7 @@ module response_lane
   assign half_data = next_half[0] ? source[255:128] : source[127:0];
   assign head_best_effort = context_best_effort[0];
   assign head_next_half = next_half;
+  assign head_fetching = context_fetch_more[0];
 
   // HOLDING REGISTER
   logic [1:0] entry_valid_next;
@@ -151,6 +154,9 @@ module response_lane
       end
       if (claim) begin
         context_valid[head_free ? 0 : 1] <= 1'b1;
+      end
+      if (drop_queued) begin
+        context_valid[1] <= 1'b0;
       end
     end
   end

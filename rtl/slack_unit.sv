@@ -46,9 +46,10 @@ module slack_unit import madeleine_pkg::*; (
 
   // REQUESTED-LINE COUNTER
   logic [11:0] line_count;
+  logic [11:0] line_count_plus;
   logic [11:0] beats_left;                 // port beats still to request in the current line
-  logic [12:0] left_minus;
-  logic [12:0] left_wrapped;
+  logic [11:0] left_minus;
+  logic [11:0] left_wrapped;
   logic        crossed;
 
   logic        push_q;
@@ -67,9 +68,11 @@ module slack_unit import madeleine_pkg::*; (
     halves_q <= request_halves;
   end
 
-  assign left_minus = {1'b0, beats_left} - {8'd0, halves_q};
-  assign left_wrapped = {1'b0, beats_left} + {1'b0, units_q} - {8'd0, halves_q};
-  assign crossed = left_minus[12] | (left_minus == 13'd0);
+  // Both successors are formed beside the compare that chooses between them.
+  assign crossed = (beats_left[11:5] == 7'd0) & (beats_left[4:0] <= halves_q);
+  assign left_minus = beats_left - {7'd0, halves_q};
+  assign left_wrapped = beats_left + units_q - {7'd0, halves_q};
+  assign line_count_plus = line_count + 12'd1;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -79,21 +82,25 @@ module slack_unit import madeleine_pkg::*; (
       line_count <= line_q;
       beats_left <= units_q;
     end else if (push_q) begin
-      line_count <= line_count + {11'd0, crossed};
-      beats_left <= crossed ? left_wrapped[11:0] : left_minus[11:0];
+      line_count <= crossed ? line_count_plus : line_count;
+      beats_left <= crossed ? left_wrapped : left_minus;
     end
   end
 
   assign requested_line = line_count;
 
   // STAGE 1: LINES OF MARGIN
-  logic [11:0] start_line;
-  logic [11:0] margin_q;
+  // The margin is formed for both start lines, and the queue's valid bit only picks one at the end.
+  logic [11:0] margin_oldest;
+  logic [11:0] margin_counter;
+  logic [1:0][11:0] margin_q;              // two copies, to halve the load on each bit
 
-  assign start_line = oldest_valid ? oldest_line : line_count;
+  assign margin_oldest = oldest_line + {8'd0, depth_q} - line_q;
+  assign margin_counter = line_count + {8'd0, depth_q} - line_q;
 
   always_ff @(posedge clk) begin
-    margin_q <= start_line + {8'd0, depth_q} - line_q;
+    margin_q[0] <= oldest_valid ? margin_oldest : margin_counter;
+    margin_q[1] <= oldest_valid ? margin_oldest : margin_counter;
   end
 
   // STAGE 2: PARTIAL PRODUCTS
@@ -102,33 +109,71 @@ module slack_unit import madeleine_pkg::*; (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      partial_q[k] <= 16'($signed(margin_q) * $signed({1'b0, time_q[4*k +: 4]}));
+      partial_q[k] <= 16'($signed(margin_q[k / 2]) * $signed({1'b0, time_q[4*k +: 4]}));
     end
   end
 
   // STAGE 3: PRODUCT
-  logic [27:0] product_q;
+  // The four partial products are reduced to two rows, and only the low 16 bits are added through.
+  // The high 12 bits are added for both values of the carry out of bit 15, and stage 4 picks one.
+  logic [3:0][27:0] shifted;
+  logic [27:0]      first_sum;
+  logic [27:0]      first_carry;
+  logic [27:0]      second_sum;
+  logic [27:0]      second_carry;
+  logic [16:0]      low_total;
+  logic [15:0]      product_low_q;
+  logic             product_carry_q;
+  logic [11:0]      product_high_q;
+  logic [11:0]      product_high_plus_q;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      shifted[k] = 28'($signed(partial_q[k])) << (4 * k);
+    end
+  end
+
+  assign first_sum = shifted[0] ^ shifted[1] ^ shifted[2];
+  assign first_carry = {(shifted[0][26:0] & shifted[1][26:0]) | (shifted[0][26:0] & shifted[2][26:0])
+                        | (shifted[1][26:0] & shifted[2][26:0]), 1'b0};
+  assign second_sum = first_sum ^ first_carry ^ shifted[3];
+  assign second_carry = {(first_sum[26:0] & first_carry[26:0]) | (first_sum[26:0] & shifted[3][26:0])
+                         | (first_carry[26:0] & shifted[3][26:0]), 1'b0};
+  assign low_total = {1'b0, second_sum[15:0]} + {1'b0, second_carry[15:0]};
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      product_q <= 28'd0;
+      product_low_q <= 16'd0;
+      product_carry_q <= 1'b0;
+      product_high_q <= 12'd0;
+      product_high_plus_q <= 12'd0;
     end else begin
-      product_q <= 28'($signed(partial_q[0]))
-                 + (28'($signed(partial_q[1])) << 4)
-                 + (28'($signed(partial_q[2])) << 8)
-                 + (28'($signed(partial_q[3])) << 12);
+      product_low_q <= low_total[15:0];
+      product_carry_q <= low_total[16];
+      product_high_q <= second_sum[27:16] + second_carry[27:16];
+      product_high_plus_q <= second_sum[27:16] + second_carry[27:16] + 12'd1;
     end
   end
 
   // STAGE 4: PIXEL AND SATURATION
-  logic [28:0] difference;
+  // Only the low 16 bits of the product meet the pixel in a carry chain. The high part H decides the
+  // saturation alone when H >= 2 or H <= -2, and otherwise adds H * 65536 to the low difference.
+  logic [11:0] product_high;
+  logic [16:0] low_difference;
+  logic [2:0]  top;
+  logic        high_big;
+  logic        high_small;
   logic        above;
   logic        below;
   logic [15:0] slack_q;
 
-  assign difference = {product_q[27], product_q} - {13'd0, pixel_q};
-  assign above = ~difference[28] & (difference[27:15] != 13'd0);
-  assign below = difference[28] & (difference[27:15] != 13'h1FFF);
+  assign product_high = product_carry_q ? product_high_plus_q : product_high_q;
+  assign low_difference = {1'b0, product_low_q} - {1'b0, pixel_q};
+  assign high_big = ~product_high[11] & (product_high[10:1] != 10'd0);
+  assign high_small = product_high[11] & (product_high[10:1] != 10'h3FF);
+  assign top = product_high[2:0] + {3{low_difference[16]}};
+  assign above = high_big | (~high_small & ~top[2] & ((top[1:0] != 2'd0) | low_difference[15]));
+  assign below = high_small | (~high_big & top[2] & ~((top[1:0] == 2'b11) & low_difference[15]));
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -138,7 +183,7 @@ module slack_unit import madeleine_pkg::*; (
     end else if (below) begin
       slack_q <= 16'h8000;
     end else begin
-      slack_q <= difference[15:0];
+      slack_q <= low_difference[15:0];
     end
   end
 
@@ -147,7 +192,7 @@ module slack_unit import madeleine_pkg::*; (
   // URGENCY AND KEY
   logic [17:0] key_q;
 
-  assign urgent = enable_q & ($signed(slack_q) < $signed(threshold_q));
+  assign urgent = enable_q & signed_less(slack_q, threshold_q);
 
   always_ff @(posedge clk) begin
     if (core_reset | ~enable_q) begin
@@ -162,13 +207,24 @@ module slack_unit import madeleine_pkg::*; (
   assign key = key_q;
 
   // DEADLINE MISSES
+  // A grant is counted a cycle after it arrives from the channel.
+  logic        miss_q;
   logic [15:0] misses_q;
+  logic [15:0] misses_next;
+
+  // The increment is split into bytes, the high byte choosing between itself and its successor.
+  assign misses_next[7:0] = misses_q[7:0] + 8'd1;
+  assign misses_next[15:8] = (misses_q[7:0] == 8'hFF) ? (misses_q[15:8] + 8'd1) : misses_q[15:8];
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      miss_q <= 1'b0;
       misses_q <= 16'd0;
-    end else if (granted & enable_q & slack_q[15] & (misses_q != 16'hFFFF)) begin
-      misses_q <= misses_q + 16'd1;
+    end else begin
+      miss_q <= granted & enable_q & slack_q[15];
+      if (miss_q & (misses_q != 16'hFFFF)) begin
+        misses_q <= misses_next;
+      end
     end
   end
 

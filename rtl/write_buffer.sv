@@ -8,6 +8,9 @@ module write_buffer
   input  logic                       reset,
   input  logic                       drain,          // reset drain running: no new AW
   input  slot_write_t                slot_write,
+  input  logic                       other_write_valid, // write granted on the other channel
+  input  logic [3:0]                 other_write_port,
+  input  logic                       memory_hold,
   output release_t                   slot_release,
   input  w_head_t [WRITE_PORTS-1:0]  w_head,         // write port order: cam0..3, be0..3
   input  w_beat_t [WRITE_PORTS-1:0]  w_beat,
@@ -49,6 +52,8 @@ module write_buffer
   logic [SLOTS-1:0][2:0] slot_beats_m1;
   logic [SLOTS-1:0][3:0] slot_port;
   logic [SLOTS-1:0][3:0] slot_id;
+  logic [SLOTS-1:0][4:0] slot_start;
+  logic [SLOTS-1:0][4:0] slot_end;
   logic [SLOTS-1:0][31:0] slot_code;
   logic [SLOTS-1:0] slot_has_group;
   logic [SLOTS-1:0][1:0] slot_group;
@@ -94,6 +99,8 @@ module write_buffer
         slot_beats_m1[s] <= slot_write.beats_m1;
         slot_port[s] <= slot_write.port;
         slot_id[s] <= slot_write.id;
+        slot_start[s] <= {4'd0, slot_write.start_half};
+        slot_end[s] <= {4'd0, slot_write.start_half} + slot_write.halves;
         slot_code[s] <= '0;
         slot_has_group[s] <= 1'b0;
       end else begin
@@ -131,14 +138,19 @@ module write_buffer
   end
 
   // WRITE HEADS
-  // The heads arrive over long wires and are registered here before the slot lookups.
+  // The heads arrive over long wires and are registered here before the slot lookups. The
+  // end half of each head is added up here too, which keeps the adder off the claim.
   w_head_t [WRITE_PORTS-1:0] head;
+  logic [WRITE_PORTS-1:0][4:0] head_end;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       head <= '0;
     end else begin
       head <= w_head;
+    end
+    for (int i = 0; i < WRITE_PORTS; i++) begin
+      head_end[i] <= {4'd0, w_head[i].start_half} + w_head[i].halves;
     end
   end
 
@@ -149,7 +161,13 @@ module write_buffer
   logic [1:0][2:0][2:0] lane_context_port;
   logic [1:0] lane_running_valid;
   logic [1:0] lane_running_best_effort;
+  logic [1:0][2:0] lane_running_port;
+  logic [1:0][3:0] lane_running_slot;
   logic [1:0] lane_next_valid;
+  logic [1:0][3:0] lane_next_slot;
+  logic [1:0][4:0] lane_next_start;
+  logic [1:0][4:0] lane_next_end;
+  logic [1:0] lane_next_best_effort;
   logic [1:0] lane_stopped_valid;
   logic claim_pending;
   logic claim_lane;
@@ -158,6 +176,12 @@ module write_buffer
   logic [4:0] claim_start;
   logic [4:0] claim_end;
   logic claim_best_effort;
+  logic [1:0] chain_pending;
+  logic [1:0][2:0] chain_port;
+  logic [1:0][3:0] chain_slot;
+  logic [1:0][4:0] chain_start;
+  logic [1:0][4:0] chain_end;
+  logic [1:0] chain_best_effort;
   logic [WRITE_PORTS-1:0] served;
   logic [WRITE_PORTS-1:0] available;
   logic [WRITE_PORTS-1:0] waiting;
@@ -167,9 +191,25 @@ module write_buffer
   logic [3:0] wanted;
   logic [3:0] wanted_claim;
 
+  // Local copies of the cameras' slack, threshold and enable keep the long wires from the
+  // port band off the one-cycle stop path.
+  logic [3:0][15:0] slack_copy;
+  logic [3:0][15:0] threshold_copy;
+  logic [3:0] enable_copy;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      enable_copy <= '0;
+    end else begin
+      enable_copy <= write_enable;
+    end
+    slack_copy <= write_slack;
+    threshold_copy <= write_threshold;
+  end
+
   always_comb begin
     for (int i = 0; i < WRITE_PORTS; i++) begin
-      served[i] = claim_pending & (claim_port == 3'(i));
+      served[i] = (claim_pending & (claim_port == 3'(i))) | (chain_pending[0] & (chain_port[0] == 3'(i))) | (chain_pending[1] & (chain_port[1] == 3'(i)));
       for (int l = 0; l < 2; l++) begin
         for (int c = 0; c < 3; c++) begin
           served[i] = served[i] | (lane_context_valid[l][c] & (lane_context_port[l][c] == 3'(i)));
@@ -179,7 +219,7 @@ module write_buffer
       candidate[i] = waiting[i] & ~served[i];
     end
     for (int i = 0; i < 4; i++) begin
-      urgent[i] = write_enable[i] & signed_less(write_slack[i], write_threshold[i]);
+      urgent[i] = enable_copy[i] & signed_less(slack_copy[i], threshold_copy[i]);
       wanted[i] = urgent[i] & candidate[i];
       wanted_claim[i] = urgent_seen[i] & candidate[i];
     end
@@ -197,10 +237,87 @@ module write_buffer
     end
   end
 
+  // WRITE ORDER OF EACH PORT
+  // A port's next write in this channel directly follows its latest one when no write of
+  // the port was granted on the other channel in between. The slot table links the two, and
+  // the lane filling the first queues the second behind it without waiting for the port's
+  // write head to move. be0 is left out because its configuration writes take W beats that
+  // no channel grants.
+  logic [WRITE_PORTS-1:0] order_open;             // latest write of the port is ours and not filled
+  logic [WRITE_PORTS-1:0][3:0] order_slot;
+  logic [SLOTS-1:0] link_valid;
+  logic [SLOTS-1:0][3:0] link_slot;
+  logic [2:0] own_write_port;
+  logic [2:0] other_port;
+  logic [WRITE_PORTS-1:0] order_filled;
+  logic link_set;
+
+  assign own_write_port = 3'(slot_write.port - 4'd4);
+  assign other_port = 3'(other_write_port - 4'd4);
+
+  // The fill events are taken a cycle late here, which keeps the W beat wires off the
+  // links. A link made in that cycle points from a filled slot, and no lane follows it.
+  logic [1:0] filled_seen;
+  logic [1:0][3:0] filled_seen_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      filled_seen <= '0;
+    end else begin
+      filled_seen <= lane_filled;
+    end
+    filled_seen_slot <= lane_filled_slot;
+  end
+
+  always_comb begin
+    for (int i = 0; i < WRITE_PORTS; i++) begin
+      order_filled[i] = (filled_seen[0] & (filled_seen_slot[0] == order_slot[i])) | (filled_seen[1] & (filled_seen_slot[1] == order_slot[i]));
+    end
+  end
+
+  assign link_set = slot_write.valid & order_open[own_write_port] & ~order_filled[own_write_port];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      order_open <= '0;
+      link_valid <= '0;
+    end else begin
+      for (int i = 0; i < WRITE_PORTS; i++) begin
+        if (slot_write.valid & (own_write_port == 3'(i))) begin
+          order_open[i] <= (i != 4);
+        end else if ((other_write_valid & (other_port == 3'(i))) | order_filled[i]) begin
+          order_open[i] <= 1'b0;
+        end
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        if (slot_write.valid & (slot_write.slot == 4'(s))) begin
+          link_valid[s] <= 1'b0;
+        end else if (link_set & (order_slot[own_write_port] == 4'(s))) begin
+          link_valid[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WRITE_PORTS; i++) begin
+      if (slot_write.valid & (own_write_port == 3'(i))) begin
+        order_slot[i] <= slot_write.slot;
+      end
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      if (link_set & (order_slot[own_write_port] == 4'(s))) begin
+        link_slot[s] <= slot_write.slot;
+      end
+    end
+  end
+
   // CLAIM
   // One burst is claimed a cycle, into an idle lane first. An urgent camera with no idle
   // lane stops a lane that fills a best-effort burst; the lane's fill select drops in the
-  // same cycle. Otherwise the burst queues behind a lane's running burst.
+  // same cycle. Otherwise the burst queues behind a lane's running burst. An urgent camera
+  // already queued behind a best-effort burst stops that burst and is claimed again into
+  // the same lane in the same cycle.
   logic [WRITE_PORTS-1:0] rotate_after;
   logic [WRITE_PORTS-1:0] late_candidate;
   logic [WRITE_PORTS-1:0] pick;
@@ -214,6 +331,17 @@ module write_buffer
   logic [1:0] lane_open;                          // no running or queued burst: a claim runs at once
   logic [1:0] lane_preemptable;
   logic [1:0] lane_stop;
+  logic [1:0] queued_urgent;
+  logic [1:0][2:0] queued_port;
+  logic [1:0] chain_want;
+  logic requeue;
+  logic requeue_lane;
+  logic [1:0] stealable;
+  logic [1:0] drop_next;
+  logic steal;
+  logic steal_from;
+  logic claim_from_lane;
+  logic claim_source_lane;
   logic claim;
   logic claim_lane_next;
 
@@ -222,8 +350,35 @@ module write_buffer
   assign any_wanted_claim = |wanted_claim;
 
   always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      lane_pending[l] = (claim_pending & (claim_lane == 1'(l))) | chain_pending[l];
+      lane_idle[l] = ~(|lane_context_valid[l]) & ~lane_pending[l];
+      chain_want[l] = lane_running_valid[l] & ~lane_next_valid[l] & ~lane_pending[l] & link_valid[lane_running_slot[l]];
+      lane_room[l] = ~lane_next_valid[l] & ~lane_pending[l] & ~chain_want[l];
+      lane_open[l] = ~lane_running_valid[l] & ~lane_next_valid[l] & ~lane_pending[l];
+      lane_preemptable[l] = lane_running_valid[l] & lane_running_best_effort[l] & ~lane_stopped_valid[l] & ~lane_pending[l];
+      queued_port[l] = lane_context_port[l][1];
+      queued_urgent[l] = lane_preemptable[l] & lane_next_valid[l] & ~queued_port[l][2] & urgent[queued_port[l][1:0]];
+      stealable[l] = lane_next_valid[l] & (queued_port[l] != lane_running_port[l]) & ~lane_pending[l];
+    end
+  end
+
+  assign requeue = |queued_urgent;
+  assign requeue_lane = ~queued_urgent[0];
+
+  // A burst queued behind another port's burst moves to the other lane when that lane has
+  // no running or queued burst and no other port waits.
+  assign steal = ~requeue & ~any_pick & ((lane_open[1] & stealable[0]) | (lane_open[0] & stealable[1]));
+  assign steal_from = ~(lane_open[1] & stealable[0]);
+  assign drop_next = {steal & steal_from, steal & ~steal_from};
+  assign claim_from_lane = requeue | steal;
+  assign claim_source_lane = requeue ? requeue_lane : steal_from;
+
+  always_comb begin
     pick = '0;
-    if (any_wanted_claim) begin
+    if (requeue) begin
+      pick = WRITE_PORTS'(1) << queued_port[requeue_lane];
+    end else if (any_wanted_claim) begin
       for (int i = 3; i >= 0; i--) begin
         if (wanted_claim[i]) begin
           pick = WRITE_PORTS'(1) << i;
@@ -250,54 +405,55 @@ module write_buffer
 
   assign any_pick = |pick;
 
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      lane_pending[l] = claim_pending & (claim_lane == 1'(l));
-      lane_idle[l] = ~(|lane_context_valid[l]) & ~lane_pending[l];
-      lane_room[l] = ~lane_next_valid[l] & ~lane_pending[l];
-      lane_open[l] = ~lane_running_valid[l] & ~lane_next_valid[l] & ~lane_pending[l];
-      lane_preemptable[l] = lane_running_valid[l] & lane_running_best_effort[l] & ~lane_stopped_valid[l] & ~lane_pending[l];
-    end
-  end
-
   // The stop needs no claim of its own: the stopped lane has no running burst in the next
   // cycle, and the urgent port is claimed into it then.
   always_comb begin
     lane_stop = '0;
-    if (any_wanted & ~lane_open[0] & ~lane_open[1]) begin
-      if (lane_preemptable[0]) begin
-        lane_stop[0] = 1'b1;
-      end else if (lane_preemptable[1]) begin
-        lane_stop[1] = 1'b1;
-      end
-    end
     claim = 1'b0;
     claim_lane_next = 1'b0;
-    if (any_pick & lane_idle[0]) begin
+    if (requeue) begin
+      lane_stop[requeue_lane] = 1'b1;
       claim = 1'b1;
-    end else if (any_pick & lane_idle[1]) begin
+      claim_lane_next = requeue_lane;
+    end else if (steal) begin
       claim = 1'b1;
-      claim_lane_next = 1'b1;
-    end else if (any_pick & lane_open[0]) begin
-      claim = 1'b1;
-    end else if (any_pick & lane_open[1]) begin
-      claim = 1'b1;
-      claim_lane_next = 1'b1;
-    end else if (any_pick & ~(any_wanted_claim & (|lane_preemptable)) & lane_room[0]) begin
-      claim = 1'b1;
-    end else if (any_pick & ~(any_wanted_claim & (|lane_preemptable)) & lane_room[1]) begin
-      claim = 1'b1;
-      claim_lane_next = 1'b1;
+      claim_lane_next = ~steal_from;
+    end else begin
+      if (any_wanted & ~lane_open[0] & ~lane_open[1]) begin
+        if (lane_preemptable[0]) begin
+          lane_stop[0] = 1'b1;
+        end else if (lane_preemptable[1]) begin
+          lane_stop[1] = 1'b1;
+        end
+      end
+      if (any_pick & lane_idle[0]) begin
+        claim = 1'b1;
+      end else if (any_pick & lane_idle[1]) begin
+        claim = 1'b1;
+        claim_lane_next = 1'b1;
+      end else if (any_pick & lane_open[0]) begin
+        claim = 1'b1;
+      end else if (any_pick & lane_open[1]) begin
+        claim = 1'b1;
+        claim_lane_next = 1'b1;
+      end else if (any_pick & ~(any_wanted_claim & (|lane_preemptable)) & lane_room[0]) begin
+        claim = 1'b1;
+      end else if (any_pick & ~(any_wanted_claim & (|lane_preemptable)) & lane_room[1]) begin
+        claim = 1'b1;
+        claim_lane_next = 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       claim_pending <= 1'b0;
+      chain_pending <= '0;
       rotate_after <= '0;
     end else begin
-      claim_pending <= claim & ~(|lane_stop);
-      if (claim & ~any_wanted_claim) begin
+      claim_pending <= claim_from_lane | (claim & ~(|lane_stop));
+      chain_pending <= chain_want & ~lane_stop;
+      if (claim & ~any_wanted_claim & ~claim_from_lane) begin
         for (int i = 0; i < WRITE_PORTS; i++) begin
           rotate_after[i] <= (3'(i) > pick_port);
         end
@@ -308,11 +464,20 @@ module write_buffer
   always_ff @(posedge clk) begin
     if (claim) begin
       claim_lane <= claim_lane_next;
-      claim_port <= pick_port;
-      claim_slot <= head[pick_port].slot;
-      claim_start <= {4'd0, head[pick_port].start_half};
-      claim_end <= {4'd0, head[pick_port].start_half} + head[pick_port].halves;
-      claim_best_effort <= head[pick_port].best_effort;
+      claim_port <= claim_from_lane ? queued_port[claim_source_lane] : pick_port;
+      claim_slot <= claim_from_lane ? lane_next_slot[claim_source_lane] : head[pick_port].slot;
+      claim_start <= claim_from_lane ? lane_next_start[claim_source_lane] : {4'd0, head[pick_port].start_half};
+      claim_end <= claim_from_lane ? lane_next_end[claim_source_lane] : head_end[pick_port];
+      claim_best_effort <= claim_from_lane ? lane_next_best_effort[claim_source_lane] : head[pick_port].best_effort;
+    end
+    for (int l = 0; l < 2; l++) begin
+      if (chain_want[l]) begin
+        chain_port[l] <= lane_running_port[l];
+        chain_slot[l] <= link_slot[lane_running_slot[l]];
+        chain_start[l] <= slot_start[link_slot[lane_running_slot[l]]];
+        chain_end[l] <= slot_end[link_slot[lane_running_slot[l]]];
+        chain_best_effort[l] <= lane_running_best_effort[l];
+      end
     end
   end
 
@@ -325,8 +490,16 @@ module write_buffer
   logic [1:0][1:0] buffer_written;
   logic [1:0][1:0] group_release;
   w_beat_t [1:0] bus;
+  logic [WRITE_PORTS-1:0] beat_valid;
+  logic [WRITE_PORTS-1:0] beat_all;
+  logic [WRITE_PORTS-1:0] beat_none;
 
   always_comb begin
+    for (int i = 0; i < WRITE_PORTS; i++) begin
+      beat_valid[i] = w_beat[i].valid;
+      beat_all[i] = &w_beat[i].strb;
+      beat_none[i] = ~(|w_beat[i].strb);
+    end
     for (int l = 0; l < 2; l++) begin
       bus[l] = '0;
       for (int i = 0; i < WRITE_PORTS; i++) begin
@@ -340,13 +513,17 @@ module write_buffer
       .clk                (clk),
       .reset              (reset),
       .claim              (lane_pending[l]),
-      .claim_port         (claim_port),
-      .claim_slot         (claim_slot),
-      .claim_start        (claim_start),
-      .claim_end          (claim_end),
-      .claim_best_effort  (claim_best_effort),
+      .claim_port         (chain_pending[l] ? chain_port[l] : claim_port),
+      .claim_slot         (chain_pending[l] ? chain_slot[l] : claim_slot),
+      .claim_start        (chain_pending[l] ? chain_start[l] : claim_start),
+      .claim_end          (chain_pending[l] ? chain_end[l] : claim_end),
+      .claim_best_effort  (chain_pending[l] ? chain_best_effort[l] : claim_best_effort),
       .stop               (lane_stop[l]),
+      .drop_next          (drop_next[l]),
       .bus                (bus[l]),
+      .beat_valid         (beat_valid),
+      .beat_all           (beat_all),
+      .beat_none          (beat_none),
       .fill_sel           (fill_sel[l]),
       .buffer_written     (buffer_written[l]),
       .buffer_pending     (buffer_pending[l]),
@@ -370,11 +547,21 @@ module write_buffer
       .complete_slot      (lane_complete_slot[l]),
       .running_valid      (lane_running_valid[l]),
       .running_best_effort(lane_running_best_effort[l]),
+      .running_port       (lane_running_port[l]),
+      .running_slot       (lane_running_slot[l]),
       .next_valid         (lane_next_valid[l]),
+      .next_slot          (lane_next_slot[l]),
+      .next_start         (lane_next_start[l]),
+      .next_end           (lane_next_end[l]),
+      .next_best_effort   (lane_next_best_effort[l]),
       .stopped_valid      (lane_stopped_valid[l]),
       .context_port       (lane_context_port[l]),
       .context_valid      (lane_context_valid[l])
     );
+
+    // A stop at an edge leaves the stopped lane without a fill select after that edge, so
+    // the preempted port moves no beat at the next edge.
+    assert property (@(posedge clk) disable iff (reset) lane_stop[l] |=> (fill_sel[l] == '0));
   end
 
   // ROW WRITE
@@ -428,11 +615,14 @@ module write_buffer
   logic [4:0] ready_count;
   logic ready_pop;
   logic aw_valid;
-  logic aw_load;
+  logic aw_push;
+  logic aw_skid_valid;
   logic [3:0] aw_slot;
 
-  assign aw_load = (~mem_awvalid | mem_awready) & aw_valid & ~drain;
-  assign ready_pop = (~aw_valid | aw_load) & (ready_count != 5'd0);
+  // The AW slice takes a slot whenever its skid register is empty, so awready reaches no
+  // further than the slice's own load enables.
+  assign aw_push = aw_valid & ~aw_skid_valid & ~drain;
+  assign ready_pop = (~aw_valid | aw_push) & (ready_count != 5'd0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -444,7 +634,7 @@ module write_buffer
       ready_write <= ready_write + 4'(|lane_complete);
       ready_read <= ready_read + 4'(ready_pop);
       ready_count <= ready_count + 5'(|lane_complete) - 5'(ready_pop);
-      if (~aw_valid | aw_load) begin
+      if (~aw_valid | aw_push) begin
         aw_valid <= ready_count != 5'd0;
       end
     end
@@ -459,23 +649,49 @@ module write_buffer
     end
   end
 
-  // AW PIN REGISTER
+  // AW PIN SLICE
+  // Output register and skid register. The hold from the reset control clears both valids,
+  // so no AW leaves before the core has been reset.
+  typedef struct packed {
+    logic [39:5] addr;
+    logic [7:0]  id;
+    logic [2:0]  beats_m1;
+  } write_address_t;
+
+  write_address_t aw_in;
+  write_address_t aw_skid;
+  write_address_t aw_pin;
+  logic aw_pin_load;
+
+  assign aw_in.addr = slot_addr[aw_slot];
+  assign aw_in.id = {slot_port[aw_slot], slot_id[aw_slot]};
+  assign aw_in.beats_m1 = slot_beats_m1[aw_slot];
+  assign aw_pin_load = ~mem_awvalid | mem_awready;
+
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset | memory_hold) begin
       mem_awvalid <= 1'b0;
-    end else if (~mem_awvalid | mem_awready) begin
-      mem_awvalid <= aw_load;
+      aw_skid_valid <= 1'b0;
+    end else if (aw_pin_load) begin
+      mem_awvalid <= aw_skid_valid | aw_push;
+      aw_skid_valid <= 1'b0;
+    end else if (aw_push) begin
+      aw_skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (aw_load) begin
-      mem_awaddr <= {slot_addr[aw_slot], 5'd0};
-      mem_awid <= {slot_port[aw_slot], slot_id[aw_slot]};
-      mem_awlen <= {5'd0, slot_beats_m1[aw_slot]};
+    if (aw_pin_load) begin
+      aw_pin <= aw_skid_valid ? aw_skid : aw_in;
+    end
+    if (aw_push) begin
+      aw_skid <= aw_in;
     end
   end
 
+  assign mem_awaddr = {aw_pin.addr, 5'd0};
+  assign mem_awid = aw_pin.id;
+  assign mem_awlen = {5'd0, aw_pin.beats_m1};
   assign mem_awsize = 3'd5;
   assign mem_awburst = 2'b01;
 
@@ -500,9 +716,9 @@ module write_buffer
       drain_count <= '0;
       fetch_beat <= '0;
     end else begin
-      drain_write <= drain_write + 4'(aw_load);
+      drain_write <= drain_write + 4'(aw_push);
       drain_read <= drain_read + 4'(fetch & fetch_last_row);
-      drain_count <= drain_count + 5'(aw_load) - 5'(fetch & fetch_last_row);
+      drain_count <= drain_count + 5'(aw_push) - 5'(fetch & fetch_last_row);
       if (fetch) begin
         fetch_beat <= fetch_last_row ? 3'd0 : fetch_beat + 3'd2;
       end
@@ -510,7 +726,7 @@ module write_buffer
   end
 
   always_ff @(posedge clk) begin
-    if (aw_load) begin
+    if (aw_push) begin
       drain_queue[drain_write] <= aw_slot;
     end
   end
@@ -523,8 +739,8 @@ module write_buffer
   logic [1:0] row_valid;
   logic [3:0] row_slot;
   logic [2:0] row_beat;
-  logic pin_free;
   logic load_pin;
+  logic w_skid_valid;
   logic source_index;
   logic [255:0] source_data;
   logic [3:0] source_slot;
@@ -533,10 +749,10 @@ module write_buffer
   logic [31:0] source_strobe;
   logic [3:0] source_code;
   logic [1:0] source_group;
-  logic [3:0] pin_slot;
 
-  assign pin_free = ~mem_wvalid | mem_wready;
-  assign load_pin = pin_free & (|row_valid);
+  // The W slice takes a beat whenever its skid register is empty, so wready reaches no
+  // further than the slice's own load enables.
+  assign load_pin = ~w_skid_valid & (|row_valid);
   assign source_index = ~row_valid[0];
   assign source_data = read_data[source_index];
   assign source_slot = row_slot;
@@ -549,7 +765,9 @@ module write_buffer
     end
   end
 
-  assign fetch = ~phase & (drain_count != 5'd0) & (row_left == 2'b00);
+  // A burst whose AW still waits in the AW skid register is the newest in the W queue. Its
+  // first row is not read until that AW is on the pins, so no W beat leaves ahead of its AW.
+  assign fetch = ~phase & (drain_count != 5'd0) & (row_left == 2'b00) & ~(aw_skid_valid & (drain_count == 5'd1));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -581,23 +799,49 @@ module write_buffer
     end
   end
 
-  // W PIN REGISTER
+  // W PIN SLICE
+  typedef struct packed {
+    logic [255:0] data;
+    logic [31:0]  strobe;
+    logic         last;
+    logic [3:0]   slot;
+  } write_beat_t;
+
+  write_beat_t w_in;
+  write_beat_t w_skid;
+  write_beat_t w_pin;
+  logic w_pin_load;
+
+  assign w_in.data = source_data;
+  assign w_in.strobe = source_strobe;
+  assign w_in.last = source_beat == slot_beats_m1[source_slot];
+  assign w_in.slot = source_slot;
+  assign w_pin_load = ~mem_wvalid | mem_wready;
+
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset | memory_hold) begin
       mem_wvalid <= 1'b0;
-    end else if (pin_free) begin
-      mem_wvalid <= load_pin;
+      w_skid_valid <= 1'b0;
+    end else if (w_pin_load) begin
+      mem_wvalid <= w_skid_valid | load_pin;
+      w_skid_valid <= 1'b0;
+    end else if (load_pin) begin
+      w_skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (w_pin_load) begin
+      w_pin <= w_skid_valid ? w_skid : w_in;
+    end
     if (load_pin) begin
-      mem_wdata <= source_data;
-      mem_wstrb <= source_strobe;
-      mem_wlast <= source_beat == slot_beats_m1[source_slot];
-      pin_slot <= source_slot;
+      w_skid <= w_in;
     end
   end
+
+  assign mem_wdata = w_pin.data;
+  assign mem_wstrb = w_pin.strobe;
+  assign mem_wlast = w_pin.last;
 
   // SLOT RELEASE
   always_ff @(posedge clk) begin
@@ -606,7 +850,7 @@ module write_buffer
     end else begin
       drained <= mem_wvalid & mem_wready & mem_wlast;
     end
-    drained_slot <= pin_slot;
+    drained_slot <= w_pin.slot;
   end
 
   assign slot_release.valid = drained;
@@ -643,21 +887,27 @@ module write_buffer
   assign bist_ram_read_data = read_data;
 
   // B
-  // The memory ID carries the port, so B goes straight back to it.
+  // The memory ID carries the port, so B goes straight back to it. Room for every B is
+  // reserved, so bready is high whenever the core is out of reset.
   logic [4:0] b_outstanding;
+  logic aw_accepted;
 
-  assign mem_bready = 1'b1;
+  always_ff @(posedge clk) begin
+    mem_bready <= ~reset & ~memory_hold;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       bresp <= '0;
       b_outstanding <= '0;
+      aw_accepted <= 1'b0;
     end else begin
       bresp.valid <= mem_bvalid;
       bresp.port <= mem_bid[7:4];
       bresp.id <= mem_bid[3:0];
       bresp.resp <= mem_bresp;
-      b_outstanding <= b_outstanding + 5'(mem_awvalid & mem_awready) - 5'(bresp.valid);
+      aw_accepted <= mem_awvalid & mem_awready;
+      b_outstanding <= b_outstanding + 5'(aw_accepted) - 5'(bresp.valid);
     end
   end
 
@@ -666,7 +916,7 @@ module write_buffer
     if (reset) begin
       busy <= 1'b0;
     end else begin
-      busy <= mem_awvalid | (drain_count != 5'd0) | (|row_valid) | mem_wvalid | (b_outstanding != 5'd0);
+      busy <= mem_awvalid | aw_skid_valid | aw_accepted | (drain_count != 5'd0) | (|row_valid) | mem_wvalid | w_skid_valid | (b_outstanding != 5'd0);
     end
   end
 

@@ -38,6 +38,7 @@ module write_tracker import madeleine_pkg::*; #(
   input  logic         config_ready,
   output logic [11:0]  config_offset,
   output logic [31:0]  config_data,
+  output logic [3:0]   config_strobe,
   output logic         outstanding
 );
 
@@ -46,6 +47,7 @@ module write_tracker import madeleine_pkg::*; #(
 
   // WRITE FIFO STATE
   logic [ENTRIES-1:0]        head_pointer;
+  logic [ENTRIES-1:0]        from_head;           // entries at and above the head
   logic [ENTRIES-1:0]        tail_pointer;
   logic [ENTRIES-1:0]        newest_pointer;
   logic [ENTRIES-1:0]        data_pointer;        // oldest entry still taking W beats
@@ -65,11 +67,13 @@ module write_tracker import madeleine_pkg::*; #(
   logic [ENTRIES-1:0]        entry_local;
   logic [ENTRIES-1:0]        entry_done;
   logic [ENTRIES-1:0][1:0]   entry_resp;
-  logic [ENTRIES-1:0][11:0]  entry_offset;
   logic                      pop;
   logic                      data_advance;
 
-  // W INPUT
+  // W INPUT SLICE
+  // The W pins reach only the two beat registers, their valid bits, the ready register and the WLAST
+  // event register. Bursts still owed their WLAST are counted from registered events, and the ready
+  // register allows for a WLAST arriving in this cycle.
   logic                      wready_q;
   logic                      w_handshake;
   logic [BEAT-1:0]           pin_beat;
@@ -84,8 +88,11 @@ module write_tracker import madeleine_pkg::*; #(
   logic                      first_load;
   logic                      second_load;
   logic                      second_valid_next;
-  logic [4:0]                bursts_open;          // accepted AWs still owed their WLAST
-  logic                      bursts_open_next;
+  logic                      wlast_event;           // a WLAST was accepted at the previous edge
+  logic [4:0]                bursts_open;           // accepted AWs still owed their WLAST, events counted
+  logic [4:0]                bursts_base;           // the same with the events of the previous edge
+  logic                      base_many;
+  logic                      base_one;
 
   assign w_handshake = wvalid & wready_q;
   assign wready = wready_q;
@@ -96,22 +103,23 @@ module write_tracker import madeleine_pkg::*; #(
   assign second_load = w_handshake & first_kept;
   assign second_valid_next = (second_valid & first_kept) | second_load;
 
-  // The open-burst flag is built from registered comparisons so that the WLAST pin sees few gates.
-  assign bursts_open_next = aw_accepted
-                          | (bursts_open > 5'd1)
-                          | ((bursts_open == 5'd1) & ~(w_handshake & wlast));
+  assign bursts_base = bursts_open + {4'd0, aw_accepted} - {4'd0, wlast_event};
+  assign base_many = bursts_base > 5'd1;
+  assign base_one = bursts_base == 5'd1;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       wready_q <= 1'b0;
       first_valid <= 1'b0;
       second_valid <= 1'b0;
+      wlast_event <= 1'b0;
       bursts_open <= 5'd0;
     end else begin
-      wready_q <= ~second_valid_next & bursts_open_next;
+      wready_q <= ~second_valid_next & (base_many | (base_one & ~(w_handshake & wlast)));
       first_valid <= first_kept | first_load;
       second_valid <= second_valid_next;
-      bursts_open <= bursts_open + {4'd0, aw_accepted} - {4'd0, w_handshake & wlast};
+      wlast_event <= w_handshake & wlast;
+      bursts_open <= bursts_base;
     end
   end
 
@@ -150,12 +158,32 @@ module write_tracker import madeleine_pkg::*; #(
   always_comb begin
     data_local = 1'b0;
     data_halves = '0;
-    data_offset = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       data_local = data_local | (entry_local[i] & data_pointer[i]);
       data_halves = data_halves | (entry_halves[i] & {5{data_pointer[i]}});
-      data_offset = data_offset | (entry_offset[i] & {12{data_pointer[i]}});
     end
+  end
+
+  // Only the port with the configuration window keeps a register offset per entry.
+  if (CONFIG_WINDOW) begin : g_offset
+    logic [ENTRIES-1:0][11:0] entry_offset;
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (push & tail_pointer[i]) begin
+          entry_offset[i] <= push_offset;
+        end
+      end
+    end
+
+    always_comb begin
+      data_offset = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        data_offset = data_offset | (entry_offset[i] & {12{data_pointer[i]}});
+      end
+    end
+  end else begin : g_no_offset
+    assign data_offset = 12'd0;
   end
 
   assign data_final = data_beats == (data_halves - 5'd1);
@@ -166,6 +194,7 @@ module write_tracker import madeleine_pkg::*; #(
                     & (config_ready | ~any_strobe);
   assign config_offset = CONFIG_WINDOW ? (data_offset + {7'd0, data_beats}) : 12'd0;
   assign config_data = CONFIG_WINDOW ? first_beat[48:17] : 32'd0;
+  assign config_strobe = CONFIG_WINDOW ? first_beat[4:1] : 4'd0;
 
   // Beats are dropped while the port is closed. A lane bound before the close may still take some,
   // and the channel discards them.
@@ -198,6 +227,7 @@ module write_tracker import madeleine_pkg::*; #(
   always_ff @(posedge clk) begin
     if (core_reset) begin
       head_pointer <= ENTRIES'(1);
+      from_head <= '1;
       tail_pointer <= ENTRIES'(1);
       newest_pointer <= ENTRIES'(1);
       data_pointer <= ENTRIES'(1);
@@ -206,6 +236,7 @@ module write_tracker import madeleine_pkg::*; #(
     end else begin
       if (pop) begin
         head_pointer <= {head_pointer[ENTRIES-2:0], head_pointer[ENTRIES-1]};
+        from_head <= head_pointer[ENTRIES-1] ? '1 : {from_head[ENTRIES-2:0], 1'b0};
       end
       if (push) begin
         tail_pointer <= {tail_pointer[ENTRIES-2:0], tail_pointer[ENTRIES-1]};
@@ -218,20 +249,35 @@ module write_tracker import madeleine_pkg::*; #(
   end
 
   // B MATCHING
-  // Each channel's B marks the oldest waiting entry of that channel and ID.
-  logic [ENTRIES-1:0]      from_head;
+  // The channels' B responses are registered at the port first, because they arrive over the long
+  // response wires. Each then marks the oldest waiting entry of its channel and ID.
+  logic [1:0]      b_valid_q;
+  logic [1:0][3:0] b_id_q;
+  logic [1:0][1:0] b_resp_q;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (core_reset) begin
+        b_valid_q[c] <= 1'b0;
+      end else begin
+        b_valid_q[c] <= b_in[c].valid;
+      end
+      b_id_q[c] <= b_in[c].id;
+      b_resp_q[c] <= b_in[c].resp;
+    end
+  end
+
   logic [1:0][ENTRIES-1:0] match;
   logic [1:0][ENTRIES-1:0] match_upper;
   logic [1:0][ENTRIES-1:0] match_chosen;
   logic [1:0][ENTRIES-1:0] oldest;
 
-  assign from_head = ~(head_pointer - ENTRIES'(1));
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        match[c][i] = b_in[c].valid & ~port_close & entry_valid[i] & ~entry_done[i] & ~entry_local[i]
-                    & (entry_channel[i] == 1'(c)) & (entry_id[i] == b_in[c].id);
+        match[c][i] = b_valid_q[c] & ~port_close & entry_valid[i] & ~entry_done[i] & ~entry_local[i]
+                    & (entry_channel[i] == 1'(c)) & (entry_id[i] == b_id_q[c]);
       end
       match_upper[c] = match[c] & from_head;
       match_chosen[c] = (match_upper[c] != '0) ? match_upper[c] : match[c];
@@ -272,7 +318,6 @@ module write_tracker import madeleine_pkg::*; #(
         entry_halves[i] <= push_halves;
         entry_start_half[i] <= push_start_half;
         entry_local[i] <= push_local;
-        entry_offset[i] <= CONFIG_WINDOW ? push_offset : 12'd0;
       end
       if (alloc_valid & newest_pointer[i]) begin
         entry_slot[i] <= alloc_slot;
@@ -280,9 +325,9 @@ module write_tracker import madeleine_pkg::*; #(
       if (push & tail_pointer[i]) begin
         entry_resp[i] <= RESP_OKAY;
       end else if (oldest[0][i]) begin
-        entry_resp[i] <= b_in[0].resp;
+        entry_resp[i] <= b_resp_q[0];
       end else if (oldest[1][i]) begin
-        entry_resp[i] <= b_in[1].resp;
+        entry_resp[i] <= b_resp_q[1];
       end
     end
   end
@@ -325,7 +370,7 @@ module write_tracker import madeleine_pkg::*; #(
   logic [1:0] burst_resp;
   logic [1:0] merged_resp;
   logic [3:0] wlast_seen;                 // port bursts whose W has ended and whose B is still owed
-  logic       b_free;
+  logic       b_free;                     // the B slice takes a response in this cycle
   logic       b_send;
   logic       bvalid_q;
   logic [3:0] bid_q;
@@ -337,14 +382,18 @@ module write_tracker import madeleine_pkg::*; #(
   logic       head_local;
   logic       head_ready;
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      settle <= 3'd0;
-    end else if (config_valid & config_ready) begin
-      settle <= 3'd4;
-    end else if (settle != 3'd0) begin
-      settle <= settle - 3'd1;
+  if (CONFIG_WINDOW) begin : g_settle
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        settle <= 3'd0;
+      end else if (config_valid & config_ready) begin
+        settle <= 3'd4;
+      end else if (settle != 3'd0) begin
+        settle <= settle - 3'd1;
+      end
     end
+  end else begin : g_no_settle
+    assign settle = 3'd0;
   end
 
   always_comb begin
@@ -363,7 +412,6 @@ module write_tracker import madeleine_pkg::*; #(
   end
 
   assign merged_resp = port_close ? RESP_SLVERR : ((head_resp > burst_resp) ? head_resp : burst_resp);
-  assign b_free = ~bvalid_q | bready;
   assign head_ready = head_done & (~head_local | (settle == 3'd0));
   assign b_send = (count != 4'd0) & (head_ready | port_close) & head_last & (wlast_seen != 4'd0) & b_free;
   assign pop = b_send | ((count != 4'd0) & (head_ready | port_close) & ~head_last);
@@ -372,27 +420,54 @@ module write_tracker import madeleine_pkg::*; #(
     if (core_reset) begin
       burst_resp <= RESP_OKAY;
       wlast_seen <= 4'd0;
-      bvalid_q <= 1'b0;
     end else begin
       if (b_send) begin
         burst_resp <= RESP_OKAY;
       end else if (pop) begin
         burst_resp <= merged_resp;
       end
-      wlast_seen <= wlast_seen + {3'd0, w_handshake & wlast} - {3'd0, b_send};
-      if (b_free) begin
-        bvalid_q <= b_send;
+      wlast_seen <= wlast_seen + {3'd0, wlast_event} - {3'd0, b_send};
+    end
+  end
+
+  // B OUTPUT SLICE
+  // bready reaches only the output register, the skid register and the registered free flag.
+  logic       b_load;
+  logic       b_skid_valid;
+  logic       b_skid_valid_next;
+  logic [3:0] b_skid_id;
+  logic [1:0] b_skid_resp;
+
+  assign b_load = ~bvalid_q | bready;
+  assign b_skid_valid_next = b_skid_valid ? ~b_load : (b_send & ~b_load);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      bvalid_q <= 1'b0;
+      bid_q <= 4'd0;
+      bresp_q <= RESP_OKAY;
+      b_skid_valid <= 1'b0;
+      b_free <= 1'b1;
+    end else begin
+      if (b_load) begin
+        bvalid_q <= b_skid_valid | b_send;
+        if (b_skid_valid) begin
+          bid_q <= b_skid_id;
+          bresp_q <= b_skid_resp;
+        end else if (b_send) begin
+          bid_q <= head_id;
+          bresp_q <= merged_resp;
+        end
       end
+      b_skid_valid <= b_skid_valid_next;
+      b_free <= ~b_skid_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      bid_q <= 4'd0;
-      bresp_q <= RESP_OKAY;
-    end else if (b_send) begin
-      bid_q <= head_id;
-      bresp_q <= merged_resp;
+    if (b_send) begin
+      b_skid_id <= head_id;
+      b_skid_resp <= merged_resp;
     end
   end
 
@@ -400,7 +475,7 @@ module write_tracker import madeleine_pkg::*; #(
   assign bid = bid_q;
   assign bresp = bresp_q;
 
-  assign outstanding = (count != 4'd0) | first_valid | second_valid | (bursts_open != 5'd0)
-                     | bvalid_q | (wlast_seen != 4'd0);
+  assign outstanding = (count != 4'd0) | first_valid | second_valid | (bursts_base != 5'd0) | wlast_event
+                     | bvalid_q | b_skid_valid | (wlast_seen != 4'd0);
 
 endmodule
