@@ -335,8 +335,9 @@ configuration registers and never to a memory port. A register's offset is its
 address less 0xFF_FFFF_0000, so address bits 15 to 4 select it. The same addresses on any
 other port are ordinary memory accesses. Each beat of a configuration burst
 accesses the register at its own beat address, so registers sit at a 16-byte
-stride with their data in bits 31 to 0 of the beat. A write takes bits 31 to
-0 of its beat whole and ignores ``wstrb``. A read returns the
+stride with their data in bits 31 to 0 of the beat. A write changes the
+bytes of bits 31 to 0 whose ``wstrb`` bit (3 to 0) is set and leaves the
+others. A read returns the
 register in ``rdata[31:0]`` and 0 in the other bits. Bits beyond a register's
 width read 0. Unmapped offsets read 0 and ignore writes, and every
 configuration access answers OKAY.
@@ -382,8 +383,7 @@ Per real-time port p (0 to 7), at offset ``p * 0x100`` plus:
      - LINE_BYTES
      - RW
      - 7680
-     - [15:0] bytes per line, a multiple of 16. Bits 3 to 0 are stored but
-       not used.
+     - [15:4] bytes per line in units of 16. Bits 3 to 0 read 0.
    * - 0x80
      - SLACK
      - RO
