@@ -44,7 +44,8 @@ Review of the first specification
      - Two fill lanes per channel write alternately (now in 512-bit rows,
        A3).
      - ``+test=write_full``, ``+test=read_full``, ``+test=workload``, each
-       with ``channel_beats_pct`` of at least 100
+       with ``channel_beats_pct`` of at least 100 (read-only and write-only
+       load still short, R22)
    * - R4
      - be1 holds all 128 entries of bank 0. disp0 turns urgent and stops
        be1's drain, wins, but cannot allocate, and nothing drains. The same
@@ -118,9 +119,10 @@ Review of the first specification
        three times the estimate, and the flop estimate was short (pin
        registers, strobes and queues alone reach 16,700).
      - medium
-     - The ceiling stays at twice the estimate, and our own size script
-       compares each synthesis with 50,000. Strobes are kept as codes, and
-       the chain count is set at the first scan insertion.
+     - The ceiling stays at 150,000 logic cells, and our own size script
+       compares each synthesis with the planned size, corrected to about
+       125,000 instances after synth-d and synth-e. Strobes are kept as codes,
+       and the chain count is 128 (R19).
      - size script at every synthesis in CI, chain script in CI
 
 Later findings
@@ -189,13 +191,53 @@ Later findings
    * - R18
      - ``test_rst_n`` falls just after group 0 fires. Sampled at 2.5 ns no
        other group fires, sampled at 5 ns group 1 does, and group 0 has
-       shifted once more than group 3. A lockup latch opens and a bit is lost
-       at a group crossing.
+       shifted once more than group 3, so the chains of g0 hold their pattern
+       one bit further on than those of g3.
      - high
      - ``test_rst_n`` is synchronized to ``test_clk``, and the generator
        starts with phase 0 and stops only after whole sets of phases.
      - ``+test=test_reset``, and the scan shift simulation through every
        chain
+   * - R19
+     - In place-1, 64 chains came to 605 flops each against the limit of
+       400. Chains that visit the groups in firing order step between
+       groups that fire 2.5 ns apart, and each step needs a lockup latch and
+       a hold fix at FF.
+     - high
+     - 128 chains, 32 in each group. The layout cuts the groups where they
+       hold equal numbers of flops, and each chain stays inside its group,
+       so no chain crosses groups and no lockup latch is needed.
+     - chain script in CI, signoff slack in mode shift at SS and FF, and the
+       scan shift simulation through every chain
+   * - R20
+     - Found by the message model. Best-effort masters send AWs and hold
+       back their W beats. Their writes take every write slot of a channel,
+       and the cameras' writes can no longer be granted.
+     - high
+     - A best-effort write needs three free slots and a real-time write one,
+       counted exactly with grants in flight, as for reorder tags.
+     - ``+test=latency_preempt``, message model
+   * - R21
+     - Found by the pipeline model. disp0 wins channel 0 for bursts A and B
+       in consecutive cycles. The port pops A at the end of the first grant
+       cycle, so B is its head in the issue cycle. An issue stage that picks
+       next because disp0 won last sends the burst behind B in its place.
+     - high
+     - The issue stage always takes the granted port's head.
+     - pipeline model, ``+test=latency_preempt`` with eight memory ARs of
+       one port on consecutive cycles
+   * - R22
+     - In read-only and write-only full load, with every port alternating
+       channels burst by burst, ``channel_beats_pct`` is 79.1 and 82.0
+       against the goal of 100. With each port on one channel it is 99.3
+       and 100.0. Release in grant order per port over both channels, with
+       the best-effort reserves, lets one channel's lanes wait for data of
+       the other channel.
+     - high
+     - Open. Linking and early claims are in place and do not close the
+       gap. The next attempt is release in order per ID, as AXI requires,
+       instead of per port.
+     - ``+test=read_full``, ``+test=write_full``
 
 Architecture changes
 --------------------

@@ -1,20 +1,21 @@
 Madeleine-ARB integration notes
 ===============================
 
-``madeleine_arb`` is one flat hard block with a 4:1 outline, 400 x 100 um at
-the first trial, fixed at RTL freeze. Media ports are on the north edge in the
-pipes' order, memory ports on the south edge, and test pins on the west edge.
-The east edge has no pins. Signals use M1 to M7, and M8 and M9 carry power
-only, fed from bumps on a 50 um grid over the block.
+``madeleine_arb`` is one flat hard block with a 4:1 outline, 515.0 x 131.8 um
+in the first placement, set at RTL freeze so that cells and macros fill 50% of
+the core. Media ports are on the north edge in the pipes' order, memory ports
+on the south edge, and test pins on the west edge. The east edge has no pins.
+Signals use M1 to M7, and M8 and M9 carry power only, fed from bumps on a 50 um
+grid over the block.
 
 
 Pins
 ----
 
-Every pin is placed by script from its interface and order. The table gives
-the order of ports and channels on each edge. Within a channel the signals
-follow the order of the tables in ``interface.rst``, and the bits of a bus run
-in index order.
+Every pin is placed by script from its interface and order. The table gives the
+order of ports and channels on each edge. Within a channel the signals follow
+the order of the tables in Madeleine-ARB ports and registers (sections Media
+ports and Memory ports), and the bits of a bus run in index order.
 
 .. list-table::
    :header-rows: 1
@@ -23,34 +24,33 @@ in index order.
    * - Edge
      - Layer
      - Order
-     - Positions at the first trial (x or y in um)
+     - Positions in the first placement (x or y in um)
    * - north
      - M5
      - west to east: disp0, disp1, disp2, disp3, cam0, cam1, cam2, cam3,
        be0, be1, be2, be3. Within a port AR, R, AW, W, B, ``line``,
        ``pixel``, bit 0 to the west.
-     - disp ports 25.6 wide from x = 0, cam ports 27.6 wide from 102.3, be
-       ports 46.8 wide from 212.8, mean pitch 0.114
+     - disp ports 32.4 wide from x = 4.0, cam ports 35.0 wide from 133.6,
+       be ports 59.3 wide from 273.7 to 511.0, mean pitch 0.145
    * - south
      - M5
-     - west to east: mem0, ``por_n``, ``clk``, ``rst_n``, mem1. mem0 runs B,
-       AW, W, AR, R with bit 0 to the west, and mem1 is its mirror image
-       (R, AR, W, AW, B with bit 0 to the east).
-     - mem0 from 0 to 198, ``por_n`` at 199, ``clk`` at 200, ``rst_n`` at
-       201, mem1 from 202 to 400, mean pitch 0.284
+     - west to east: mem0, ``rst_n``, ``clk``, ``por_n``, mem1. mem0 runs
+       AR, R, AW, W, B with bit 0 to the west, and mem1 runs in the same
+       order.
+     - mem0 from 4.0 to 253.5, ``rst_n`` at 255.5, ``clk`` at 257.5,
+       ``por_n`` at 259.5, mem1 from 261.5 to 511.0, mean pitch 0.357
    * - west
      - M4
-     - north to south: ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``,
-       ``scan_out[1]`` and so on to chain 63, then ``bist_mode``,
-       ``bist_done``, ``bist_fail``, ``scan_en``, ``test_mode``,
-       ``test_rst_n``, ``test_clk``
-     - 135 pins over 100, mean pitch 0.74, ``test_clk`` nearest the clock
-       root at the south centre
+     - south to north: ``test_clk``, ``test_rst_n``, ``test_mode``,
+       ``scan_en``, ``bist_mode``, ``bist_done``, ``bist_fail``, then
+       ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``, ``scan_out[1]`` and
+       so on to chain 127
+     - 263 pins from y = 4.0 to 127.8, mean pitch 0.47, ``test_clk``
+       nearest the clock root at the south centre
 
 The memory-port order puts each channel's W pins near its RAMs and its R pins
-below its reorder bank. The pin counts are 3,504 north, 1,399 south and 135
-west, 5,038 in all. If the chain count changes at scan insertion, the west
-edge keeps the same order with the new count.
+below its reorder bank. The pin counts are 3,504 north, 1,399 south and 263
+west, 5,166 in all.
 
 
 Clocks and modes
@@ -95,8 +95,9 @@ Clocks and modes
 
 ``clk`` runs at 850 MHz (1.176 ns) and ``test_clk`` at 400 MHz (2.5 ns),
 asynchronous to each other. In shift and capture, each pin is timed against
-the group clock of the register behind it. The group is the quarter of the die
-that holds the register, from g0 in the west to g3 in the east.
+the group clock of the register behind it. The group is the slice of the die
+that holds the register, from g0 in the west to g3 in the east. The layout cuts
+the four slices where they hold equal numbers of scan flops.
 
 Case analysis for the constraints of each mode:
 
@@ -135,8 +136,8 @@ Scan pins
 ---------
 
 The shift clocks run at 100 MHz (10 ns) and rise 2.5 ns apart in group order.
-Chain k starts in group ``floor(4k / C)`` for C chains, and 64 chains are
-planned.
+There are 128 chains, 32 in each group, and chain k lies in group
+``floor(k / 32)``.
 
 .. list-table::
    :header-rows: 1
@@ -146,30 +147,31 @@ planned.
      - Group
      - Shift clock
      - Rising edge in the 10 ns period
-   * - 0 to 15
+   * - 0 to 31
      - g0
      - ``shift_clk0``
      - 0 ns
-   * - 16 to 31
+   * - 32 to 63
      - g1
      - ``shift_clk1``
      - 2.5 ns
-   * - 32 to 47
+   * - 64 to 95
      - g2
      - ``shift_clk2``
      - 5 ns
-   * - 48 to 63
+   * - 96 to 127
      - g3
      - ``shift_clk3``
      - 7.5 ns
 
 ``scan_in[k]`` may change up to 4 ns after the rising edge of its chain's
 group clock and is taken at the next one. ``scan_out[k]`` comes from the last
-flop of chain k and is valid from 6 ns after the rising edge of that flop's
-group clock until the next rising edge. That group is the chain's own unless
-the chain steps into a later group for balance. The stitched chain list,
-handed off with the netlist, gives the group of each chain's first and last
-flop and its length. In capture every group is clocked by ``capture_clk``
+flop of chain k and is valid from 6 ns after the rising edge of its group
+clock until the next rising edge. Every chain stays inside its group, so no
+chain crosses groups and the netlist has no lockup latch. The chains invert
+at every flop, because ASAP7's scan flops have only an inverted output. The
+stitched chain list, handed off with the netlist, gives each chain's group and
+length. In capture every group is clocked by ``capture_clk``
 (phase 0), which rises at 0 ns.
 
 
@@ -229,16 +231,17 @@ Reset sequencing
   run or core reset.
 - ``test_rst_n`` has no effect in functional use.
 
-The outcome of each reset at the ports is specified in ``interface.rst``.
+The outcome of each reset at the ports is specified in Madeleine-ARB ports and
+registers, section Resets.
 
 
 Power
 -----
 
-Bump sites lie at x = 25 + 50i (i from 0 to 7) and y = 25 + 50j (j from 0 to
-1) on the first-trial die. VDD sits where i + j is even and VSS where it is
-odd, so each rail has 8 bumps. The static drop limit is 3% per rail at 1.25
-times the worst power, which the block takes in full because it has one
+Bump sites lie at x = 25 + 50i (i from 0 to 9) and y = 25 + 50j (j from 0 to 2)
+on the die of the first placement. VDD sits where i + j is even and VSS where
+it is odd, so each rail has 15 bumps. The static drop limit is 3% per rail at
+1.25 times the worst power, which the block takes in full because it has one
 level. IR reports are handed off for the functional workload (both channels at
 full beat rate) and for shift (all chains shifting random data).
 
@@ -264,14 +267,13 @@ The Makefile builds every view from a clean checkout.
      - timing model of the block at SS (0.63 V, 100 C) and FF (0.77 V,
        0 C)
    * - netlist
-     - Verilog of the routed block with scan chains, lockup latches and
-       macros
+     - Verilog of the routed block with scan chains and macros
    * - SPEF
      - parasitics of the routed block at each corner
    * - SDC
      - one file per mode: ``func``, ``bist``, ``shift``, ``capture``
    * - chain list
-     - each chain with its length and the groups of its first and last flop
+     - each chain with its group and length
    * - pin order
      - every pin with its edge, layer and position
    * - IR reports

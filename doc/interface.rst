@@ -4,11 +4,14 @@ Madeleine-ARB ports and registers
 The media and memory ports of ``madeleine_arb`` are synchronous to ``clk``.
 Each of their inputs and outputs is registered at the pin, so no path runs
 combinationally from an input to an output, and an output changes only after
-a rising edge of ``clk``. The media ports (disp, cam, be) and the memory ports
+a rising edge of ``clk``. Every channel of these ports has a slice of an output
+register and a skid register. A ready or valid input drives only its own slice
+registers and the load enable of its output register, and every output comes
+straight from a register. The media ports (disp, cam, be) and the memory ports
 (mem) follow AXI4. The AXI signals not listed here (cache, prot, qos, lock,
 user, region) are not ports, and the block issues no exclusive access. The
 slack formula, the key and the arbitration rules that decide the order of
-service are given in the specification (``plan.rst``).
+service are given in the Madeleine-ARB specification, section Requests.
 
 
 Clock, reset and test pins
@@ -51,13 +54,13 @@ Clock, reset and test pins
      - in
      - 1
      - 1 in shift, 0 in capture, func and bist
-   * - ``scan_in[63:0]``
+   * - ``scan_in[127:0]``
      - in
-     - 64
+     - 128
      - scan input of chain k
-   * - ``scan_out[63:0]``
+   * - ``scan_out[127:0]``
      - out
-     - 64
+     - 128
      - scan output of chain k, held at 0 in the RTL because the chains are
        stitched in layout
    * - ``bist_mode``
@@ -74,7 +77,7 @@ Clock, reset and test pins
      - BIST found a fault in at least one macro
 
 ``test_mode``, ``scan_en`` and ``bist_mode`` are mode inputs and change only as
-the test protocol in ``integration.rst`` allows.
+section Test protocol of the Madeleine-ARB integration notes allows.
 
 
 Media ports
@@ -215,8 +218,9 @@ which its valid and ready are both high. ``arready`` and ``awready`` go low
 when the port's request queue is full, while the port splits a long burst, and
 in the cases listed under Resets and Memory BIST.
 
-A W beat is accepted only after the AW it belongs to has been accepted, so
-``wready`` stays low for W that runs ahead of its AW. W beats follow AW order,
+A W beat is accepted only after the AW it belongs to has been accepted, from
+the second cycle after the AW handshake, so ``wready`` stays low for W that
+runs ahead of its AW. W beats follow AW order,
 and each AW takes exactly AWLEN + 1 beats.
 
 Responses
@@ -319,7 +323,8 @@ issued on ``memM`` only if ``^addr[19:12]`` equals M.
 - ``wstrb`` gives, for each 16-byte half, all bytes, no bytes, or the strobes
   the media port sent for that half.
 - ``rready`` and ``bready`` are high whenever the core is out of reset,
-  including the drain.
+  including the drain. From power-on and through every core reset they are
+  low, as are ``arvalid``, ``awvalid`` and ``wvalid``.
 
 The fabric must answer every burst, keep same-ID bursts in order, and return
 ``rid`` and ``bid`` as issued. Its B must mean that the write is seen by every
@@ -478,6 +483,12 @@ Where requests meet
        error.
    * - A best-effort read when two or fewer tags of its channel are free
      - It waits, even when no real-time port wants the tags.
+   * - A best-effort write when two or fewer write slots of its channel are
+       free
+     - It waits, even when no real-time port wants the slots.
+   * - Best-effort masters that send AW and hold back their W beats
+     - Their writes hold at most 14 slots of a channel, so the two slots left
+       keep a camera's writes from being blocked at the grant.
    * - A read port with 8 memory bursts outstanding, or a write port with 8
      - It presents no further request of that kind until one completes, and
        its ready goes low once its queue fills.
@@ -546,8 +557,8 @@ logic behind it is in reset.
    * - ``test_rst_n``
      - In func and bist modes, no effect at any port. In shift and capture
        it stops the phase generator after a whole set of phases and restarts
-       it with phase 0, as ``integration.rst`` describes. No core register
-       is reset.
+       it with phase 0, as section Test protocol of the Madeleine-ARB
+       integration notes describes. No core register is reset.
 
 After each reset, an AR or AW presented in the first cycle in which its ready
 is high is accepted and served normally.
@@ -588,9 +599,10 @@ port and channel with ``memM_arready`` high, appears as eight memory ARs on
 eight consecutive cycles.
 
 **Preemption.** Inside the block, the urgent test and the stop of the running
-best-effort burst take one cycle. At the pins, a real-time port turns urgent
-when the line and pixel values at its pins make its slack fall below its
-threshold. If it then has work waiting on a channel (returned read data at
+best-effort burst take one cycle, from each channel's registered copies of the
+real-time ports' slack, threshold and enable. At the pins, a real-time port
+turns urgent when the line and pixel values at its pins make its slack fall
+below its threshold. If it then has work waiting on a channel (returned read data at
 the head of its response order, or a granted write whose W beats wait), and
 one lane of that channel is free or serves a best-effort port, its next beat
 moves at most 12 cycles after those values are sampled. For a display the

@@ -18,8 +18,8 @@ With one level the IR-drop limit is not shared out between levels, and flat
 timing is the normal timing.
 
 What the testbench sees at the ports and registers is specified in
-``interface.rst``. Pin order, test pins and the hand-off views are in
-``integration.rst``.
+Madeleine-ARB ports and registers. Pin order, test pins and the hand-off views
+are in the Madeleine-ARB integration notes.
 
 
 Units
@@ -97,7 +97,10 @@ Requests
 A media request is an INCR burst of 16-byte beats (AxSIZE 4) with AxLEN from 0
 to 255, which never crosses a 4 KB boundary. Addresses are 40 bits and port IDs
 4 bits. Every port input and output is registered at the pin, which the 530 ps
-and 590 ps port budgets require.
+and 590 ps port budgets require. Every channel of a media or memory port has a
+slice of two registers, an output register and a skid register. A ready or
+valid input pin drives only its own slice registers and the load enable of its
+output register, and every output pin comes straight from a register.
 
 Burst split
 ~~~~~~~~~~~
@@ -207,14 +210,28 @@ cycle at any queue depth. A port sees at most one grant per cycle, because
 both channels select the same request of the port and that request maps to one
 channel.
 
+The issue stage always takes the granted port's head. A port pops its head at
+the end of the cycle in which it sees a grant, so by the issue cycle the
+granted request has become the head even when the arbiter chose it as next.
+The issue stage must not choose head or next by ``won_last`` again, because
+that choice sends the burst behind the granted one whenever the port also won
+in the cycle before.
+
 A request competes on channel c only when it maps to c and its resources are
 free, counting grants still in flight:
 
 - a real-time read needs one free reorder tag of channel c
 - a best-effort read needs three free tags, so that it leaves two tags (16
   entries, room for two real-time bursts) for the real-time ports
-- a write needs one free write slot of channel c
-- the channel's AR or AW queue toward the memory port needs room
+- a real-time write needs one free write slot of channel c
+- a best-effort write needs three free slots, which keeps two for the
+  real-time ports
+- a read also needs room in the channel's AR queue toward the memory port
+
+The free tags and slots are counted exactly, grants in flight included. The
+AW queue has a place for every slot and needs no check. Without the write
+reserve, best-effort masters that send AW and hold back W can take every slot
+of a channel and block the cameras.
 
 A port presents a read only while its response FIFO has room and a write only
 while its write FIFO has room, both counting grants in flight. A granted
@@ -235,7 +252,8 @@ order, and their B responses return in port-burst order. A write's memory ID is
 ``{port index, AWID}``, so the fabric keeps a port's same-ID writes in order
 as AXI requires. A read's memory ID is its reorder tag, so the fabric may
 return reads in any order. The outcome of every case in which requests meet on
-one address or resource is listed in ``interface.rst``.
+one address or resource is listed in Madeleine-ARB ports and registers,
+section Where requests meet.
 
 Read path
 ~~~~~~~~~
@@ -250,10 +268,21 @@ reserve be counted in whole bursts. Beat k of tag t is written at entry 8t+k,
 so the fabric may interleave beats of different tags, and ``rready`` is always
 high because room was reserved at issue.
 
-Each read port exposes the head of its response FIFO (channel, tag). A channel
-drains tag t for port p only while that head is (this channel, t). The bank is
-read once per cycle, and two response lanes take alternate reads. A lane is
-bound to one (port, tag) until the tag is done or the lane is preempted, and
+Each read port exposes the head of its response FIFO (channel, tag), and a
+channel starts tag t for port p when that head is (this channel, t). A channel
+also links the port's consecutive grants on it. When the port's next read on
+this channel directly follows the current one in the port's grant order, the
+tag table points from the current tag to the next, and the lane queues the
+next tag behind the current one without waiting for the port's response head
+to move. A tag whose predecessor in the port's order is on the other channel
+may be claimed early into an idle lane once the port has no older tag left in
+this channel. Its data is read ahead and held in the lane until the other
+channel has finished the predecessor. Each port's grant order is still kept
+exactly. be0 is left out of linking, because its configuration accesses take
+places in its order that no channel grants.
+
+The bank is read once per cycle, and two response lanes take alternate reads.
+A lane is bound to one (port, tag) until the tag is done or the lane is preempted, and
 sends the entry's halves selected by ``start_half`` and ``halves`` as 128-bit
 beats. It sends only while the port's R buffer (8 entries) has at least 4 free
 places. Both lanes together drain one entry per cycle, so two ports can take a
@@ -284,7 +313,11 @@ register that it writes on an odd cycle. The two lanes write on alternate odd
 cycles, so the channel fills one row every two cycles, which is 256 bits per
 cycle. Each write port exposes its oldest granted write whose data is not yet
 all taken, and a registered W beat that it pops when a lane selects it. A port
-accepts W beats only for an AW it has already accepted.
+accepts a W beat only for an AW it has already accepted, from the second cycle
+after the AW handshake. A channel links a port's consecutive write slots on it
+in the same way as read tags, so a fill lane queues the port's next slot behind
+the current one without waiting for the port's write head to move. be0 is
+again left out.
 
 The memory AW is issued once all of a slot's beats are in the buffer. AWs
 leave in completion order and W follows AW order, one 256-bit beat per cycle
@@ -331,10 +364,15 @@ the urgent burst. An urgent port never takes a lane from another real-time
 port. The port side sees only ``rvalid`` or ``wready`` low between beats,
 which AXI allows.
 
-The urgent test compares the registered slack with the registered threshold,
-and it clears the running burst's beat enable in the same cycle. Preemption
-therefore takes one cycle from the registered slack to the stopped burst. The
-pin-level bounds that the testbench checks are given in ``interface.rst``.
+Each channel registers its own copy of the real-time ports' slack, threshold
+and enable, which keeps the long wires from the port band off the stop path.
+The urgent test compares the copied slack with the copied threshold, and it
+clears the best-effort lane's beat enable in the same cycle. Preemption
+therefore takes one cycle from the copies to the stopped burst, which an
+assertion in the RTL checks. The pin-level bounds that the testbench checks
+are given in Madeleine-ARB ports and registers, section Figures the testbench
+checks. In ``+test=latency_preempt`` the testbench measures 8 cycles from the
+compare to an urgent display's first beat and 6 for a camera.
 
 Read latency
 ~~~~~~~~~~~~
@@ -377,7 +415,8 @@ enable and rearm bits, line time, depth, threshold and bytes per line, and
 status registers for its slack, its count of deadline misses and its queue
 occupancy. A best-effort port has only the occupancy of its two queues. Global
 registers hold an identification word and the BIST result.
-Offsets, fields and reset values are listed in ``interface.rst``.
+Offsets, fields and reset values are listed in Madeleine-ARB ports and registers,
+section Configuration registers.
 
 Interleave
 ~~~~~~~~~~
@@ -465,11 +504,11 @@ Clocks and modes
 derates on cells and nets.
 
 Every flop but the synchronizers and the phase generator sits on one of four
-group clocks, one per quarter of the die from west to east. Each group clock
-comes from its own mux at the clock root, built from two ``clock_mux`` cells.
-The first selects phase g when ``scan_en`` is 1 and phase 0 otherwise, and the
-second selects that phase when ``test_mode`` is 1 and ``clk`` otherwise. The
-modes are set by case analysis.
+group clocks, one per slice of the die from west to east (see Scan). Each group
+clock comes from its own mux at the clock root, built from two ``clock_mux``
+cells. The first selects phase g when ``scan_en`` is 1 and phase 0 otherwise,
+and the second selects that phase when ``test_mode`` is 1 and ``clk``
+otherwise. The modes are set by case analysis.
 
 .. list-table::
    :header-rows: 1
@@ -517,7 +556,7 @@ out of an unknown power-up state without changing any edge.
 generator starts with phase 0 after the release. It stops by not raising
 phase 0 again, and the phases already high complete their pulses, phase 3
 last. Every group therefore gets the same number of edges, every pulse has its
-full width, and a lockup latch never sees a short clock. All phases are low at most 8
+full width, and no flop sees a short clock. All phases are low at most 8
 ``test_clk`` cycles after ``test_rst_n`` falls.
 
 Test protocol
@@ -527,7 +566,8 @@ Test protocol
 phases are low, and ``test_mode`` changes only while ``clk`` is held low. The
 group muxes then switch between low inputs and never glitch. Each release of
 ``test_rst_n`` gives whole sets of four phase pulses, one shift or one capture
-per set. The exact sequence and its timing are given in ``integration.rst``.
+per set. The exact sequence and its timing are given in the Madeleine-ARB
+integration notes, section Test protocol.
 
 
 Resets
@@ -540,7 +580,9 @@ inputs and registers it once in each quarter of the die. Its own state resets
 from ``por_n`` alone.
 
 **por_n** is the power-on reset. After its synchronizer it applies the core
-reset at once, without a drain, and holds every memory-port valid low. At
+reset at once, without a drain. From power-on and through every core reset,
+a hold from ``reset_control`` clears the memory-port valid registers and drives
+``rready`` and ``bready`` low. At
 power-up every core flop holds a random value, including the counters of
 outstanding bursts and the memory-port valids, so the core must be reset
 before it can drive the fabric.
@@ -569,7 +611,7 @@ has no effect in func and bist modes.
 
 In test mode the synchronizers and the drain are bypassed, so that the reset
 inputs reach the core reset directly. The outcome of each reset at the pins is
-specified in ``interface.rst``.
+specified in Madeleine-ARB ports and registers, section Resets.
 
 
 DFT
@@ -579,31 +621,29 @@ Scan
 ~~~~
 
 Every register but the synchronizers and the phase generator is a scan flop.
-The four scan groups are the four quarters of the die from west to east (g0
-to g3), so each group's clock tree is compact and a chain crosses groups only
-at a quarter boundary. In RTL each unit is clocked by the group of the quarter
-it is planned in, and the layout moves each flop to the group of the quarter
-where it is placed.
+The four scan groups g0 to g3 are four slices of the die from west to east.
+The layout cuts the slices where they hold equal numbers of scan flops, not at
+geometric quarters, so each group's clock tree is compact and each group holds
+a quarter of the flops. In the first placement (place-1) the slices of the
+515 um die ran from x = 2.2 to 98.7, 98.7 to 250.0, 250.0 to 398.2 and 398.2
+to 512.8 um. In RTL each unit is clocked by the group it is planned in, and
+the layout moves every flop to the clock of the group in which it is placed.
 
-A chain visits its groups in firing order, g0 to g3, and never steps back or
-skips a group. Each step into the next group passes a lockup latch that is
-transparent while the launching group's clock is low. The latch holds the old
-value through the next group's edge 2.5 ns later, and passes the new one
-when the launching clock falls, 5 ns after it rose.
+We use 128 chains, 32 in each group, and chain i lies in group
+``floor(i / 32)``. Each chain stays inside its group, so no chain crosses
+groups and no lockup latch is needed. The requirement asks for lockup latches
+only where a chain crosses groups, and none does. This also avoids the hold
+race at FF between groups that fire 2.5 ns apart. No chain may be longer than
+400 flops, and all must be within 10% of each other. With about 37,000 flops
+(synth-e) a chain holds about 290, and stitching by location keeps the chains
+of a group within one flop of each other. The 64 chains first planned came to
+605 flops each in place-1.
 
-We plan 64 chains, 16 starting in each group, with no chain longer than 400
-flops and all within 10% of each other. Chain k starts in group
-``floor(4k / C)`` for C chains. A chain steps into the next group only where
-balance needs it, and the stitched chain list gives the group of each chain's
-last flop. The count is set at the first scan insertion. Flops are swapped to
-scan flops after the floorplan and stitched by location after the first global
-placement. Clock gates take ``scan_en`` on their test enable, and ``scan_en``
-has its own buffer tree.
-
-Note that 64 chains hold at most 25,600 flops. The register count below
-suggests about 36,000, which needs at least 90 chains. If synthesis confirms
-it, C becomes 96 (24 a group, about 375 flops each), and the pin map in
-``integration.rst`` follows the same rule.
+ASAP7's scan flops have only an inverted output (QN), so the data inverts at
+every flop of a chain, and a chain's length gives its polarity. Flops are
+swapped to scan flops after the floorplan and stitched by location after the
+first global placement. Clock gates take ``scan_en`` on their test enable, and
+``scan_en`` has its own buffer tree.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -680,14 +720,23 @@ Size
 ~~~~
 
 The requirements estimate about 50,000 instances before scan, and our first
-estimate counted about 24,000 flops among them. With a scan flop (``SDFHx1``, 0.365 um2) for every flop and
-a mean of 0.09 um2 for the other cells (between a NAND2 at 0.058 and an AO22
-at 0.131 um2), the cells take about 11,100 um2. The macros take 8,472 um2 (8 x
-280.9 plus 4 x 1,556.1). At 50% utilization the core is 39,100 um2, which at
-4:1 is 396 x 99 um. The first trial therefore uses a die of 400 x 100 um with
-a core inset by 1 um.
+estimate counted about 24,000 flops among them. Synthesis gives about 2.5
+times that. At QUEUE_DEPTH 4, synth-d has 125,033 instances with 36,787
+registers and synth-e 125,975 with 37,027. The queue depth cannot bring the
+design to 50,000. In a sweep of QUEUE_DEPTH from 2 to 8 on one copy of the
+RTL (16:19 UTC), each step of depth moved 920 registers and 1,000 to 5,000
+cells, and depth 2 gave 131,100 instances against 135,570 at depth 4. We
+therefore plan about 125,000 instances before scan, which stays below the
+ceiling of 150,000 logic cells.
 
-Counting the registers that this specification fixes gives more:
+Two things set the size. The storage that this specification fixes comes to
+about 37,000 flops in synth-e: the R buffers of 8 places in eight read ports,
+the write buffer's row holding registers and skid registers, the strobe codes
+and groups, the pin registers and skid slices on every port, and the request
+queues. ASAP7's flops have only an inverted output, and synthesis adds an
+inverter behind most registers (18,448 of 27,992 inverters in synth-b) to keep
+each register's polarity for the equivalence checks. Counting the registers
+that this specification fixes:
 
 .. list-table::
    :header-rows: 1
@@ -695,7 +744,7 @@ Counting the registers that this specification fixes gives more:
 
    * - Registers
      - Flops
-   * - pin registers (5,038 pins less 136 clock, reset, mode and scan pins)
+   * - pin registers (5,166 pins less 264 clock, reset, mode and scan pins)
      - 4,900
    * - request queues, 16 x 4 entries of 49 to 61 bits
      - 3,500
@@ -719,15 +768,17 @@ Counting the registers that this specification fixes gives more:
    * - total
      - about 36,000
 
-If synthesis confirms about 36,000 flops with about 28,000 other cells, the
-core at 50% is 48,200 um2, about 439 x 110 um. The outline is fixed at RTL
-freeze so that cells and macros fill 50% of the core, and the bands and
-positions below scale with it.
+The outline is set at RTL freeze so that cells and macros fill 50% of the
+core, and the bands and positions below scale with it. In synth-b the cells
+take 24,130 um2 after the swap to scan flops, and the macros 8,472 um2 (8 x
+280.9 plus 4 x 1,556.1). At 50% the core is 65,100 um2, which at 4:1 is 510.7
+x 127.4 um. With the core inset by 2.16 um, the die of the first placement
+(place-1) is 515.0 x 131.8 um.
 
 Outline and bands
 ~~~~~~~~~~~~~~~~~
 
-From north to south at the first trial (y from the south die edge):
+From north to south in the first placement (y from the south die edge):
 
 .. list-table::
    :header-rows: 1
@@ -737,34 +788,36 @@ From north to south at the first trial (y from the south die edge):
      - y (um)
      - Contents
    * - port band
-     - 68 to 100
+     - 74 to 131.8
      - input and output registers, queues, slack units, R buffers and W skid
        registers, each port below its own pins
    * - channel band
-     - 60.8 to 68
+     - 66.8 to 74
      - arbiters, issue logic and the bank-side lane registers, with the key
        wires, AND-OR buses and response lanes running east and west above
    * - macro row
-     - 12 to 58.8
-     - the twelve macros in mirrored pairs, 2 um halo above and below
+     - 19.4 to 66.2
+     - the twelve macros in mirrored pairs, 0.54 um halo around each
    * - memory band
-     - 0 to 10
+     - 0 to 18.9
      - memory-port registers below their channel, clock root and group muxes
-       at x = 200
+       at x = 257.5
 
 Standard cells take at most 60% of any region at placement. The port band
-holds about two thirds of the cell area, about 7,400 um2 in 12,700 um2 (58%)
-at the first-trial estimate. That is close to the cap, so the port band is the
+holds about two thirds of the cell area, about 16,100 um2 in 28,400 um2
+(57%) in synth-b. That is close to the cap, so the port band is the
 first band to grow if synthesis comes out larger.
 
 Macro row
 ~~~~~~~~~
 
 Channel 0 sits west of the centre line and channel 1 is its mirror image east
-of it. Each macro's pin edge faces a pin channel 15 um wide, which is wider
-than the 14 um below which ASAP7 rows beside a macro get no tap cells. The
-backs of adjacent pairs are 2 um apart, kept free of cells. From x = 50 (the
-west end of channel 0):
+of it, with 16.2 um between them for the clock root and the north-south
+wiring. Each macro's pin edge faces a pin channel, 15.12 um wide between
+register files and 19.98 um between RAMs, both wider than the 14 um below
+which ASAP7 rows beside a macro get no tap cells. The backs of adjacent pairs
+abut. The row is centred on the die, and in place-1 channel 0 runs west to
+east as follows:
 
 .. list-table::
    :header-rows: 1
@@ -773,27 +826,28 @@ west end of channel 0):
    * - Pair
      - x (um)
      - Orientation
-   * - RAM 0, pin channel, RAM 1
-     - 50 to 131.5
-     - MY (pins east), R0 (pins west)
    * - register files 0 and 1
-     - 133.5 to 165.2
-     - MY, R0
+     - 99.3 to 131.1
+     - MY (pins east), R0 (pins west)
    * - register files 2 and 3
-     - 167.2 to 198.9
+     - 131.1 to 162.9
+     - MY, R0
+   * - RAM 0, pin channel, RAM 1
+     - 162.9 to 249.4
      - MY, R0
 
-Each pair is 2 x width + 15 um, so the channel's RAM pair is 81.5 um and each
-register-file pair 31.7 um. Six pairs and five 2 um gaps make 299.9 um, from
-x = 50 to 350. The RAMs fill the row height (46.8 um). The register files
-(33.6 um) are aligned to the row's north edge, which leaves 13.2 um below them
-for the memory R input registers and the tag tables.
+Each pair is 2 x width plus its pin channel, so the channel's RAM pair is
+86.5 um and each register-file pair 31.8 um. Six pairs and the centre gap make
+316.5 um, from x = 99.3 to 415.8, and channel 1's RAM pair starts at 265.6.
+The RAMs fill the row height (46.8 um). The register files (33.6 um) are
+aligned to the row's south edge, which leaves 13.2 um above them for logic.
 
-The reorder banks sit next to the centre line because read ports lie at both
-ends of the die. Each RAM pin channel holds the select that puts a lane's row
-on the RAM inputs and the register that takes the read row, so the 512-bit
-buses end inside it. At about 250 um2 of cells in 702 um2 (36%) it stays under
-the cap.
+The RAM pairs sit next to the centre line, and the register-file pairs lie
+outside them, toward the display ports in the west and the be ports in the
+east. Each RAM pin channel holds the select that puts a lane's row on the RAM
+inputs and the register that takes the read row, so the 512-bit
+buses end inside it. At about 250 um2 of cells in 935 um2 (27%) it stays under
+the cap, and placement fills no pin channel beyond 50%.
 
 Pins
 ~~~~
@@ -810,37 +864,37 @@ Pins
    * - north
      - disp0 to disp3, cam0 to cam3, be0 to be3, west to east
      - 3,504
-     - 400
-     - 0.114 um, 2.4 M5 tracks
+     - 515.0
+     - 0.145 um, 3 M5 tracks
    * - south
-     - mem0, ``por_n``, ``clk``, ``rst_n``, mem1
+     - mem0, ``rst_n``, ``clk``, ``por_n``, mem1
      - 1,399
-     - 400
-     - 0.284 um within each memory port
+     - 515.0
+     - 0.357 um within each memory port
    * - west
      - test pins
-     - 135
-     - 100
-     - 0.74 um, 15 M4 tracks
+     - 263
+     - 131.8
+     - 0.47 um, about 10 M4 tracks
    * - east
      - none
      - 0
-     - 100
+     - 131.8
      -
 
 Each media port takes a span of the north edge in proportion to its pins:
-25.6 um for a disp port (224 pins), 27.6 um for a cam port (242) and 46.8 um
-for a be port (410). The north pins use 84% of the 4,166 sites that M5 offers
-at a spacing of two tracks. North and south pins are on M5 and west pins on
-M4.
+32.4 um for a disp port (224 pins), 35.0 um for a cam port (242) and 59.3 um
+for a be port (410), between corner keepouts of 4 um. The north pins use 66%
+of the 5,281 sites that M5 offers there at a spacing of two tracks. North and
+south pins are on M5 and west pins on M4.
 
 Key wires
 ~~~~~~~~~
 
 Each channel's arbiter sits in the channel band at the middle of its macros
-(x = 124.5 and 275.5). The longest key wire runs from disp0 (x = 12.8) to
-channel 1, 263 um across and 20 um down, about 283 um. Our estimate of the key
-path at SS, which must fit one cycle:
+(x = 174.3 and 340.7). The longest key wire runs from disp0 (x = 20.2) to
+channel 1, 321 um across and about 30 um down, about 350 um. Our estimate of
+the key path at SS, which must fit one cycle:
 
 .. list-table::
    :header-rows: 1
@@ -850,8 +904,8 @@ path at SS, which must fit one cycle:
      - ps (estimate)
    * - key register clock to output
      - 50
-   * - 283 um buffered wire
-     - 290
+   * - 350 um buffered wire
+     - 360
    * - 18-bit compare
      - 250
    * - combine 11 results into the grant
@@ -859,27 +913,27 @@ path at SS, which must fit one cycle:
    * - setup and uncertainty
      - 60
    * - 5% OCV
-     - 35
+     - 40
    * - total, against 1,176
-     - 745
+     - 820
 
-The longest response lane runs from channel 1's register files (x = 233.8) to
-disp0, about 221 um across and 42 um down, 263 um. The longest fill lane runs
-from be3 (x = 376.6) to channel 0's RAM pair (x = 90.8), about 286 um across
-and 49 um down, 335 um. Both are registered at each end, so each wire has a
-cycle.
+The longest response lane runs from channel 1's outer register files (x =
+399.9) to disp0, about 380 um across and 60 um down, 440 um. The longest fill
+lane runs from be3 (x = 481.3) to channel 0's RAM pair (x = 206.2), about 275
+um across and 55 um down, 330 um. Both are registered at each end, so each
+wire has a cycle.
 
 
 Power
 -----
 
-VDD and VSS bumps alternate on a 50 um grid over the block, at x = 25 + 50i
-(i from 0 to 7) and y = 25 and 75 on the first-trial die, which gives 8 bumps
-per rail. M8 (horizontal) and M9 (vertical) carry power only, as interleaved
-VDD and VSS straps aligned to the bump rows and columns. Below them come M5
-and M6 straps and the M1 and M2 cell rails, with via arrays at every crossing.
-M5 straps run over every macro to reach its M4 power stripes. Signals use M1
-to M7.
+VDD and VSS bumps alternate on a 50 um grid over the block, at x = 25 + 50i (i
+from 0 to 9) and y = 25, 75 and 125 on the die of the first placement, which
+gives 15 bumps per rail. M8 (horizontal) and M9 (vertical) carry power only, as
+interleaved VDD and VSS straps aligned to the bump rows and columns. Below them
+come M5 and M6 straps and the M1 and M2 cell rails, with via arrays at every
+crossing. M5 straps run over every macro to reach its M4 power stripes. Signals
+use M1 to M7.
 
 The limit is 3% static drop per rail at 1.25 times the worst power, which is
 2.4% (15.1 mV at 0.63 V) at the power computed for each workload. The
@@ -888,8 +942,9 @@ rate, at the corner with the highest supply current. The shift case is all
 chains shifting random data. Each SRAM counts 4 mW at full access on top of the
 clock-pin power of its Liberty, 48 mW for the twelve.
 
-Our first estimate is 120 to 160 mW in 0.04 mm2. At 160 mW times 1.25 the
-supply carries 317 mA, about 40 mA per bump of each rail. The grid is sized
+Our first estimate was 120 to 160 mW. Synthesis gives 2.5 times the cells that
+it assumed, so we size the grid for 200 mW in 0.068 mm2. At 200 mW times 1.25
+the supply carries 397 mA, about 26 mA per bump of each rail. The grid is sized
 before placement for that current, checked by a drop analysis on the
 floorplan with a uniform load, and not taken from the stock strategy.
 
@@ -928,9 +983,10 @@ Targets and checks
    * - throughput
      - each channel carries one 256-bit beat per cycle, R and W together, in
        read-only, write-only and mixed full load
-     - testbench figure ``channel_beats_pct``, goal at least 100
+     - testbench figure ``channel_beats_pct``, goal at least 100, not met
+       in read-only and write-only load (see Known limits)
    * - size
-     - about 50,000 instances before scan
+     - about 125,000 instances before scan, at most 150,000 logic cells
      - own script at synthesis
    * - utilization
      - 50% at RTL freeze
@@ -950,3 +1006,20 @@ Targets and checks
 
 Synthesis uses RVT and LVT cells. SLVT cells enter only through timing repair,
 and the flow caps them below 28% of instances.
+
+Known limits
+~~~~~~~~~~~~
+
+The throughput goal is not met in read-only and write-only full load. With the
+testbench's traffic, in which every port alternates channels burst by burst,
+``+test=read_full`` reaches a ``channel_beats_pct`` of 79.1 and
+``+test=write_full`` 82.0. When each port stays on one channel, the same loads
+reach 99.3 and 100.0.
+
+The cause is structural. A port's data is released in grant order over both
+channels, and the best-effort reserves hold tags and slots back, so one
+channel's lanes can wait for data that the other channel has not yet
+delivered while their own tags and slots stay taken. Linking and early claims
+shorten these waits but cannot remove them. The next attempt is release in
+order per ID, which is the AXI rule, instead of per port. This reverses A1 in
+the design review, so a port's R path must then choose between the channels.

@@ -1,0 +1,47 @@
+Runs
+====
+
+One line for each run that reached a stage. Timing is at SS (0.63 V, 100 C)
+with 5% OCV and 35 ps setup uncertainty, from the flow's own timer at the
+stage reached, unless the record says otherwise. Hold is not judged before
+the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - synth-a
+     - working tree 16:10 UTC
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 144,035 cells, 30,050 um2
+   * - synth-b
+     - working tree 16:17 UTC
+     - synthesis
+     - -348 (fan-out wires)
+     - -223
+     - n/a
+     - n/a
+     - n/a
+     - 134,310 cells, 29,575 um2
+   * - place-1
+     - synth-b netlist
+     - detailed placement
+     - -2,219 (-280 register to register)
+     - -3,553
+     - n/a
+     - 9% of the die over 100% demand (estimate)
+     - n/a
+     - die 515.0 x 131.8 um, 53.5% utilization
