@@ -105,8 +105,11 @@ module write_buffer
         slot_has_group[s] <= 1'b0;
       end else begin
         for (int l = 0; l < 2; l++) begin
-          if (lane_code_write[l] & (lane_code_slot[l] == 4'(s))) begin
-            slot_code[s][lane_code_half[l]*2 +: 2] <= lane_code[l];
+          // One decoded enable per half keeps every code field at a constant position.
+          for (int h = 0; h < 16; h++) begin
+            if (lane_code_write[l] & (lane_code_slot[l] == 4'(s)) & (lane_code_half[l] == 4'(h))) begin
+              slot_code[s][h*2 +: 2] <= lane_code[l];
+            end
           end
           if (lane_filled[l] & (lane_filled_slot[l] == 4'(s))) begin
             slot_has_group[s] <= lane_filled_has_group[l];
