@@ -1,12 +1,13 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
+NETLIST ?= $(SYNTH_NETLIST)
+SDC ?= constraints/flow.sdc
+PNR_DIR ?= build/pnr
+
 -include tools/synth.mk
 include tools/pnr.mk
 
-NETLIST ?= build/synth/madeleine_arb.synth.v
-SDC ?= constraints/flow.sdc
-PNR_DIR ?= build/pnr
 OPENROAD ?= openroad
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/pnr.mk
@@ -16,7 +17,7 @@ PLACE_INPUTS := $(PNR_DIR)/floorplan.hash $(FLOW_COMMON) flow/place.tcl flow/sca
 OUTLINE ?=
 PNR_ENV = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(NETLIST) PNR_SDC=$(SDC) PNR_OUTLINE=$(OUTLINE)
 
-.PHONY: floorplan place cts route eco check-floorplan ir-estimate FORCE
+.PHONY: floorplan place cts route eco check-design check-floorplan timing-units ir-estimate ci ci-bench ci-layout early-place FORCE
 
 # A stage reruns only when the content of its inputs or its settings from the
 # command line change: the hash file is rewritten only when it differs.
@@ -57,6 +58,8 @@ $(PNR_DIR)/place.odb: $(PNR_DIR)/place.hash $(PNR_DIR)/floorplan.odb
 	  > $(PNR_DIR)/image.log 2>&1 || { tail -20 $(PNR_DIR)/image.log; exit 1; }
 	@echo "picture: $(PNR_DIR)/place.png"
 
+$(PNR_DIR)/place.def $(PNR_DIR)/place.v: $(PNR_DIR)/place.odb ;
+
 # CLOCK TREE, ROUTE AND ECO
 # Each stage starts from the database of the one before.
 define later_stage
@@ -78,8 +81,20 @@ $(eval $(call later_stage,route,cts))
 $(eval $(call later_stage,eco,route))
 
 # CHECKS
-# The check first runs on a copy of the layout with one macro turned to R180,
-# where it must fail, and then on the layout itself.
+# Each check first runs on a faulty copy of the layout, where it must fail,
+# and then on the layout itself. check-design puts one fault for each of its
+# rules into the database; check-floorplan turns one macro to R180.
+DESIGN_RULES := sdc_names check_setup macro_legal macro_overlap supply_pins
+
+check-design: $(PNR_DIR)/place.odb
+	@$(PNR_ENV) PNR_DB=$< PNR_FAULTS=flow/check_faults.tcl $(PNR_RUN) flow/check_design.tcl \
+	  > $(PNR_DIR)/check_design_bad.log 2>&1 && { echo "check-design: the design with faults passed"; exit 1; }; \
+	for rule in $(DESIGN_RULES); do \
+	  grep -q "^FAIL $$rule:" $(PNR_DIR)/check_design_bad.log || { echo "check-design: no failure of $$rule on its fault"; exit 1; }; \
+	done; echo "check-design: each fault fails its rule, as it must"
+	@$(PNR_ENV) PNR_DB=$< $(PNR_RUN) flow/check_design.tcl > $(PNR_DIR)/check_design.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|check_design)" $(PNR_DIR)/check_design.log || tail -20 $(PNR_DIR)/check_design.log; exit $$status
+
 check-floorplan: $(PNR_DIR)/place.odb
 	@sed -E '0,/(fakeram7_64x256 \+ [A-Z]+ \( [0-9]+ [0-9]+ \)) FN/s//\1 S/' \
 	  $(PNR_DIR)/place.def > $(PNR_DIR)/place_bad.def
@@ -91,5 +106,33 @@ check-floorplan: $(PNR_DIR)/place.odb
 	fi
 	$(PNR_ENV) PNR_DEF=$(PNR_DIR)/place.def $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
+# Failing setup endpoints of a stage, counted by unit.
+STAGE ?= place
+timing-units: $(PNR_DIR)/$(STAGE).odb
+	@$(PNR_ENV) PNR_STAGE=$(STAGE) PNR_DB=$< $(PNR_RUN) flow/timing_units.tcl > $(PNR_DIR)/$(STAGE).units.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/$(STAGE).units.log; exit 1; }
+	@cat $(PNR_DIR)/reports/$(STAGE).units.txt; grep -E "^(worst|tns)" $(PNR_DIR)/$(STAGE).units.log
+
 ir-estimate: $(PNR_DIR)/floorplan.odb
 	PNR_DIR=$(PNR_DIR) PNR_DEF=$(PNR_DIR)/floorplan.def $(OPENROAD) -exit -no_init scripts/ir_estimate.tcl
+
+# EARLY SIGN-OFF ON THE PLACED DESIGN
+SIGNOFF_CORES ?= 8
+
+early-place: $(PNR_DIR)/place.def
+	signoff run signoff/madeleine_arb.toml -j $(SIGNOFF_CORES) --early $< --out build/signoff/ci-early
+
+# CI
+# The bench and the layout run side by side; the layout's checks start once
+# the placed design is written. Mutants join CI_CHECKS once the bench passes.
+CI_CHECKS ?= lock,design,bench
+CI_JOBS ?= 4
+
+ci:
+	@start=$$(date +%s); $(MAKE) --no-print-directory -j $(CI_JOBS) ci-bench ci-layout; status=$$?; \
+	echo "ci: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+ci-bench:
+	signoff run signoff/madeleine_arb.toml -j $(SIGNOFF_CORES) --only $(CI_CHECKS) --out build/signoff/ci-bench
+
+ci-layout: check-design eqcheck-placed early-place check-floorplan

@@ -29,3 +29,20 @@ foreach clock [lsort -unique [concat $group_clocks $scan_clocks test_clk]] {
 source $here/ports_media.sdc
 source $here/ports_fabric.sdc
 source $here/ports_test.sdc
+
+# EXCEPTIONS
+# Every group register sees its own shift phase and, through the capture leg of its shift mux, phase 0. No path
+# joins two of these clocks in any mode: in shift, scan_en selects the scan input and no chain leaves its group;
+# in capture, every group takes phase 0. Paths within one shift clock, and all of clk, stay timed.
+foreach launch {0 1 2 3} {
+    foreach capture {0 1 2 3} {
+        if {$launch != $capture} {
+            set_false_path -from [get_clocks shift_clk$launch] -to [get_clocks shift_clk$capture]
+        }
+    }
+}
+
+# test_mode and scan_en are static: the test program changes them only while test_rst_n holds every phase low,
+# and each mode holds them by case analysis. Their own paths into the core and the scan enable tree are not timed
+# here; the scan paths that scan_en selects still are.
+set_false_path -from [get_ports {test_mode scan_en}]

@@ -24,10 +24,11 @@ foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap] {
 
 # M8 and M9 carry interleaved VDD and VSS straps. A pair is centred under
 # every bump row and column, so each bump's pad lands on straps of its net.
+# The grid's offset places a strap's centre line.
 set top_strap_spacing [expr {$top_strap_pitch / 2.0 - $top_strap_width}]
 proc top_strap_offset {die_low core_low} {
-  global bump_pitch top_strap_pitch top_strap_width
-  set first [expr {$die_low + $bump_pitch / 2.0 - $top_strap_pitch / 4.0 - $top_strap_width / 2.0 - $core_low}]
+  global bump_pitch top_strap_pitch
+  set first [expr {$die_low + $bump_pitch / 2.0 - $top_strap_pitch / 4.0 - $core_low}]
   return [expr {fmod(fmod($first, $top_strap_pitch) + $top_strap_pitch, $top_strap_pitch)}]
 }
 add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing $top_strap_spacing -pitch $top_strap_pitch \

@@ -31,8 +31,57 @@ proc hold_clock_nets {hold} {
 }
 puts "CLOCK [hold_clock_nets 1] clock nets held until the tree"
 
+# PIN CHANNELS
+# The macros' pins draw their logic into the channels between the pairs, so
+# global placement is capped there to keep every region under the density
+# limit. The caps are taken off before legalization, which would count the
+# taps under them as misplaced.
+proc cap_pin_channels {} {
+  global macro_channel_density macro_min_channel macro_channel_mouth
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set caps {}
+  foreach west $boxes {
+    set nearest ""
+    foreach east $boxes {
+      if {$east ne $west && [$east xMin] >= [$west xMax] && [$east yMin] < [$west yMax] && [$west yMin] < [$east yMax]
+          && ($nearest eq "" || [$east xMin] < [$nearest xMin])} {
+        set nearest $east
+      }
+    }
+    if {$nearest eq "" || [$nearest xMin] == [$west xMax] || [$nearest xMin] - [$west xMax] > 2 * $macro_min_channel * $dbu} {
+      continue
+    }
+    set low [expr {max([$west yMin], [$nearest yMin])}]
+    set high [expr {min([$west yMax], [$nearest yMax]) + int($macro_channel_mouth * $dbu)}]
+    set region [lmap value [list [$west xMax] $low [$nearest xMin] $high] {expr {$value / double($dbu)}}]
+    lappend caps [create_blockage -region $region -max_density $macro_channel_density]
+  }
+
+  # Where a register file abuts a taller RAM, the step above the register
+  # file is a pocket that fills in the same way.
+  foreach short $boxes {
+    foreach tall $boxes {
+      if {[$tall yMax] <= [$short yMax] || ([$tall xMax] != [$short xMin] && [$tall xMin] != [$short xMax])} {
+        continue
+      }
+      set region [lmap value [list [$short xMin] [$short yMax] [$short xMax] [$tall yMax]] {expr {$value / double($dbu)}}]
+      lappend caps [create_blockage -region $region -max_density $macro_channel_density]
+    }
+  }
+  puts "PLACE [llength $caps] pin channels and pockets capped at $macro_channel_density %"
+  return $caps
+}
+
 # GLOBAL PLACEMENT
 # The first pass places the swapped flops; the chains follow from it.
+set channel_caps [cap_pin_channels]
 global_placement -timing_driven -virtual_cts -density $place_density -overflow $place_overflow -random_seed $place_seed
 estimate_parasitics -placement
 report_stage_timing global_place_unstitched
@@ -45,6 +94,9 @@ hold_clock_nets 1
 # tree with the rest. Flops that it pushes over a group boundary are put back.
 global_placement -incremental -timing_driven -density $place_density -overflow $place_overflow -random_seed $place_seed
 keep_flops_in_groups
+foreach cap $channel_caps {
+  odb::dbBlockage_destroy $cap
+}
 estimate_parasitics -placement
 report_stage_timing global_place
 
@@ -69,6 +121,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_di
 hold_clock_nets 0
 write_db $build_dir/place.odb
 write_def $build_dir/place.def
+write_verilog $build_dir/place.v
 
 # CONGESTION
 puts "CONGESTION routes clean: [check_routability -allow_congestion -report_file $build_dir/reports/place.congestion.rpt]"

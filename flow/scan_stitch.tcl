@@ -1,9 +1,10 @@
 # SCAN GROUPS
 # The scan groups g0 to g3 are four slices of the die from west to east, cut
-# where they hold equal numbers of scan flops. Each group then takes 16
-# chains, which never leave it, so every chain is within one flop of the
-# others, needs no lockup latch, and has its scan_in and scan_out timed on
-# one group clock (chain i in group i/16, as the constraints assume).
+# where they hold equal numbers of scan flops. Each group then takes a
+# quarter of the chains that the scan_in ports give, which never leave it, so
+# every chain is within one flop of the others, needs no lockup latch, and has
+# its scan_in and scan_out timed on one group clock (chain i of C in group
+# 4i/C, as the constraints assume).
 # Every scan flop is moved onto the clock of the group it was placed in.
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -46,6 +47,10 @@ foreach bterm [$block getBTerms] {
   if {[string match ${scan_in_port}\\\[* [$bterm getName]]} {
     incr scan_chain_count
   }
+}
+if {$scan_chain_count == 0 || $scan_chain_count % $scan_groups != 0} {
+  puts "ERROR: $scan_chain_count scan_in ports do not split into $scan_groups groups"
+  exit 1
 }
 
 set group_nets [dict create]

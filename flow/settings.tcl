@@ -36,12 +36,14 @@ set row_height 0.27
 # macro of a pair is mirrored (MY) so that both pin edges face its channel.
 set macro_row_south_band 17.28            ;# logic band below the row, um
 set macro_row_height 46.8
-set macro_pairs_channel0 {{fakeregfile_128x64 15.12} {fakeregfile_128x64 15.12} {fakeram7_64x256 19.98}}
+set macro_pairs_channel0 {{fakeregfile_128x64 20.52} {fakeregfile_128x64 20.52} {fakeram7_64x256 19.98}}
 set macro_row_centre_gap 16.2             ;# clock root and north-south wiring
 set macro_halo 0.54                       ;# rows stay this far from a macro
 set macro_grid_halo 0.2                   ;# under the row halo, so the rails beside a macro keep their straps
 set macro_min_channel 15.0
 set macro_min_row_piece 14.0              ;# shorter row pieces beside a macro get no taps
+set macro_channel_density 40              ;# percent of a pin channel that placement may fill
+set macro_channel_mouth 10.8              ;# the cap reaches this far beyond the shorter macro of a channel
 
 # PINS
 set pin_layer_vertical M5
@@ -72,15 +74,20 @@ set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.30}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 0.32 pitch 10.8 offset 1.0}
-set top_strap_width 1.6                   ;# M8 and M9 allow 2 um at most
-set top_strap_pitch 10.0                  ;# a fifth of the bump pitch: a pair centred under every bump row and column
+# M8 and M9 allow 2 um at most, and straps over 1 um wide need 1 um between
+# them, so a VDD and VSS pair at 2.5 um leaves 1.1 um.
+set top_strap_width 1.4
+set top_strap_pitch 5.0                    ;# a tenth of the bump pitch: a pair centred under every bump row and column
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m7_m8 0.114
 set cut_pitch_m8_m9 0.114
-set ir_power_w [expr {1.25 * 0.160}]
-set ir_limit_pct 3.0
+# The grid is sized for 1.25 times 200 mW, of which each SRAM draws 4 mW: the
+# netlist has 2.5 times the cells that the first estimate of 160 mW assumed.
+set ir_power_w [expr {1.25 * 0.200}]
+set ir_macro_power_w [expr {1.25 * 0.004}]
+set ir_limit_pct 2.4
 
 # SCAN
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}

@@ -135,12 +135,16 @@ set worst 0.0
 set worst_bin ""
 set over 0
 set over_bins {}
+set ranked {}
 foreach key [array names used] {
   lassign $blocked($key) free bin_area
   if {$free < 0.25 * $bin_area} {
     continue
   }
   set density [expr {$used($key) / $free}]
+  lassign [split $key ,] i j
+  lappend ranked [list $density [format "(%.0f,%.0f):%.1f%%" [expr {$core_lx + $i * $region_bin}] \
+    [expr {$core_ly + $j * $region_bin}] [expr {100 * $density}]]]
   if {$density > $worst} {
     set worst $density
     set worst_bin $key
@@ -158,6 +162,7 @@ verdict [expr {$over == 0}] region_density [format "worst %.1f %% in the %.0f um
 if {$over > 0} {
   puts "  bins over the limit: [lsort $over_bins]"
 }
+puts "  densest bins: [lmap entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 7] {lindex $entry 1}]"
 
 # KEEP-OUTS
 set intruders {}
@@ -329,7 +334,8 @@ verdict [expr {$west_high < $centre_low && $centre_high < $east_low && $west_hig
 
 # SCAN
 # Each chain is traced from its scan input through buffers and flops (SI to
-# QN) to its scan output. Chain i lies in group i/16, and the groups are
+# QN) to its scan output. Chain i of the C that the scan_in ports give lies
+# in group 4i/C, and the groups are
 # slices of the die from west to east: no flop of a group lies east of a flop
 # of the next group.
 proc centre_x {inst} {
@@ -434,7 +440,9 @@ foreach bterm [$block getBTerms] {
     incr scan_chain_count
   }
 }
-set chains_per_group [expr {$scan_chain_count / $scan_groups}]
+verdict [expr {$scan_chain_count > 0 && $scan_chain_count % $scan_groups == 0}] scan_ports \
+  "$scan_chain_count chains from the scan_in ports, [expr {$scan_chain_count / $scan_groups}] in each of $scan_groups groups"
+set chains_per_group [expr {max(1, $scan_chain_count / $scan_groups)}]
 set lengths {}
 set chained [dict create]
 set chain_faults {}
