@@ -52,12 +52,14 @@ sdc-check: $(SYNTH_NETLIST)
 
 # EQUIVALENCE
 # The checker refuses inputs reached through a link or lying in its working folder, so it runs in the
-# real folder with its inputs one level below. The synthesized netlist is compared whole; a placed one,
-# whose chains drive scan_out, is compared with scan_out taken off both sides and scan_en held at 0.
+# real folder with its inputs one level below. The synthesized netlist is compared whole; the placed one
+# that the flow writes, whose chains drive scan_out, is compared with scan_out taken off both sides and
+# scan_en held at 0. test_mode is held at 0 too, because the layout moves registers between the group clock
+# muxes, which differ only in test mode.
 EQ_DIR ?= build/eqcheck/synth
 EQ_WALL ?= 3600
 EQ_NETLIST ?= $(SYNTH_NETLIST)
-PLACED_NETLIST ?=
+PLACED_NETLIST ?= $(PNR_DIR)/place.v
 comma := ,
 empty :=
 EQ_LIBERTY := $(subst $(empty) $(empty),$(comma) ,$(foreach lib,$(STD_LIBERTY) $(MACRO_LIBERTY),'$(lib)'))
@@ -77,15 +79,14 @@ eqcheck: $(SYNTH_NETLIST)
 	$(call eqcheck_run,/@CONSTANTS@/d)
 
 eqcheck-placed: EQ_DIR = build/eqcheck/placed
-eqcheck-placed: $(SYNTH_NETLIST)
-	@test -n "$(PLACED_NETLIST)" || { echo "eqcheck-placed: give PLACED_NETLIST"; exit 1; }
+eqcheck-placed: $(SYNTH_NETLIST) $(PLACED_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(SYNTH_TOP) $(addprefix --lib ,$(STD_LIBERTY) $(MACRO_LIBERTY)) -G QUEUE_DEPTH=$(QUEUE_DEPTH) \
 	  --ignore-assertions --remove-port scan_out -o $(EQ_DIR)/in/$(SYNTH_TOP).ref.v $(SYNTH_COPY) > $(EQ_DIR)/ref.log 2>&1
 	python3 tools/strip_outputs.py $(PLACED_NETLIST) $(EQ_DIR)/in/netlist.v --top $(SYNTH_TOP) --port scan_out \
 	  --drop TAPCELL_ --drop FILLER --drop DECAP
 	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
-	$(call eqcheck_run,s|@CONSTANTS@|constants: {scan_en: 0}|)
+	$(call eqcheck_run,s|@CONSTANTS@|constants: {scan_en: 0$(comma) test_mode: 0}|)
 
 # EARLY SIGN-OFF
 # Constraints held to the limits in every mode, on the synthesized netlist.
