@@ -136,3 +136,11 @@ ci-bench:
 	signoff run signoff/madeleine_arb.toml -j $(SIGNOFF_CORES) --only $(CI_CHECKS) --out build/signoff/ci-bench
 
 ci-layout: check-design eqcheck-placed early-place check-floorplan
+
+# PICTURE FOR THE README
+# doc/layout.png is generated: the placed design's picture, scaled down.
+layout-picture: $(PNR_DIR)/place.odb
+	convert $(PNR_DIR)/place.png -resize 1000x -colors 64 doc/layout.png
+
+# UNIT BENCHES
+include tests/unit/unit.mk

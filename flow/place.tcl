@@ -101,6 +101,9 @@ estimate_parasitics -placement
 report_stage_timing global_place
 
 # DETAILED PLACEMENT
+# Legalization packs cells tighter than global placement's bins; one site of
+# padding on each cell keeps every 10 um region at or under the 60% cap.
+set_placement_padding -global -right $legalize_padding_sites
 repair_design
 legalize_in_groups
 improve_placement
