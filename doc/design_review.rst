@@ -121,7 +121,7 @@ Review of the first specification
      - medium
      - The ceiling stays at 150,000 logic cells, and our own size script
        compares each synthesis with the planned size, corrected to about
-       125,000 instances after synth-d and synth-e. Strobes are kept as codes,
+       143,000 instances at QUEUE_DEPTH 2 (synth-g). Strobes are kept as codes,
        and the chain count is 128 (R19).
      - size script at every synthesis in CI, chain script in CI
 

@@ -83,7 +83,7 @@ Units
 SRAMs, clock gates, clock muxes and synchronizers sit behind wrappers of their
 own (``sram_regfile_128x64``, ``sram_64x256``, ``clock_gate``, ``clock_mux``,
 ``sync_cell``, ``reset_sync``). QUEUE_DEPTH is the top-level sizing parameter,
-4 by default and legal from 2 to 8. It moves the size and never the grant
+2 by default and legal from 2 to 8. It moves the size and never the grant
 rate, which stays one memory burst per channel per cycle.
 
 Port index p numbers the media ports as disp0 to disp3 (0 to 3), cam0 to cam3
@@ -722,12 +722,16 @@ Size
 The requirements estimate about 50,000 instances before scan, and our first
 estimate counted about 24,000 flops among them. Synthesis gives about 2.5
 times that. At QUEUE_DEPTH 4, synth-d has 125,033 instances with 36,787
-registers and synth-e 125,975 with 37,027. The queue depth cannot bring the
-design to 50,000. In a sweep of QUEUE_DEPTH from 2 to 8 on one copy of the
-RTL (16:19 UTC), each step of depth moved 920 registers and 1,000 to 5,000
-cells, and depth 2 gave 131,100 instances against 135,570 at depth 4. We
-therefore plan about 125,000 instances before scan, which stays below the
-ceiling of 150,000 logic cells.
+registers and synth-e 125,975 with 37,027. The skid slices that register
+every pin then brought synth-f to 146,871 instances with 40,985 registers.
+The queue depth cannot bring the design to 50,000. In a sweep of QUEUE_DEPTH
+from 2 to 8 on one copy of the RTL (16:19 UTC), each step of depth moved 920
+registers and 1,000 to 5,000 cells, and depth 2 gave 131,100 instances
+against 135,570 at depth 4. We therefore set the depth to 2, which comes
+nearest the plan (synth-g, 142,700 instances) and keeps the grant rate and
+the bench's figures, and plan about 143,000 instances before scan. That is
+within the ceiling of 150,000 logic cells by about 7,800, which leaves
+little room for growth.
 
 Two things set the size. The storage that this specification fixes comes to
 about 37,000 flops in synth-e: the R buffers of 8 places in eight read ports,
@@ -986,7 +990,7 @@ Targets and checks
      - testbench figure ``channel_beats_pct``, goal at least 100, not met
        in read-only and write-only load (see Known limits)
    * - size
-     - about 125,000 instances before scan, at most 150,000 logic cells
+     - about 143,000 instances before scan, at most 150,000 logic cells
      - own script at synthesis
    * - utilization
      - 50% at RTL freeze

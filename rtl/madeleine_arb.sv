@@ -2,7 +2,7 @@
 module madeleine_arb
   import madeleine_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 4,
+  parameter int QUEUE_DEPTH = 2,
   parameter int SCAN_CHAINS = 128
 ) (
   // CLOCKS, RESETS AND TEST

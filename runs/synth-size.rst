@@ -40,6 +40,18 @@ polarity.
      - 125,975
      - 37,027
      - n/a
+   * - synth-f
+     - commit b02d62c (pins behind skid slices)
+     - 4
+     - 146,871
+     - 40,985
+     - 31,068
+   * - synth-g
+     - commit b02d62c with QUEUE_DEPTH 2
+     - 2
+     - 142,700
+     - 39,145
+     - 30,218
 
 The depth sweep on one copy of the 16:19 RTL:
 
@@ -65,8 +77,13 @@ The depth sweep on one copy of the 16:19 RTL:
 
 Each step of depth adds 920 registers (sixteen queues of about 57 bits an
 entry). Depth 2 comes nearest the plan and is still 2.6 times over it, so
-the parameter cannot reach the planned size. We keep the planned depth of
-4 and correct the planned size in the specification instead. The storage
+the parameter cannot reach the planned size, and we correct the planned
+size in the specification. The skid slices that register every pin
+(synth-f) added about 21,000 cells and left only 3,600 logic cells under the
+locked ceiling at depth 4. We therefore set the depth to 2 (synth-g), which
+the bench passes with the same figures (read-only 80.2%, write-only 82.0%,
+mixed 164.2% of the channel beat goal) and which leaves about 7,800 cells of
+margin. The storage
 that the specification fixes is about 37,000 flops: the R buffers of the
 eight read ports, the write-buffer row holding registers, their skids and
 stopped contexts, the strobe codes and groups, the request queues, and the
@@ -79,5 +96,5 @@ changed while it ran, so the reference was newer than the netlist. The
 synthesis now copies its sources first; synth-d and synth-e are proved
 equal to the RTL.
 
-The locked ceiling is 1.5 times 100,000 logic cells. synth-e has 125,636,
-so the margin is about 24,000 cells.
+The locked ceiling is 1.5 times 100,000 logic cells. synth-g has 142,194
+logic cells.
