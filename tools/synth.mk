@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_TOP := madeleine_arb
-QUEUE_DEPTH ?= 4
+QUEUE_DEPTH ?= 2
 SYNTH_THREADS ?= 8
 SYNTH_DIR ?= build/synth
 SYNTH_SDC ?= constraints/func.sdc
