@@ -101,7 +101,7 @@ estimate_parasitics -placement
 report_stage_timing global_place
 
 # DETAILED PLACEMENT
-# Legalization packs cells tighter than global placement's bins; one site of
+# Legalization packs cells tighter than global placement's bins; two sites of
 # padding on each cell keeps every 10 um region at or under the 60% cap.
 set_placement_padding -global -right $legalize_padding_sites
 repair_design

@@ -110,7 +110,7 @@ set scan_enable_top_master BUFx12f_ASAP7_75t_R
 set signal_layers M2-M7                   ;# M1 carries rails and cell pins
 set clock_layers M4-M7
 set place_density 0.50
-set legalize_padding_sites 1              ;# sites of padding on the right of each cell in legalization
+set legalize_padding_sites 2              ;# sites of padding on the right of each cell in legalization
 set place_overflow 0.05
 set region_density_limit 0.60
 set region_bin 10.0

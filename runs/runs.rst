@@ -45,3 +45,48 @@ the clock tree.
      - 9% of the die over 100% demand (estimate)
      - n/a
      - die 515.0 x 131.8 um, 53.5% utilization
+   * - synth-c to synth-e
+     - working tree 16:49 to 17:13 UTC
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 125,033 to 127,096 cells
+   * - synth-f
+     - b02d62c, QUEUE_DEPTH 4
+     - synthesis
+     - +4 (synthesis estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 146,871 cells, 31,068 um2
+   * - place-2
+     - synth-f netlist
+     - detailed placement
+     - -55.5
+     - -0.08
+     - n/a
+     - routes by the estimate
+     - n/a
+     - die 527.8 x 135.0 um, 52.8% utilization
+   * - synth-g
+     - b02d62c, QUEUE_DEPTH 2
+     - synthesis
+     - +5 (synthesis estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 142,700 cells, 30,218 um2
+   * - place-3
+     - synth-g netlist, commit of this record
+     - detailed placement
+     - -47.0
+     - -0.15
+     - n/a
+     - 11% of the die over 100% demand (estimate)
+     - n/a
+     - die 520.2 x 133.1 um, 52.8% utilization
