@@ -144,3 +144,9 @@ layout-picture: $(PNR_DIR)/place.odb
 
 # UNIT BENCHES
 include tests/unit/unit.mk
+
+# ORDERING MODELS
+# Outside CI: needs Debian's rumur and about five minutes.
+.PHONY: model
+model:
+	$(MAKE) -C model model
