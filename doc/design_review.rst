@@ -196,8 +196,10 @@ Later findings
      - high
      - ``test_rst_n`` is synchronized to ``test_clk``, and the generator
        starts with phase 0 and stops only after whole sets of phases.
-     - ``+test=test_reset``, and the scan shift simulation through every
-       chain
+     - unit bench ``test_clocks_tb`` (``test_rst_n`` falling at forty offsets
+       across the shift period, equal edge counts in every group); the
+       scan shift simulation through every chain on the netlist is not
+       written yet. The top-level bench cannot see group edges at the ports.
    * - R19
      - In place-1, 64 chains came to 605 flops each against the limit of
        400. Chains that visit the groups in firing order step between
