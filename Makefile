@@ -124,8 +124,8 @@ early-place: $(PNR_DIR)/place.def
 
 # CI
 # The bench and the layout run side by side; the layout's checks start once
-# the placed design is written. Mutants join CI_CHECKS once the bench passes.
-CI_CHECKS ?= lock,design,bench
+# the placed design is written.
+CI_CHECKS ?= lock,design,bench,mutants
 CI_JOBS ?= 4
 
 ci:

@@ -1173,6 +1173,146 @@ module madeleine_tb;
     set_position(port, int'(requested[port].requested_line) + int'(depth[port]) - lines_left, pixel);
   endtask
 
+  // Every best-effort port holds rready low with eight reads on one channel, so
+  // both lanes are bound to best-effort ports that take no beat. A display read
+  // still reaches the memory port within the read latency, and once its position
+  // makes it urgent its first beat moves within the preemption limit.
+  task automatic held_lane_preemption(input int display, input int channel, input int page);
+    transfer items[$];
+    transfer item;
+    longint sampled;
+    int latency;
+    for (int port = 8; port < 12; port++) begin
+      agents[port].hold_rready_low = 1;
+      for (int burst = 0; burst < 8; burst++)
+        items.push_back(read_at(port, place(port, page + 2 * burst, 0, channel), 15, 4'(burst)));
+    end
+    wait_cycles(400);
+    item = read_at(display, place(display, page + 16, 0, channel), 15, 4'd1);
+    wait_cycles(READ_LATENCY_LIMIT + 60);
+    if (item.accept_cycle < 0)
+      fail($sformatf("%s read not accepted while best-effort reads hold channel %0d", port_name(display), channel));
+    else begin
+      latency = read_latency(item);
+      if (latency > READ_LATENCY_LIMIT)
+        fail($sformatf("%s read latency %0d cycles with best-effort reads holding channel %0d", port_name(display),
+                       latency, channel));
+    end
+    if (item.beats_done > 0)
+      note($sformatf("%s data moved before it was urgent, so the preemption on channel %0d is not exercised",
+                     port_name(display), channel));
+    place_position(display, 0, 65535);
+    sampled = cycle;
+    wait_cycles(PREEMPT_LIMIT + 1);
+    if (item.first_data_cycle < 0 || item.first_data_cycle > sampled + PREEMPT_LIMIT)
+      fail($sformatf("urgent %s first R beat at cycle %0d on channel %0d, position sampled at %0d",
+                     port_name(display), item.first_data_cycle, channel, sampled));
+    wait_done(item, 500, "urgent display read");
+    for (int port = 8; port < 12; port++)
+      agents[port].hold_rready_low = 0;
+    wait_all(items, 3000, "best-effort read held by rready");
+    set_position(display, 0, 0);
+  endtask
+
+  // Two best-effort ports stream 256-beat reads on one channel while taking a
+  // quarter of their beats; a display read behind them turns urgent once the
+  // fabric has returned all its data, and its first beat must move within the
+  // preemption limit. The stopped bursts complete afterwards.
+  task automatic read_preemption(input int display, input int channel, input int first_be, input int second_be,
+                                 input int page, input int blocker);
+    transfer items[$];
+    transfer urgent;
+    transfer held;
+    longint sampled;
+    memory_event entry;
+    if (blocker >= 0) begin
+      agents[blocker].hold_rready_low = 1;
+      held = read_at(blocker, place(blocker, page, 0, channel), 15, 4'd3);
+      wait_cycles(60);
+    end
+    agents[first_be].rready_percent = 25;
+    agents[second_be].rready_percent = 25;
+    items.push_back(read_at(first_be, place(first_be, page, 0, channel), 255, 4'd2));
+    wait_cycles(3);
+    items.push_back(read_at(second_be, place(second_be, page, 0, channel), 255, 4'd2));
+    wait_cycles(60);
+    urgent = read_at(display, place(display, page, 0, channel), 15, 4'd0);
+    while (urgent.accept_cycle < 0)
+      @(posedge clk);
+    // Wait until the fabric has returned all of the display's beats. Two tests,
+    // because this Verilator release evaluates both sides of || on a null handle.
+    forever begin
+      @(posedge clk);
+      entry = find_request(urgent.address, urgent.address + 40'd256, 0);
+      if (entry != null)
+        if (entry.last_data_cycle >= 0)
+          break;
+    end
+    if (urgent.first_data_cycle < 0) begin
+      place_position(display, 0, 65535);
+      sampled = cycle;
+      wait_cycles(PREEMPT_LIMIT + 1);
+      if (urgent.first_data_cycle < 0 || urgent.first_data_cycle > sampled + PREEMPT_LIMIT)
+        fail($sformatf("urgent %s first R beat at cycle %0d on channel %0d, position sampled at %0d",
+                       port_name(display), urgent.first_data_cycle, channel, sampled));
+      config_check(display * 'h100 + REG_SLACK, {16'd0, idle_slack(display)}, 32'hFFFF_FFFF);
+    end else
+      note($sformatf("%s found a free lane on channel %0d before it turned urgent", port_name(display), channel));
+    wait_done(urgent, 500, "urgent display read");
+    agents[first_be].rready_percent = 100;
+    agents[second_be].rready_percent = 100;
+    if (blocker >= 0) begin
+      agents[blocker].hold_rready_low = 0;
+      wait_done(held, 500, "display read that held rready low");
+    end
+    wait_all(items, 3000, "preempted best-effort read");
+    set_position(display, 0, 0);
+  endtask
+
+  // Two best-effort ports write 32 beats with partial strobes and stop their W
+  // after five beats, holding both fill lanes of the channel. The camera's write
+  // then waits; once the position makes its slack fall below its threshold, it
+  // must take a W beat within the preemption limit.
+  task automatic write_preemption(input int camera, input int channel, input int first_be, input int second_be,
+                                  input int page, input int lines_left, input int pixel);
+    transfer items[$];
+    transfer item;
+    transfer urgent;
+    longint sampled;
+    int taken;
+    for (int index = 0; index < 2; index++) begin
+      int port = (index == 0) ? first_be : second_be;
+      item = write_at(port, place(port, page, 0, channel), 31, 4'd5, 2);
+      items.push_back(item);
+    end
+    while (items[0].w_beats_sent < 5 || items[1].w_beats_sent < 5) begin
+      @(posedge clk);
+      foreach (items[index])
+        if (items[index].w_beats_sent >= 5)
+          agents[items[index].port].wvalid_percent = 0;
+    end
+    urgent = write_at(camera, place(camera, page, 0, channel), 15, 4'd1, 2);
+    wait_cycles(60);
+    taken = urgent.w_beats_sent;
+    if (taken > 2)
+      note($sformatf("%s found a free fill lane on channel %0d before it turned urgent", port_name(camera), channel));
+    place_position(camera, lines_left, pixel);
+    sampled = cycle;
+    if (!(idle_slack(camera) < $signed(threshold[camera])))
+      fail($sformatf("%s slack %0d not below its threshold %0d", port_name(camera), idle_slack(camera),
+                     $signed(threshold[camera])));
+    wait_cycles(PREEMPT_LIMIT + 1);
+    if (urgent.w_beats_sent == taken)
+      fail($sformatf("urgent %s took no W beat within %0d cycles of the position sampled at %0d, %0d taken before",
+                     port_name(camera), PREEMPT_LIMIT, sampled, taken));
+    config_check(camera * 'h100 + REG_SLACK, {16'd0, idle_slack(camera)}, 32'hFFFF_FFFF);
+    wait_done(urgent, 1000, "urgent camera write");
+    agents[first_be].wvalid_percent = 100;
+    agents[second_be].wvalid_percent = 100;
+    wait_all(items, 4000, "stopped best-effort write");
+    set_position(camera, 0, 0);
+  endtask
+
   // LATENCY AND PREEMPTION
   task automatic test_latency_preempt();
     transfer items[$];
@@ -1221,113 +1361,42 @@ module madeleine_tb;
       end
     end
 
-    // R4, R16: best-effort ports hold rready low with reads filling channel 0; a
-    // display read still reaches mem0 in time, and once urgent takes a lane
-    items.delete();
-    for (int port = 8; port < 12; port++) begin
-      agents[port].hold_rready_low = 1;
-      for (int burst = 0; burst < 8; burst++)
-        items.push_back(read_at(port, place(port, 'h820 + 2 * burst, 0, 0), 15, 4'(burst)));
-    end
-    wait_cycles(400);
-    item = read_at(0, place(0, 'h830, 0, 0), 15, 4'd1);
-    wait_cycles(READ_LATENCY_LIMIT + 60);
-    if (item.accept_cycle < 0)
-      fail("disp0 read not accepted while best-effort reads hold channel 0");
-    else begin
-      latency = read_latency(item);
-      if (latency > READ_LATENCY_LIMIT)
-        fail($sformatf("disp0 read latency %0d cycles with best-effort reads holding channel 0", latency));
-    end
-    if (item.beats_done > 0)
-      note("disp0 data moved before it was urgent, so the preemption below is not exercised");
-    place_position(0, 0, 65535);
-    sampled = cycle;
-    wait_cycles(PREEMPT_LIMIT + 1);
-    if (item.first_data_cycle < 0 || item.first_data_cycle > sampled + PREEMPT_LIMIT)
-      fail($sformatf("urgent disp0 first R beat at cycle %0d, position sampled at %0d", item.first_data_cycle,
-                     sampled));
-    wait_done(item, 500, "urgent display read");
-    for (int port = 8; port < 12; port++)
-      agents[port].hold_rready_low = 0;
-    wait_all(items, 3000, "best-effort read held by rready");
-    set_position(0, 0, 0);
+    // R4, R16: best-effort ports hold rready low with reads filling a channel; a
+    // display read still reaches memory in time, and once urgent takes a lane
+    held_lane_preemption(0, 0, 'h820);
+    held_lane_preemption(1, 1, 'h8C0);
 
-    // Read preemption of streaming best-effort bursts on channel 1. The two
+    // Read preemption of streaming best-effort bursts on both channels. The two
     // best-effort masters take only a quarter of their beats, so their lanes stay
-    // bound long enough that only preemption frees one in time.
-    items.delete();
-    agents[9].rready_percent = 25;
-    agents[10].rready_percent = 25;
-    items.push_back(read_at(9, place(9, 'h840, 0, 1), 255, 4'd2));
-    items.push_back(read_at(10, place(10, 'h840, 0, 1), 255, 4'd2));
-    wait_cycles(60);
-    urgent = read_at(1, place(1, 'h840, 0, 1), 15, 4'd0);
-    while (urgent.accept_cycle < 0)
-      @(posedge clk);
-    // Wait until the fabric has returned all of the display's beats. Two tests,
-    // because this Verilator release evaluates both sides of || on a null handle.
-    forever begin
-      @(posedge clk);
-      entry = find_request(urgent.address, urgent.address + 40'd256, 0);
-      if (entry != null)
-        if (entry.last_data_cycle >= 0)
-          break;
-    end
-    if (urgent.first_data_cycle < 0) begin
-      place_position(1, 0, 65535);
-      sampled = cycle;
-      wait_cycles(PREEMPT_LIMIT + 1);
-      if (urgent.first_data_cycle < 0 || urgent.first_data_cycle > sampled + PREEMPT_LIMIT)
-        fail($sformatf("urgent disp1 first R beat at cycle %0d, position sampled at %0d",
-                       urgent.first_data_cycle, sampled));
-      config_check(1 * 'h100 + REG_SLACK, {16'd0, idle_slack(1)}, 32'hFFFF_FFFF);
-    end else
-      note("disp1 found a free lane before it turned urgent");
-    wait_done(urgent, 500, "urgent display read");
-    agents[9].rready_percent = 100;
-    agents[10].rready_percent = 100;
-    wait_all(items, 3000, "preempted best-effort read");
-    set_position(1, 0, 0);
+    // bound long enough that only preemption frees one in time. Each channel runs
+    // it twice, the second time with another display holding rready low first, so
+    // that one lane serves a real-time port and only the other may be taken.
+    read_preemption(1, 1, 9, 10, 'h840, -1);
+    read_preemption(3, 0, 9, 10, 'h860, -1);
+    read_preemption(2, 0, 10, 9, 'h870, 0);
+    read_preemption(0, 1, 10, 9, 'h880, 3);
 
-    // R14: write preemption with partial strobes. be1 and be2 stop their W in the
-    // middle of a memory burst, so both fill lanes wait, each with a strobe group
-    // in use; cam0's write waits until it turns urgent. The stopped bursts are
-    // short, so they hold few write slots and cam0's write is granted.
-    items.delete();
-    for (int port = 9; port < 11; port++) begin
-      item = write_at(port, place(port, 'h850, 0, 0), 31, 4'd5, 2);
-      items.push_back(item);
-    end
-    while (items[0].w_beats_sent < 5 || items[1].w_beats_sent < 5) begin
-      @(posedge clk);
-      foreach (items[index])
-        if (items[index].w_beats_sent >= 5)
-          agents[items[index].port].wvalid_percent = 0;
-    end
-    urgent = write_at(4, place(4, 'h850, 0, 0), 15, 4'd1, 2);
-    wait_cycles(60);
-    taken = urgent.w_beats_sent;
-    if (taken > 2)
-      note("cam0 found a free fill lane before it turned urgent");
-    place_position(4, 0, 65535);
-    sampled = cycle;
-    wait_cycles(PREEMPT_LIMIT + 1);
-    if (urgent.w_beats_sent == taken)
-      fail($sformatf("urgent cam0 took no W beat within %0d cycles of the position sampled at %0d, %0d taken before",
-                     PREEMPT_LIMIT, sampled, taken));
-    config_check(4 * 'h100 + REG_SLACK, {16'd0, idle_slack(4)}, 32'hFFFF_FFFF);
-    wait_done(urgent, 1000, "urgent camera write");
-    agents[9].wvalid_percent = 100;
-    agents[10].wvalid_percent = 100;
-    wait_all(items, 4000, "stopped best-effort write");
-    set_position(4, 0, 0);
+    // R14: write preemption with partial strobes. Two best-effort ports stop
+    // their W in the middle of a memory burst, so both fill lanes wait, each with
+    // a strobe group in use; the camera's write waits until it turns urgent. On
+    // channel 1 cam1 turns urgent with its slack 16 below its threshold (1984
+    // against 2000), and cam2 with a negative slack against a threshold of 1.
+    write_preemption(4, 0, 9, 10, 'h850, 0, 65535);
+    write_preemption(5, 1, 9, 10, 'h860, 1, 12593 - 1984);
+    config_write(6 * 'h100 + REG_THRESHOLD, 32'd1);
+    threshold[6] = 16'd1;
+    write_preemption(6, 1, 10, 9, 'h870, 0, 5);
 
     // Read back what the preempted writes left
     items.delete();
     items.push_back(read_at(9, place(9, 'h850, 0, 0), 31, 4'd0));
     items.push_back(read_at(10, place(10, 'h850, 0, 0), 31, 4'd0));
     items.push_back(read_at(8, place(4, 'h850, 0, 0), 15, 4'd0));
+    wait_all(items, 3000, "read back");
+    items.delete();
+    items.push_back(read_at(9, place(9, 'h860, 0, 1), 31, 4'd0));
+    items.push_back(read_at(10, place(10, 'h860, 0, 1), 31, 4'd0));
+    items.push_back(read_at(8, place(5, 'h860, 0, 1), 15, 4'd0));
     wait_all(items, 3000, "read back");
     finish_run(5000);
   endtask
@@ -1421,6 +1490,11 @@ module madeleine_tb;
     fabric_settings(2, 1, 8, 80);
     u_fabric0.write_latency_max = 60;
     u_fabric1.write_latency_max = 60;
+    // W back-pressure on mem0, and read masters that stall R now and then
+    u_fabric0.wready_percent = 60;
+    for (int port = 0; port < PORTS; port++)
+      if (agents[port].has_read)
+        agents[port].rready_percent = 50;
     for (int port = 1; port < PORTS; port++)
       if (port != 2 && port != 5 && port != 6 && port != 9 && port != 10 && port != 11) begin
         agents[port].random_reads = agents[port].has_read;
@@ -1564,6 +1638,25 @@ module madeleine_tb;
     wait_done(item, 3000, "second writer");
     item = read_at(10, address, 15, 4'd0);
     wait_done(item, 3000, "read of the second writer");
+
+    // Every read port alternates channels burst by burst while mem1 answers
+    // reads late and mem0 early, so reads on channel 0 keep waiting for their
+    // port's older read on channel 1 while other ports' reads there complete.
+    // R data must still leave each port in AR order.
+    u_fabric0.read_latency_min = 4;
+    u_fabric0.read_latency_max = 12;
+    u_fabric1.read_latency_min = 60;
+    u_fabric1.read_latency_max = 140;
+    for (int port = 0; port < PORTS; port++)
+      if (agents[port].has_read) begin
+        agents[port].random_reads = 1;
+        agents[port].channel_mode = 2;
+        agents[port].next_channel = 1;
+        agents[port].max_len = 31;
+        agents[port].max_reads = 6;
+        agents[port].rready_percent = 100;
+      end
+    wait_cycles(2000);
     finish_run(10000);
   endtask
 
@@ -1845,6 +1938,77 @@ module madeleine_tb;
     video_running[4] = 1'b0;
     config_check(0 * 'h100 + REG_MISSES, 32'(misses[0]), 32'hFFFF_FFFF);
     config_check(4 * 'h100 + REG_MISSES, 32'(misses[4]), 32'hFFFF_FFFF);
+
+    // Best-effort age order: disp1 and disp2 hold 14 of channel 0's 16 tags
+    // behind a slow fabric, so best-effort reads wait for three free tags. be1
+    // presents a read, be2 one 20 cycles later, be1 a second 20 cycles after that
+    // (be1's next request). When the tags free, the three are granted oldest
+    // first: be1, be2, be1.
+    items.delete();
+    u_fabric0.read_latency_min = 300;
+    u_fabric0.read_latency_max = 300;
+    items.push_back(read_at(1, place(1, 'hD60, 0, 0), 127, 4'd0));
+    items.push_back(read_at(2, place(2, 'hD60, 0, 0), 95, 4'd0));
+    for (int port = 1; port < 3; port++)
+      if (enable[port] && idle_slack(port) < 0)
+        misses[port] = misses[port] + ((port == 1) ? 8 : 6);
+    wait_cycles(40);
+    u_fabric0.read_latency_min = 12;
+    u_fabric0.read_latency_max = 30;
+    start = cycle;
+    items.push_back(read_at(9, place(9, 'hD60, 0, 0), 15, 4'd1));
+    wait_cycles(20);
+    items.push_back(read_at(10, place(10, 'hD60, 0, 0), 15, 4'd1));
+    wait_cycles(20);
+    items.push_back(read_at(9, place(9, 'hD61, 0, 0), 15, 4'd2));
+    wait_all(items, 3000, "best-effort reads waiting for tags");
+    if (items[2].accept_cycle < 0 || items[3].accept_cycle <= items[2].accept_cycle ||
+        items[4].accept_cycle <= items[3].accept_cycle)
+      fail("best-effort reads not accepted in the order presented");
+    read_order(start, 0, ports);
+    begin
+      int best_effort[$];
+      foreach (ports[index])
+        if (ports[index] >= 8)
+          best_effort.push_back(ports[index]);
+      if (best_effort.size() != 3 || best_effort[0] != 9 || best_effort[1] != 10 || best_effort[2] != 9)
+        fail($sformatf("best-effort grants %p on channel 0, expected oldest first: be1, be2, be1", best_effort));
+    end
+
+    // MISSES of every other real-time port: with the slack held at -1000 (one
+    // line past the deadline, T 1000, D 1) each 256-byte block is one memory
+    // burst granted with a negative registered slack, on either channel
+    for (int port = 1; port < 8; port++)
+      if (port != 4) begin
+        set_timing(port, 1000, 1, 0, 16'hFFF0);
+        config_write(port * 'h100 + REG_CTRL, 32'd1);
+        enable[port] = 1;
+        set_position(port, 500, 0);
+      end
+    wait_cycles(6);
+    items.delete();
+    for (int port = 1; port < 8; port++)
+      if (port != 4) begin
+        rearm(port);
+        place_position(port, -1, 0);
+        if (idle_slack(port) >= 0)
+          fail($sformatf("%s slack %0d is not negative", port_name(port), idle_slack(port)));
+      end
+    wait_cycles(10);
+    for (int port = 1; port < 8; port++)
+      if (port != 4)
+        for (int block = 0; block < 3; block++) begin
+          address = place(port, 'hD40 + block, 0, (block + port) % 2);
+          if (port < 4)
+            items.push_back(read_at(port, address, 15, 4'(block)));
+          else
+            items.push_back(write_at(port, address, 15, 4'(block), 1));
+          misses[port] = misses[port] + 1;
+        end
+    wait_all(items, 3000, "request with a negative slack");
+    for (int port = 1; port < 8; port++)
+      if (port != 4)
+        config_check(port * 'h100 + REG_MISSES, 32'(misses[port]), 32'hFFFF_FFFF);
     finish_run(10000);
   endtask
 
@@ -2229,6 +2393,37 @@ module madeleine_tb;
     finish_run(10000);
   endtask
 
+  // SHIFT-MODE OUTPUT TIMING
+  // In shift every group clock is its shift phase, made from test_clk, so each
+  // output register changes only at a rising edge of test_clk, never with clk.
+  logic    shift_watch = 1'b0;
+  int      shift_changes = 0;
+  realtime last_test_edge = 0.0;
+  logic [69:0] watched_outputs;
+
+  always @(posedge test_clk)
+    last_test_edge = $realtime;
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      watched_outputs[port] = media_arready[port];
+      watched_outputs[12 + port] = media_awready[port];
+      watched_outputs[24 + port] = media_wready[port];
+      watched_outputs[36 + port] = media_rvalid[port];
+      watched_outputs[48 + port] = media_bvalid[port];
+    end
+    watched_outputs[69:60] = {mem0_arvalid, mem0_awvalid, mem0_wvalid, mem0_rready, mem0_bready,
+                              mem1_arvalid, mem1_awvalid, mem1_wvalid, mem1_rready, mem1_bready};
+  end
+
+  always @(watched_outputs)
+    if (shift_watch) begin
+      shift_changes++;
+      if ($realtime != last_test_edge)
+        fail($sformatf("in shift, outputs changed to %h at %0.3f ns, not at a test_clk edge (last at %0.3f ns)",
+                       watched_outputs, $realtime, last_test_edge));
+    end
+
   // TEST RESET AND CONFIGURATION REGISTERS
   task automatic check_registers();
     transfer item;
@@ -2352,12 +2547,29 @@ module madeleine_tb;
     repeat (4)
       @(posedge test_clk);
     clk_hold = 1'b0;
+    // por_n, an ordinary pattern input in test mode, resets the core during one
+    // shift and releases it during the next, so the readies and valids of the
+    // ports change on the shift phases while clk keeps running
+    shift_watch = 1'b1;
+    shift_changes = 0;
     foreach (offsets[index]) begin
-      pulse_test_reset(offsets[index], 4 * 5 - 2);
+      fork
+        pulse_test_reset(offsets[index], 4 * 5 - 2);
+        if (index == 1 || index == 2) begin
+          repeat (6)
+            @(posedge test_clk);
+          #0.3;
+          por_n = (index == 2);
+        end
+      join
       if (scan_out != 0)
         fail("scan_out not 0 in the RTL");
       scan_in = {$urandom, $urandom};
     end
+    shift_watch = 1'b0;
+    if (shift_changes == 0)
+      fail("no output changed in shift mode, so its timing went unchecked");
+    note($sformatf("%0d output changes in shift mode, each at a test_clk edge", shift_changes));
     scan_en = 1'b0;
     repeat (4)
       @(posedge test_clk);
