@@ -122,3 +122,8 @@ EQ_EXPECT_DIFFERENCE = if [ $$status -eq 1 ]; then echo "PASS: the changed gate 
 # Constraints held to the limits in every mode, on the synthesized netlist.
 early-synth: $(SYNTH_NETLIST)
 	signoff run signoff/madeleine_arb.toml --early $(SYNTH_NETLIST)
+
+# Tool-neutral names for the top-level Makefile and CI.
+.PHONY: equiv equiv-placed
+equiv: eqcheck
+equiv-placed: eqcheck-placed
