@@ -135,7 +135,7 @@ ci:
 ci-bench:
 	signoff run signoff/madeleine_arb.toml -j $(SIGNOFF_CORES) --only $(CI_CHECKS) --out build/signoff/ci-bench
 
-ci-layout: check-design eqcheck-placed early-place check-floorplan
+ci-layout: check-design equiv-placed early-place check-floorplan
 
 # PICTURE FOR THE README
 # doc/layout.png is generated: the placed design's picture, scaled down.
