@@ -434,7 +434,19 @@ Murphi models (``make model``) at the smallest size at which requests collide.
 One models the messages, with a fabric that reorders across IDs. The other
 models the issue and reorder pipeline cycle by cycle, with its tables and only
 the stalls and bypasses stated here. Both check ownership, data, order and
-deadlock.
+deadlock. Both pass: 2.1 million states for the messages and 151,000 for the
+pipeline with two lanes, in about five minutes together.
+
+They found two faults in the first form of this specification, and both
+rules above come from them. Best-effort writes had no slot reserve, so two
+best-effort masters that send AW and hold W could take every slot and block
+the cameras. The issue stage chose head or next by the last grant, which
+sends the wrong burst, because the port has already popped by then. The
+models leave out keys and slack, the configuration window, several IDs per
+port, bursts longer than one entry in the pipeline, and writes and the second
+channel in the pipeline model. Their sizes and the cases they leave out are
+in the models' own notes (Ordering models, sections Message model and
+Pipeline model).
 
 
 Memories
