@@ -17,7 +17,7 @@ PLACE_INPUTS := $(PNR_DIR)/floorplan.hash $(FLOW_COMMON) flow/place.tcl flow/sca
 OUTLINE ?=
 PNR_ENV = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(NETLIST) PNR_SDC=$(SDC) PNR_OUTLINE=$(OUTLINE)
 
-.PHONY: floorplan place cts route eco check-design check-floorplan timing-units ir-estimate ci ci-bench ci-layout early-place FORCE
+.PHONY: signoff floorplan place cts groute route eco final gds check-design check-floorplan timing-units ir-estimate ci ci-bench ci-layout early-place FORCE
 
 # A stage reruns only when the content of its inputs or its settings from the
 # command line change: the hash file is rewritten only when it differs.
@@ -77,8 +77,23 @@ $$(PNR_DIR)/$(1).odb: $$(PNR_DIR)/$(1).hash $$(PNR_DIR)/$(2).odb
 	@grep -A2 -E "^TIMING $(1)$$$$" $$(PNR_DIR)/$(1).log || true
 endef
 $(eval $(call later_stage,cts,place))
-$(eval $(call later_stage,route,cts))
+$(eval $(call later_stage,groute,cts))
+$(eval $(call later_stage,route,groute))
 $(eval $(call later_stage,eco,route))
+$(eval $(call later_stage,final,eco))
+
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb ;
+
+# GDS
+# The routed DEF streamed with the cells' own layouts; the SRAMs come from
+# their LEF.
+PYTHON_EXE ?= python3
+MACRO_LEFS = $(foreach master,fakeregfile_128x64 fakeram7_64x256,/opt/orfs/flow/platforms/asap7/lef/$(master).lef)
+
+gds: $(PNR_DIR)/final.gds
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py /opt/orfs/flow/platforms/asap7 $< $@ $(MACRO_LEFS)
 
 # CHECKS
 # Each check first runs on a faulty copy of the layout, where it must fail,
@@ -116,11 +131,24 @@ timing-units: $(PNR_DIR)/$(STAGE).odb
 ir-estimate: $(PNR_DIR)/floorplan.odb
 	PNR_DIR=$(PNR_DIR) PNR_DEF=$(PNR_DIR)/floorplan.def $(OPENROAD) -exit -no_init scripts/ir_estimate.tcl
 
+
 # EARLY SIGN-OFF ON THE PLACED DESIGN
 SIGNOFF_CORES ?= 8
 
 early-place: $(PNR_DIR)/place.def
 	signoff run signoff/madeleine_arb.toml -j $(SIGNOFF_CORES) --early $< --out build/signoff/ci-early
+
+# SIGN-OFF
+# The whole level from the sources to GDS, the project's own checks on the
+# final layout and netlist, then every check of the sign-off command. The
+# command alone needs about 40 GB at this size, so it runs after the rest
+# and on few cores.
+SIGNOFF_FULL_CORES ?= 2
+OWN_CHECKS ?= layout-reports netlist-sims
+
+signoff: gds ir-estimate
+	$(MAKE) --no-print-directory $(OWN_CHECKS)
+	signoff run signoff/madeleine_arb.toml -j $(SIGNOFF_FULL_CORES) --out build/signoff/madeleine_arb
 
 # CI
 # The bench and the layout run side by side; the layout's checks start once
@@ -144,6 +172,7 @@ layout-picture: $(PNR_DIR)/place.odb
 
 # UNIT BENCHES
 include tests/unit/unit.mk
+
 
 # ORDERING MODELS
 # Outside CI: needs Debian's rumur and about five minutes.

@@ -46,3 +46,11 @@ foreach launch {0 1 2 3} {
 # and each mode holds them by case analysis. Their own paths into the core and the scan enable tree are not timed
 # here; the scan paths that scan_en selects still are.
 set_false_path -from [get_ports {test_mode scan_en}]
+
+# RESET PINS
+# rst_n and por_n reach the core's registers directly only through the test-mode bypass in reset_control, which
+# capture times against its 10 ns clock with a 4 ns budget. In functional mode they reach only the synchronizers,
+# which keep the bound of one core period past the budget.
+set_max_delay [expr {10000 - $test_budget}] -ignore_clock_latency -from [get_ports {rst_n por_n}]
+set_max_delay [expr {$test_budget + 1176}] -ignore_clock_latency -from [get_ports {rst_n por_n}] \
+    -to [get_pins {u_reset_control.u_reset_sync.first_stage*/D u_reset_control.u_power_on_sync.first_stage*/D}]

@@ -26,7 +26,7 @@ foreach master $macro_masters {
 }
 foreach flavor $library_flavors {
   foreach group $library_groups {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $flavor]
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $flavor SS]
   }
 }
 foreach master $macro_masters {

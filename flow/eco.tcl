@@ -1,20 +1,20 @@
+set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# ECO ROUND
-# Repairs on the routed design; only the nets that the repairs touch are
-# routed again.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-global_route -start_incremental
-repair_timing -setup
-repair_timing -hold -hold_margin $cts_hold_margin
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/eco.drc.rpt
-check_wiring
-
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+# ECO ROUNDS
+# Setup and hold misses left on the extracted route are repaired in place;
+# each round routes only the nets it touched and extracts again.
+set eco_hold_margin 5
+repair_routed_timing -rounds 3 -hold_margin $eco_hold_margin \
+  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+  -route_args [list -output_drc $build_dir/reports/eco.drc.rpt]
+puts "ROUTE wiring faults: [check_wiring]"
 report_stage_timing eco
-report_worst_slack -min -digits 1 >> $build_dir/reports/eco.timing.rpt
+puts "TIMING eco hold"
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/eco.drv.rpt
+
 write_db $build_dir/eco.odb
-write_def $build_dir/eco.def

@@ -191,6 +191,54 @@ proc output_net {inst pin} {
   return $net
 }
 
+# Each scan_in and scan_out passes an AND gate with test_mode beside its
+# pin. In functional mode scan_out then stays low, as the RTL ties it, and
+# neither end of a chain has a path across the die at the core clock.
+proc scan_in_gate {chain} {
+  global block db dbu scan_in_port scan_out_gate_master test_mode_port
+  set name scan_in_gate_$chain
+  set gate [$block findInst $name]
+  if {$gate ne "NULL"} {
+    return $gate
+  }
+  set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate_master] $name]
+  set scan_in [$block findBTerm ${scan_in_port}\[$chain\]]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block ${scan_in_port}\[$chain\]]
+    $scan_in connect $net
+  }
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [[$block findBTerm $test_mode_port] getNet]
+  [$gate findITerm Y] connect [odb::dbNet_create $block ${name}_out]
+  set box [[lindex [$scan_in getBPins] 0] getBBox]
+  $gate setLocation [expr {[$box xMax] + int(1.0 * $dbu)}] [$box yMin]
+  $gate setPlacementStatus PLACED
+  return $gate
+}
+
+proc scan_out_gate {chain} {
+  global block db dbu scan_out_port scan_out_gate_master test_mode_port
+  set name scan_out_gate_$chain
+  set gate [$block findInst $name]
+  if {$gate ne "NULL"} {
+    return $gate
+  }
+  set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate_master] $name]
+  set scan_out [$block findBTerm ${scan_out_port}\[$chain\]]
+  if {[$scan_out getNet] ne "NULL"} {
+    $scan_out disconnect
+  }
+  set net [odb::dbNet_create $block ${name}_out]
+  $scan_out connect $net
+  [$gate findITerm Y] connect $net
+  [$gate findITerm B] connect [[$block findBTerm $test_mode_port] getNet]
+  set box [[lindex [$scan_out getBPins] 0] getBBox]
+  $gate setLocation [expr {[$box xMax] + int(1.0 * $dbu)}] [$box yMin]
+  $gate setPlacementStatus PLACED
+  return $gate
+}
+
 proc stitch_chains {} {
   global block build_dir flops group_bounds scan_groups scan_chain_count scan_strip_width
   global scan_in_port scan_out_port ordered
@@ -224,12 +272,7 @@ proc stitch_chains {} {
       set longest [expr {max($longest, $length)}]
       set shortest [expr {min($shortest, $length)}]
 
-      set scan_in [$block findBTerm ${scan_in_port}\[$chain\]]
-      set previous_net [$scan_in getNet]
-      if {$previous_net eq "NULL"} {
-        set previous_net [odb::dbNet_create $block ${scan_in_port}\[$chain\]]
-        $scan_in connect $previous_net
-      }
+      set previous_net [[[scan_in_gate $chain] findITerm Y] getNet]
       foreach member [lrange $members $start [expr {$start + $length - 1}]] {
         set flop [lindex $member 3]
         [$flop findITerm SI] connect $previous_net
@@ -237,11 +280,9 @@ proc stitch_chains {} {
       }
       incr start $length
 
-      set scan_out [$block findBTerm ${scan_out_port}\[$chain\]]
-      if {[$scan_out getNet] ne "NULL"} {
-        $scan_out disconnect
-      }
-      $scan_out connect $previous_net
+      set gate [scan_out_gate $chain]
+      [$gate findITerm A] disconnect
+      [$gate findITerm A] connect $previous_net
       puts $report "$chain\t$group\t$length"
     }
   }
@@ -305,6 +346,14 @@ proc centroid {points} {
 }
 set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 set enable_buffers 0
+set clock_gates {}
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm SE]
+  if {[$inst findITerm GCLK] ne "NULL" && $pin ne "NULL" && [$pin getNet] ne $scan_enable} {
+    lappend clock_gates $inst
+  }
+}
+set gates_joined 0
 set port_box [[lindex [[$block findBTerm $scan_enable_port] getBPins] 0] getBBox]
 set enable_root [odb::dbNet_create $block scan_enable_root]
 enable_buffer $scan_enable_top_master scan_enable_buffer_root $scan_enable $enable_root \
@@ -331,6 +380,29 @@ for {set group 0} {$group < $scan_groups} {incr group} {
     }
     lappend nodes [concat [centroid $points] $net]
   }
+  # Clock gates that synthesis inferred have SE tied low; they take scan_en
+  # too, or their flops would not shift. Those of the group get leaves of
+  # their own, west to east.
+  set gates {}
+  foreach inst $clock_gates {
+    if {[group_of [centre_x $inst]] == $group} {
+      lappend gates [list [centre_x $inst] $inst]
+    }
+  }
+  set gates [lmap entry [lsort -real -index 0 $gates] {lindex $entry 1}]
+  for {set start 0} {$start < [llength $gates]} {incr start $scan_enable_leaf} {
+    set net [odb::dbNet_create $block scan_enable_g${group}_leaf[llength $nodes]]
+    set points {}
+    foreach gate [lrange $gates $start [expr {$start + $scan_enable_leaf - 1}]] {
+      set pin [$gate findITerm SE]
+      $pin disconnect
+      $pin connect $net
+      lappend points [list [centre_x $gate] [centre_y $gate]]
+    }
+    lappend nodes [concat [centroid $points] $net]
+  }
+  incr gates_joined [llength $gates]
+
   set level 0
   while {[llength $nodes] > $scan_enable_fanout} {
     set parents {}
@@ -354,7 +426,11 @@ for {set group 0} {$group < $scan_groups} {incr group} {
   lassign [centroid $nodes] x y
   enable_buffer $scan_enable_top_master scan_enable_buffer_[incr enable_buffers] $enable_root $top_net $x $y
 }
-puts "SCAN enable: $enable_buffers buffers in a tree for each group"
+puts "SCAN enable: $enable_buffers buffers in a tree for each group, $gates_joined of [llength $clock_gates] clock gates joined"
+if {$gates_joined != [llength $clock_gates]} {
+  puts "ERROR: [expr {[llength $clock_gates] - $gates_joined}] clock gates keep SE off scan_en"
+  exit 1
+}
 
 global_connect
 

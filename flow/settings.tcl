@@ -11,8 +11,9 @@ set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef]
 set macro_masters {fakeregfile_128x64 fakeram7_64x256}
 set library_flavors {RVT LVT}
-set library_groups {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
-  SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz}
+set library_groups {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+  SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz}
+set timing_corners {slow SS fast FF}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDF* ICG* *_SL}
 set ocv_late 1.05
 set ocv_early 0.95
@@ -101,6 +102,8 @@ set scan_strip_width 5.0
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
+set test_mode_port test_mode
+set scan_out_gate_master AND2x2_ASAP7_75t_R      ;# scan_in and scan_out gates
 set scan_enable_leaf 32                   ;# flops on one leaf buffer of the scan enable tree
 set scan_enable_fanout 6
 set scan_enable_master BUFx8_ASAP7_75t_R

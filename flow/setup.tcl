@@ -12,13 +12,18 @@ foreach lef $cell_lefs {
 foreach master $macro_masters {
   read_lef $platform_dir/lef/$master.lef
 }
-foreach flavor $library_flavors {
-  foreach group $library_groups {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $flavor]
+# Setup is repaired at SS and hold at FF in one session. The macros have a
+# typical view only, which both corners read.
+define_corners {*}[dict keys $timing_corners]
+dict for {corner process} $timing_corners {
+  foreach flavor $library_flavors {
+    foreach group $library_groups {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $flavor $process]
+    }
   }
-}
-foreach master $macro_masters {
-  read_liberty $platform_dir/lib/NLDM/$master.lib
+  foreach master $macro_masters {
+    read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
+  }
 }
 
 # DESIGN

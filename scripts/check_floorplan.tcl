@@ -333,8 +333,8 @@ verdict [expr {$west_high < $centre_low && $centre_high < $east_low && $west_hig
   $pin_south_west_port $west_high $centre_low $centre_high $pin_south_east_port $east_low]
 
 # SCAN
-# Each chain is traced from its scan input through buffers and flops (SI to
-# QN) to its scan output. Chain i of the C that the scan_in ports give lies
+# Each chain is traced from its scan input through buffers, the test_mode
+# gates beside the pins and flops (SI to QN) to its scan output. Chain i of the C that the scan_in ports give lies
 # in group 4i/C, and the groups are
 # slices of the die from west to east: no flop of a group lies east of a flop
 # of the next group.
@@ -406,7 +406,7 @@ proc next_step {net chain} {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         return [list flop $inst]
       }
-      if {[is_buffer $inst]} {
+      if {[is_buffer $inst] || [regexp {^scan_(in|out)_gate_[0-9]+$} [$inst getName]]} {
         lappend pending [[$inst findITerm Y] getNet]
       }
     }
@@ -534,6 +534,20 @@ foreach flop $scan_flops {
   }
 }
 verdict [expr {$loose == 0}] scan_enable "[expr {[llength $scan_flops] - $loose}] scan enables on the scan_en tree of [dict size $enable_nets] nets"
+set gates 0
+set loose_gates {}
+foreach inst $cells {
+  if {[$inst findITerm GCLK] eq "NULL" || [$inst findITerm SE] eq "NULL"} {
+    continue
+  }
+  incr gates
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL" || ![dict exists $enable_nets [$net getName]] || [dict get $enable_nets [$net getName]]} {
+    lappend loose_gates [$inst getName]
+  }
+}
+verdict [expr {[llength $loose_gates] == 0}] scan_enable_gates \
+  "[expr {$gates - [llength $loose_gates]}] of $gates clock gates take scan_en on SE [lrange $loose_gates 0 2]"
 
 if {$failures > 0} {
   puts "check_floorplan: $failures rules failed"

@@ -1,4 +1,4 @@
-include = "signoff/madeleine_arb.limits.toml"
+include = ["signoff/madeleine_arb.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -34,10 +34,16 @@ name = "fakeram7_64x256"
 model = ["tests/models/sram_fault_pkg.sv", "tests/models/fakeram7_64x256.sv"]
 
 # POWER
+# The feed points are the M9 strap crossings under the bumps, generated from
+# the grid (signoff/power_sources.toml).
 [power]
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/pnr/reports/ir_sources.toml"
 
 # SCAN
 [[inserted]]
