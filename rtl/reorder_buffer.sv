@@ -373,9 +373,20 @@ module reorder_buffer
     end
     for (int t = 0; t < TAGS; t++) begin
       if (tag_write.valid & (tag_write.tag == 4'(t))) begin
-        tag_port[t] <= own_read_port;
         cross_tag[t] <= other_tag[own_read_port];
         before_tag[t] <= own_tag[own_read_port];
+      end
+    end
+  end
+
+  // The early claim reads every tag's port, valid or not, so the ports start
+  // known after reset.
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TAGS; t++) begin
+      if (reset) begin
+        tag_port[t] <= '0;
+      end else if (tag_write.valid & (tag_write.tag == 4'(t))) begin
+        tag_port[t] <= own_read_port;
       end
     end
   end

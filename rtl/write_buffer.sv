@@ -812,7 +812,10 @@ module write_buffer
 
   write_beat_t w_in;
   write_beat_t w_skid;
-  write_beat_t w_pin;
+  logic [255:0] w_pin_data;
+  logic [31:0] w_pin_strobe;
+  logic [3:0] w_pin_slot;
+  logic w_pin_last;
   logic w_pin_load;
 
   assign w_in.data = source_data;
@@ -835,16 +838,28 @@ module write_buffer
 
   always_ff @(posedge clk) begin
     if (w_pin_load) begin
-      w_pin <= w_skid_valid ? w_skid : w_in;
+      w_pin_data <= w_skid_valid ? w_skid.data : w_in.data;
+      w_pin_strobe <= w_skid_valid ? w_skid.strobe : w_in.strobe;
+      w_pin_slot <= w_skid_valid ? w_skid.slot : w_in.slot;
     end
     if (load_pin) begin
       w_skid <= w_in;
     end
   end
 
-  assign mem_wdata = w_pin.data;
-  assign mem_wstrb = w_pin.strobe;
-  assign mem_wlast = w_pin.last;
+  // WLAST is a control output, so it is low from reset; the rest of the beat
+  // needs no reset.
+  always_ff @(posedge clk) begin
+    if (reset | memory_hold) begin
+      w_pin_last <= 1'b0;
+    end else if (w_pin_load) begin
+      w_pin_last <= w_skid_valid ? w_skid.last : w_in.last;
+    end
+  end
+
+  assign mem_wdata = w_pin_data;
+  assign mem_wstrb = w_pin_strobe;
+  assign mem_wlast = w_pin_last;
 
   // SLOT RELEASE
   always_ff @(posedge clk) begin
@@ -853,7 +868,7 @@ module write_buffer
     end else begin
       drained <= mem_wvalid & mem_wready & mem_wlast;
     end
-    drained_slot <= w_pin.slot;
+    drained_slot <= w_pin_slot;
   end
 
   assign slot_release.valid = drained;
