@@ -38,3 +38,13 @@ $(UNIT_4STATE_RUNS): unit-4state-run-%:
 	  grep -m 5 -E "FAIL|MISMATCH|error" $(UNIT_4STATE_BUILD)/$*/run.log | sed 's/^/  /'; \
 	  echo FAIL > $(UNIT_4STATE_BUILD)/$*/result; \
 	fi
+
+# NETLIST RUNS
+# The layout's netlist runs from X in four states, with the cell models'
+# timing off. netlist_simulate takes the cache folder, the sources, the top
+# and the plusargs; a bench's own lines are those that netlist_own_lines keeps.
+NETLIST_SIM_THREADS ?= 4
+NETLIST_SIM_TIMEOUT ?= 600
+netlist_simulate = timeout $(NETLIST_SIM_TIMEOUT) $(POPPY) sim --threads $(NETLIST_SIM_THREADS) \
+  --build-threads $(NETLIST_SIM_THREADS) -nospecify --cache $(1) $(2) --top $(3) $(4)
+netlist_own_lines = $(POPPY_OWN_LINES)
