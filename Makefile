@@ -172,6 +172,7 @@ layout-picture: $(PNR_DIR)/place.odb
 
 # UNIT BENCHES
 include tests/unit/unit.mk
+include tests/netlist/netlist.mk
 
 
 # ORDERING MODELS
