@@ -17,7 +17,7 @@ PLACE_INPUTS := $(PNR_DIR)/floorplan.hash $(FLOW_COMMON) flow/place.tcl flow/sca
 OUTLINE ?=
 PNR_ENV = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(NETLIST) PNR_SDC=$(SDC) PNR_OUTLINE=$(OUTLINE)
 
-.PHONY: signoff floorplan place cts groute route eco final gds check-design check-floorplan timing-units ir-estimate ci ci-bench ci-layout early-place FORCE
+.PHONY: power-corner signoff floorplan place cts groute route eco final gds check-design check-floorplan timing-units ir-estimate ci ci-bench ci-layout early-place FORCE
 
 # A stage reruns only when the content of its inputs or its settings from the
 # command line change: the hash file is rewritten only when it differs.
@@ -138,13 +138,29 @@ SIGNOFF_CORES ?= 8
 early-place: $(PNR_DIR)/place.def
 	signoff run signoff/madeleine_arb.toml -j $(SIGNOFF_CORES) --early $< --out build/signoff/ci-early
 
+# POWER CORNER
+# Sign-off's power and drop use the corner with the highest supply current.
+# Each corner is timed in a session of its own with the same activity; the
+# check first runs against a corner that is not the highest and must fail.
+POWER_CORNERS := SS TT FF
+
+power-corner: $(PNR_DIR)/final.def
+	@for corner in $(POWER_CORNERS); do \
+	  POWER_CORNER=$$corner POWER_NETLIST=$(PNR_DIR)/final.v POWER_SPEF=$(PNR_DIR)/final.spef \
+	    $(OPENROAD) -exit -no_init -threads 4 scripts/power_corners.tcl > $(PNR_DIR)/reports/power_$$corner.log 2>&1 \
+	    || { tail -5 $(PNR_DIR)/reports/power_$$corner.log; exit 1; }; \
+	  grep "^POWER" $(PNR_DIR)/reports/power_$$corner.log; \
+	done
+	@python3 scripts/power_corner.py signoff/madeleine_arb.toml \
+	  $(foreach corner,$(POWER_CORNERS),$(PNR_DIR)/reports/power_$(corner).log)
+
 # SIGN-OFF
 # The whole level from the sources to GDS, the project's own checks on the
 # final layout and netlist, then every check of the sign-off command. The
 # command alone needs about 40 GB at this size, so it runs after the rest
 # and on few cores.
 SIGNOFF_FULL_CORES ?= 2
-OWN_CHECKS ?= layout-reports netlist-sims
+OWN_CHECKS ?= layout-reports netlist-sims power-corner
 
 signoff: gds ir-estimate
 	$(MAKE) --no-print-directory $(OWN_CHECKS)

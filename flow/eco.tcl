@@ -10,11 +10,17 @@ set eco_hold_margin 5
 repair_routed_timing -rounds 3 -hold_margin $eco_hold_margin \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
   -route_args [list -output_drc $build_dir/reports/eco.drc.rpt]
+puts "ROUTE markers left: [finish_route]"
 puts "ROUTE wiring faults: [check_wiring]"
+
+# The database is written before extraction, which drops the router's
+# patches.
+write_db $build_dir/eco.odb
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage_timing eco
 puts "TIMING eco hold"
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/reports/eco.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/eco.drv.rpt
-
-write_db $build_dir/eco.odb

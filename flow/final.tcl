@@ -3,8 +3,13 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # FILL
 # Fillers close the rows; the wires are not touched.
-set filler_masters {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Gaps beside LVT cells take the LVT fillers.
+set filler_masters {}
+foreach flavor {R L} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${cell}_ASAP7_75t_$flavor
+  }
+}
 filler_placement $filler_masters
 global_connect
 check_placement
@@ -14,3 +19,9 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 write_verilog -include_pwr_gnd -remove_cells $filler_masters $build_dir/final.pg.v
+
+# PARASITICS
+# One extraction for the project's own clock and power reports; sign-off
+# extracts afresh.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef

@@ -13,10 +13,14 @@ global_route -congestion_report_file $build_dir/reports/route.congestion.rpt
 # DETAILED ROUTE
 repair_antennas
 detailed_route -output_drc $build_dir/reports/route.drc.rpt -droute_end_iter 64
+
+# The router stops once its count of markers no longer falls, most of them
+# where wires cross the register files' M5 straps; a second pass mends them.
+puts "ROUTE markers left: [finish_route]"
 puts "ROUTE wiring faults: [check_wiring]"
 write_db $build_dir/route.odb
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage_timing route
 puts "TIMING route hold"
 report_worst_slack -min -digits 1

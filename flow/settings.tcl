@@ -20,10 +20,12 @@ set ocv_early 0.95
 set macro_late_derate 1.10                ;# typical-only macro views carry 10 % more
 
 # FLOORPLAN
-# Outline: "fixed" takes outline_size, "utilization" sizes a 4:1 core so that
-# cells (after the scan swap) and macros fill core_utilization of it.
-set outline_mode utilization
-set outline_size {400.0 100.0}
+# Outline: "fixed" takes outline_size (die, um), "utilization" sizes a 4:1
+# core so that cells (after the scan swap) and macros fill core_utilization of
+# it. The outline is fixed at RTL freeze, where the utilization rule gave a die
+# of 519.858 x 133.110 um; the extra 2 nm keep the rounding to rows and sites.
+set outline_mode fixed
+set outline_size {519.860 133.112}
 set outline_aspect 4.0
 set core_utilization 0.50
 set utilization_tolerance 0.08            ;# repair and taps come on top of the outline's share
@@ -37,7 +39,9 @@ set row_height 0.27
 # macro of a pair is mirrored (MY) so that both pin edges face its channel.
 set macro_row_south_band 17.28            ;# logic band below the row, um
 set macro_row_height 46.8
-set macro_pairs_channel0 {{fakeregfile_128x64 20.52} {fakeregfile_128x64 20.52} {fakeram7_64x256 19.98}}
+# Channels of 20 um left 414 router markers after the first route, all at
+# the pin edges of the register files and RAMs (up to 420 pins a channel).
+set macro_pairs_channel0 {{fakeregfile_128x64 27.0} {fakeregfile_128x64 27.0} {fakeram7_64x256 27.0}}
 set macro_row_centre_gap 16.2             ;# clock root and north-south wiring
 set macro_halo 0.54                       ;# rows stay this far from a macro
 set macro_grid_halo 0.2                   ;# under the row halo, so the rails beside a macro keep their straps
@@ -117,6 +121,8 @@ set legalize_padding_sites 2              ;# sites of padding on the right of ea
 set place_overflow 0.05
 set region_density_limit 0.60
 set region_bin 10.0
+set port_pull_skip {^(clk|test_clk|rst_n|por_n|test_rst_n|test_mode|scan_en|scan_in.*|scan_out.*)$}
+set port_pull_depth 4.0                   ;# um inside the core edge, under the pin
 set place_seed 1
 
 # CLOCK TREE
