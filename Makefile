@@ -17,7 +17,7 @@ PLACE_INPUTS := $(PNR_DIR)/floorplan.hash $(FLOW_COMMON) flow/place.tcl flow/sca
 OUTLINE ?=
 PNR_ENV = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(NETLIST) PNR_SDC=$(SDC) PNR_OUTLINE=$(OUTLINE)
 
-.PHONY: power-corner signoff floorplan place cts groute route eco final gds check-design check-floorplan timing-units ir-estimate ci ci-bench ci-layout early-place FORCE
+.PHONY: power-corner signoff floorplan place cts groute route eco final gds check-design check-floorplan timing-units ir-estimate ci ci-bench ci-layout ci-scan early-place FORCE
 
 # A stage reruns only when the content of its inputs or its settings from the
 # command line change: the hash file is rewritten only when it differs.
@@ -169,7 +169,7 @@ signoff: gds ir-estimate
 # CI
 # The bench and the layout run side by side; the layout's checks start once
 # the placed design is written.
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= 4
 
 ci:
@@ -179,7 +179,12 @@ ci:
 ci-bench:
 	signoff run signoff/madeleine_arb.toml -j $(SIGNOFF_CORES) --only $(CI_CHECKS) --out build/signoff/ci-bench
 
-ci-layout: check-design equiv-placed early-place check-floorplan
+ci-layout: check-design equiv-placed early-place check-floorplan ci-scan
+
+# The placed netlist's chains shift in simulation, on the chain list that
+# placement writes.
+ci-scan: $(PNR_DIR)/place.v
+	$(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(PNR_DIR)/place.v
 
 # PICTURE FOR THE README
 # doc/layout.png is generated: the placed design's picture, scaled down.

@@ -47,7 +47,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # The macros' supply pins are M4 bars across their width; M5 straps over each
 # macro join them to the core's M6.
 define_pdn_grid -name macros -macro -cells $macro_masters -halo $macro_grid_halo -voltage_domains CORE
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 1.44 -offset 0.36 -starts_with POWER
+add_pdn_stripe -grid macros -layer M5 -width [dict get $macro_strap width] -spacing [dict get $macro_strap spacing] \
+  -pitch [dict get $macro_strap pitch] -offset [dict get $macro_strap offset] -starts_with POWER
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

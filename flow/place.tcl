@@ -79,85 +79,6 @@ proc cap_pin_channels {} {
   return $caps
 }
 
-# PORT REGISTERS
-# Every port is registered at its pin, but the first global placement can
-# leave a port's register far from the pin, pulled by its other side, and
-# the scan groups then hold it in that quarter. Each register that meets a
-# port through buffers, inverters or one gate, and the clock gate in front of
-# it, moves under the pin before the groups are drawn.
-proc port_registers {bterm} {
-  set found {}
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    return {}
-  }
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
-  set frontier [list [list $net 0]]
-  while {[llength $frontier] > 0} {
-    lassign [lindex $frontier 0] net gates
-    set frontier [lrange $frontier 1 end]
-    foreach iterm [$net getITerms] {
-      if {$input == [$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
-        if {[[$iterm getMTerm] getName] in {D QN}} {
-          lappend found $inst
-        }
-        continue
-      }
-      if {[$inst findITerm GCLK] ne "NULL" || [[$inst getMaster] isBlock]} {
-        continue
-      }
-      set passing [regexp {^(BUF|INV|HB)} $master]
-      if {!$passing && $gates >= 1} {
-        continue
-      }
-      foreach other [$inst getITerms] {
-        if {[$other isOutputSignal] == $input && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"
-            && [llength [[$other getNet] getITerms]] <= 8} {
-          lappend frontier [list [$other getNet] [expr {$gates + !$passing}]]
-        }
-      }
-    }
-  }
-  return [lsort -unique $found]
-}
-
-proc pull_port_registers {} {
-  global port_pull_skip port_pull_depth
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  set moved 0
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ne "SIGNAL" || [regexp $port_pull_skip [$bterm getName]]} {
-      continue
-    }
-    set pin [lindex [$bterm getBPins] 0]
-    if {$pin eq ""} {
-      continue
-    }
-    set box [$pin getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
-    set y [expr {min(max($y, [$core yMin] + int($port_pull_depth * $dbu)), [$core yMax] - int($port_pull_depth * $dbu))}]
-    foreach register [port_registers $bterm] {
-      $register setLocation $x $y
-      incr moved
-      foreach iterm [[[$register findITerm CLK] getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm GCLK] ne "NULL"} {
-          [$iterm getInst] setLocation $x $y
-        }
-      }
-    }
-  }
-  puts "PLACE $moved port registers moved under their pins"
-}
-
 # GLOBAL PLACEMENT
 # The first pass places the swapped flops; the chains follow from it.
 set channel_caps [cap_pin_channels]
@@ -165,7 +86,6 @@ global_placement -timing_driven -virtual_cts -density $place_density -overflow $
 estimate_parasitics -placement
 report_stage_timing global_place_unstitched
 
-pull_port_registers
 hold_clock_nets 0
 source [file join [file dirname [info script]] scan_stitch.tcl]
 hold_clock_nets 1

@@ -44,7 +44,12 @@ set macro_row_height 46.8
 set macro_pairs_channel0 {{fakeregfile_128x64 27.0} {fakeregfile_128x64 27.0} {fakeram7_64x256 27.0}}
 set macro_row_centre_gap 16.2             ;# clock root and north-south wiring
 set macro_halo 0.54                       ;# rows stay this far from a macro
-set macro_grid_halo 0.2                   ;# under the row halo, so the rails beside a macro keep their straps
+# Core straps stop this far from a macro (left, bottom, right, top). At
+# 0.2 um a core M5 strap covered the pin edge of a register file and left
+# 112 router markers there; above and below, the rails beside a macro keep
+# their straps.
+set macro_grid_halo {0.54 0.2 0.54 0.2}
+set macro_strap {width 0.12 spacing 0.3 pitch 2.88 offset 1.2}   ;# M5 over a macro, about 1 um clear of both edges
 set macro_min_channel 15.0
 set macro_min_row_piece 14.0              ;# shorter row pieces beside a macro get no taps
 set macro_channel_density 40              ;# percent of a pin channel that placement may fill
@@ -121,8 +126,6 @@ set legalize_padding_sites 2              ;# sites of padding on the right of ea
 set place_overflow 0.05
 set region_density_limit 0.60
 set region_bin 10.0
-set port_pull_skip {^(clk|test_clk|rst_n|por_n|test_rst_n|test_mode|scan_en|scan_in.*|scan_out.*)$}
-set port_pull_depth 4.0                   ;# um inside the core edge, under the pin
 set place_seed 1
 
 # CLOCK TREE

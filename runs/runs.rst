@@ -90,3 +90,21 @@ the clock tree.
      - 11% of the die over 100% demand (estimate)
      - n/a
      - die 520.2 x 133.1 um, 52.8% utilization
+   * - route-1
+     - synth-g netlist, flow of commit 2de001d
+     - ECO on the routed design
+     - -214.6
+     - -3.78
+     - -2.3 (FF)
+     - 8% of the die over 100% demand at global route
+     - 395 router markers
+     - die 520.2 x 133.1 um, 57% utilization after the tree
+   * - synth-h
+     - b97e6ff (RTL freeze), QUEUE_DEPTH 2
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 142,406 instances, 141,936 logic cells

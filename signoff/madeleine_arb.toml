@@ -2,10 +2,14 @@ include = ["signoff/madeleine_arb.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
+# The layout's folder; another run's is given as -D layout=FOLDER.
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/synth/madeleine_arb.synth.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # MODES
 [[mode]]
@@ -43,7 +47,7 @@ to_ns = "window_end_ns"
 
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
-built = "build/pnr/reports/ir_sources.toml"
+built = "$layout/reports/ir_sources.toml"
 
 # SCAN
 [[inserted]]
