@@ -146,7 +146,7 @@ POWER_CORNERS := SS TT FF
 
 power-corner: $(PNR_DIR)/final.def
 	@for corner in $(POWER_CORNERS); do \
-	  POWER_CORNER=$$corner POWER_NETLIST=$(PNR_DIR)/final.v POWER_SPEF=$(PNR_DIR)/final.spef \
+	  POWER_CORNER=$$corner POWER_DEF=$(PNR_DIR)/final.def \
 	    $(OPENROAD) -exit -no_init -threads 4 scripts/power_corners.tcl > $(PNR_DIR)/reports/power_$$corner.log 2>&1 \
 	    || { tail -5 $(PNR_DIR)/reports/power_$$corner.log; exit 1; }; \
 	  grep "^POWER" $(PNR_DIR)/reports/power_$$corner.log; \

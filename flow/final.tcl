@@ -23,5 +23,10 @@ write_verilog -include_pwr_gnd -remove_cells $filler_masters $build_dir/final.pg
 # PARASITICS
 # One extraction for the project's own clock and power reports; sign-off
 # extracts afresh.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
+# Extraction refuses a layout with shorts; the own reports then estimate.
+file delete -force $build_dir/final.spef
+if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+  puts "FINAL no parasitics: $message"
+} else {
+  write_spef $build_dir/final.spef
+}

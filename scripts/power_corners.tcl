@@ -1,11 +1,18 @@
-# Supply current of the final netlist at each corner, with the same activity
-# everywhere, and the corner that sign-off's power and drop must use: the one
-# with the highest current. Fails when signoff/madeleine_arb.toml names
-# another corner, or when a corner cannot be timed.
+# Supply current of the final layout at one corner, with the same activity
+# at every corner, for the check that sign-off's power corner is the one with
+# the highest current. Wires are estimated from the placement, since the
+# ranking needs no extraction.
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set corner $::env(POWER_CORNER)
 set volts [dict get {SS 0.63 TT 0.70 FF 0.77} $corner]
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach master $macro_masters {
+  read_lef $platform_dir/lef/$master.lef
+}
 foreach flavor $library_flavors {
   foreach group $library_groups {
     read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $flavor $corner]
@@ -14,11 +21,11 @@ foreach flavor $library_flavors {
 foreach master $macro_masters {
   read_liberty $platform_dir/lib/NLDM/$master.lib
 }
-read_verilog $::env(POWER_NETLIST)
-link_design $design_top
+read_def $::env(POWER_DEF)
 read_sdc constraints/func.sdc
-read_spef $::env(POWER_SPEF)
+source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # ACTIVITY
 # One toggle in ten cycles on every input and register output; the clocks

@@ -41,6 +41,7 @@ model = ["tests/models/sram_fault_pkg.sv", "tests/models/fakeram7_64x256.sv"]
 # The feed points are the M9 strap crossings under the bumps, generated from
 # the grid (signoff/power_sources.toml).
 [power]
+corner = "FF"                   # the highest supply current (make power-corner)
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
