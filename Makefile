@@ -146,8 +146,8 @@ POWER_CORNERS := SS TT FF
 
 power-corner: $(PNR_DIR)/final.def
 	@for corner in $(POWER_CORNERS); do \
-	  POWER_CORNER=$$corner POWER_DEF=$(PNR_DIR)/final.def \
-	    $(OPENROAD) -exit -no_init -threads 4 scripts/power_corners.tcl > $(PNR_DIR)/reports/power_$$corner.log 2>&1 \
+	  POWER_CORNER=$$corner POWER_NETLIST=$(PNR_DIR)/final.v \
+	    sta -exit -no_init scripts/power_corners.tcl > $(PNR_DIR)/reports/power_$$corner.log 2>&1 \
 	    || { tail -5 $(PNR_DIR)/reports/power_$$corner.log; exit 1; }; \
 	  grep "^POWER" $(PNR_DIR)/reports/power_$$corner.log; \
 	done
@@ -187,9 +187,13 @@ ci-scan: $(PNR_DIR)/place.v
 	$(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(PNR_DIR)/place.v
 
 # PICTURE FOR THE README
-# doc/layout.png is generated: the placed design's picture, scaled down.
-layout-picture: $(PNR_DIR)/place.odb
-	convert $(PNR_DIR)/place.png -resize 1000x -colors 64 doc/layout.png
+# doc/layout.png is generated: the final layout's picture, scaled down.
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen PNR_DIR=$(PNR_DIR) PNR_IMAGE_STAGE=final $(OPENROAD) -exit -no_init flow/image.tcl \
+	  > $(PNR_DIR)/image_final.log 2>&1 || { tail -20 $(PNR_DIR)/image_final.log; exit 1; }
+
+layout-picture: $(PNR_DIR)/final.png
+	convert $< -resize 1000x -colors 64 doc/layout.png
 
 # UNIT BENCHES
 include tests/unit/unit.mk

@@ -1,18 +1,11 @@
-# Supply current of the final layout at one corner, with the same activity
+# Supply current of the final netlist at one corner, with the same activity
 # at every corner, for the check that sign-off's power corner is the one with
-# the highest current. Wires are estimated from the placement, since the
-# ranking needs no extraction.
+# the highest current. Pin loads alone, no wires, and the functional clocks
+# only: the figure ranks the corners, it is not the power.
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set corner $::env(POWER_CORNER)
 set volts [dict get {SS 0.63 TT 0.70 FF 0.77} $corner]
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-foreach master $macro_masters {
-  read_lef $platform_dir/lef/$master.lef
-}
 foreach flavor $library_flavors {
   foreach group $library_groups {
     read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $flavor $corner]
@@ -21,15 +14,13 @@ foreach flavor $library_flavors {
 foreach master $macro_masters {
   read_liberty $platform_dir/lib/NLDM/$master.lib
 }
-read_def $::env(POWER_DEF)
-read_sdc constraints/func.sdc
-source $platform_dir/setRC.tcl
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_verilog $::env(POWER_NETLIST)
+link_design $design_top
+create_clock -name clk -period 1176 [get_ports clk]
+set_case_analysis 0 [get_ports {test_mode scan_en bist_mode}]
 
 # ACTIVITY
-# One toggle in ten cycles on every input and register output; the clocks
-# run at their periods. The figure ranks the corners, it is not the power.
+# One toggle in ten cycles on every input and register output.
 set_power_activity -input -activity 0.1
 set_power_activity -global -activity 0.1
 
