@@ -131,6 +131,7 @@ timing-units: $(PNR_DIR)/$(STAGE).odb
 ir-estimate: $(PNR_DIR)/floorplan.odb
 	PNR_DIR=$(PNR_DIR) PNR_DEF=$(PNR_DIR)/floorplan.def $(OPENROAD) -exit -no_init scripts/ir_estimate.tcl
 
+include scripts/layout_reports.mk
 
 # EARLY SIGN-OFF ON THE PLACED DESIGN
 SIGNOFF_CORES ?= 8

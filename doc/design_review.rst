@@ -112,8 +112,9 @@ Review of the first specification
      - medium
      - The grid is sized before placement for 1.25 times 160 mW, with the
        bumps as the only sources.
-     - drop analysis on the floorplan grid, signoff ir on the first placed
-       design, shift IR script
+     - drop analysis on the floorplan grid (``make ir-estimate``), signoff
+       ir on the routed design of freeze-1 at the FF corner, and the shift
+       drop script (``make shift-ir``)
    * - R12
      - The locked value of 100,000 cells allows up to 150,000 logic cells,
        three times the estimate, and the flop estimate was short (pin
@@ -197,9 +198,10 @@ Later findings
      - ``test_rst_n`` is synchronized to ``test_clk``, and the generator
        starts with phase 0 and stops only after whole sets of phases.
      - unit bench ``test_clocks_tb`` (``test_rst_n`` falling at forty offsets
-       across the shift period, equal edge counts in every group); the
-       scan shift simulation through every chain on the netlist is not
-       written yet. The top-level bench cannot see group edges at the ports.
+       across the shift period, equal edge counts in every group), and
+       ``make scan-sim`` on the final netlist of freeze-1: a random pattern
+       through all 128 chains, each ``scan_out`` changing only in its group's
+       quarter of the shift period.
    * - R19
      - In place-1, 64 chains came to 605 flops each against the limit of
        400. Chains that visit the groups in firing order step between
