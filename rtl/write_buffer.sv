@@ -847,13 +847,15 @@ module write_buffer
     end
   end
 
-  // WLAST is a control output, so it is low from reset; the rest of the beat
-  // needs no reset.
+  // WLAST is a control output, so it is low from reset and stays low while
+  // WVALID is: it takes a beat's last flag only with the beat itself, since
+  // the beat counters behind w_in.last hold no value before the first write.
+  // The rest of the beat needs no reset.
   always_ff @(posedge clk) begin
     if (reset | memory_hold) begin
       w_pin_last <= 1'b0;
     end else if (w_pin_load) begin
-      w_pin_last <= w_skid_valid ? w_skid.last : w_in.last;
+      w_pin_last <= w_skid_valid ? w_skid.last : load_pin & w_in.last;
     end
   end
 
