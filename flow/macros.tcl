@@ -26,6 +26,45 @@ proc macro_width {master} {
   return [expr {[$m getWidth] / double($dbu)}]
 }
 
+# Pin phase: a master listed in macro_pin_phase has its signal pins' west
+# ends put that many nm east of an M5 track (see flow/settings.tcl). Returns
+# the shift in um that does so for a macro at x, east when the macro abuts
+# the one before it and the shorter way otherwise.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_tracks [$m5_grid getGridX]
+set m5_origin [lindex $m5_tracks 0]
+set m5_pitch [expr {[lindex $m5_tracks 1] - $m5_origin}]
+
+proc pin_west_offset {master orientation} {
+  global dbu
+  set m [[ord::get_db] findMaster $master]
+  set width [$m getWidth]
+  foreach mterm [$m getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} { continue }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {$orientation eq "MY"} {
+          return [expr {$width - [$box xMax]}]
+        }
+        return [$box xMin]
+      }
+    }
+  }
+  error "macro $master has no signal pin"
+}
+
+proc pin_phase_shift {master orientation x free_west} {
+  global macro_pin_phase dbu m5_origin m5_pitch
+  if {![dict exists $macro_pin_phase $master]} { return 0.0 }
+  set target [expr {round([dict get $macro_pin_phase $master] / 1000.0 * $dbu)}]
+  set pin_x [expr {round($x * $dbu) + [pin_west_offset $master $orientation]}]
+  set shift [expr {($target - ($pin_x - $m5_origin)) % $m5_pitch}]
+  if {$free_west && $shift > $m5_pitch / 2} {
+    set shift [expr {$shift - $m5_pitch}]
+  }
+  return [expr {$shift / double($dbu)}]
+}
+
 set channel_pairs [list $macro_pairs_channel0 [lreverse $macro_pairs_channel0]]
 set row_width $macro_row_centre_gap
 foreach pair $macro_pairs_channel0 {
@@ -35,6 +74,7 @@ foreach pair $macro_pairs_channel0 {
 set centre [expr {($core_lx + $core_ux) / 2.0}]
 set x [expr {$core_lx + round(($centre - $row_width / 2.0 - $core_lx) / $site_width) * $site_width}]
 set row_y [expr {$core_ly + $macro_row_south_band}]
+set previous_east -1e9
 
 set next_index [dict create]
 foreach pairs $channel_pairs channel_index {0 1} {
@@ -49,10 +89,14 @@ foreach pairs $channel_pairs channel_index {0 1} {
     set east [lindex $names [expr {$start + $taken + 1}]]
     dict set used $master [expr {$taken + 2}]
     set width [macro_width $master]
+    set free_west [expr {$x - $previous_east > $m5_pitch / double($dbu)}]
+    set x [expr {$x + [pin_phase_shift $master MY $x $free_west]}]
     place_macro -macro_name $west -location [list [format %.3f $x] [format %.3f $row_y]] -orientation MY -exact
     set x [expr {$x + $width + $channel}]
+    set x [expr {$x + [pin_phase_shift $master R0 $x 1]}]
     place_macro -macro_name $east -location [list [format %.3f $x] [format %.3f $row_y]] -orientation R0 -exact
     set x [expr {$x + $width}]
+    set previous_east $x
     puts [format "MACRO channel %d pair %s | %.2f um | %s at x %.3f" $channel_index $west $channel $east $x]
   }
   if {$channel_index == 0} {

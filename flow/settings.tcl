@@ -50,6 +50,13 @@ set macro_halo 0.54                       ;# rows stay this far from a macro
 # their straps.
 set macro_grid_halo {0.54 0.2 0.54 0.2}
 set macro_strap {width 0.12 spacing 0.3 pitch 2.88 offset 1.2}   ;# M5 over a macro, about 1 um clear of both edges
+# The register files' signal pins are 24 nm squares on M4 at the pin edge,
+# 24 nm from the end of the macro's own M4 supply bars. In freeze-1, three of
+# the four files whose pins' west ends lay 26 nm east of an M5 track (a track
+# 2 nm inside the pin's end) left 800 router markers at their pin edges; the
+# four at 18 nm (no track over the pin) left none. Each file is moved by less
+# than one 48 nm track pitch to sit at 18 nm.
+set macro_pin_phase {fakeregfile_128x64 18}
 set macro_min_channel 15.0
 set macro_min_row_piece 14.0              ;# shorter row pieces beside a macro get no taps
 set macro_channel_density 40              ;# percent of a pin channel that placement may fill
