@@ -75,3 +75,13 @@ Not checked
 
 The ECO could not trade its timing gains against the markers: every round
 that met timing added markers and was undone.
+
+Rebuilt
+-------
+
+The build folder of freeze-1 was lost when the machine stopped. The layout
+was rebuilt from commit a9f843f on 8 threads: synthesis gave the same
+142,406 instances, and placement (-22.6 ps), the tree (-1.3 ps), global
+route (-32.1 ps), routing (851 markers) and the ECO (821 markers) came out
+as in the table above, so the flow repeats. The rebuild took about 21
+minutes from the netlist to GDS.
