@@ -108,3 +108,39 @@ the clock tree.
      - n/a
      - n/a
      - 142,406 instances, 141,936 logic cells
+   * - freeze-1
+     - synth-h netlist, flow of commit 556306e (rebuilt from a9f843f)
+     - ECO on the routed design, GDS
+     - -6.1
+     - -0.01
+     - +9.2 (FF)
+     - 8,529 gcell edges over the adjusted capacity at global route, none short of tracks
+     - 821 router markers; sign-off LVS 11 shorts
+     - die 519.9 x 133.1 um, 57.9% utilization
+   * - synth-i
+     - 9185d31 (WLAST from a valid beat)
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 142,380 instances
+   * - freeze-2
+     - synth-i netlist, flow of commit 7322291
+     - ECO on the routed design, GDS
+     - +1.4
+     - 0.00
+     - +11.9 (FF)
+     - 11,995 gcell edges over the adjusted capacity at global route, none short of tracks
+     - 6 router markers (macro to macro, 8 nm gaps); sign-off DRC and LVS pass
+     - die 519.9 x 133.1 um, 57.5% utilization
+   * - freeze-2b
+     - synth-i netlist, 7322291 with gaps between macros of 40 nm or more (not committed)
+     - ECO on the routed design
+     - -219.7 at global route
+     - -9.04 at global route
+     - -0.1 (FF) at global route
+     - incremental route after the hold repair left twice the overflow of freeze-2 (18,223 against 9,454)
+     - 241 router markers with shorts, no extraction
+     - die 519.9 x 133.1 um
