@@ -25,15 +25,24 @@ proc set_port_budget {reference budget ports} {
 }
 
 # SHIFT GROUPS
-# In shift the groups fire 2.5 ns apart, so a 4 ns budget holds only against the group of the registers that a
-# port meets. Layout moves registers between groups by placement, so in shift each port bit takes the group found
-# behind it in the netlist; the planned group stands in where none or several are found.
+# In shift the groups fire 2.5 ns apart, in the order g0 to g3, so a 4 ns budget holds against the group of
+# the registers that a port meets, and against a group one or two steps later than theirs: an endpoint one or
+# two steps earlier captures 7.5 or 5 ns after the reference edge, one three steps earlier only 2.5 ns after.
+# Layout moves registers and clock gates between groups by placement, so in shift each input bit takes the
+# groups found anywhere in its fan-out (repair and hold buffers put some registers more than eight cells
+# behind a port), clock gates' enables among them, and is timed on the latest of them
+# from which every other one lies at most two steps back. An output takes the one group of the registers behind
+# it. The planned group stands in where none is found or no such group exists.
 proc group_of_port {port planned} {
     set pins {}
     if {[get_property $port direction] eq "input"} {
-        foreach pin [get_fanout -from $port -endpoints_only -flat -levels 8] {
+        foreach pin [get_fanout -from $port -endpoints_only -flat] {
             if {![$pin is_top_level_port]} {
-                lappend pins {*}[get_pins -quiet -of_objects [$pin instance] -filter "is_register_clock == 1"]
+                foreach other [get_pins -quiet -of_objects [$pin instance]] {
+                    if {[get_property $other direction] eq "input" && [llength [get_property $other clocks]]} {
+                        lappend pins $other
+                    }
+                }
             }
         }
     } else {
@@ -47,9 +56,23 @@ proc group_of_port {port planned} {
             }
         }
     }
-    set groups [lsort -unique $groups]
-    if {[llength $groups] == 1} {
-        return $groups
+    set groups [lsort -unique -integer $groups]
+    if {[get_property $port direction] ne "input"} {
+        if {[llength $groups] == 1} {
+            return $groups
+        }
+        return $planned
+    }
+    foreach reference [lreverse $groups] {
+        set reaches 1
+        foreach group $groups {
+            if {($reference - $group + 4) % 4 > 2} {
+                set reaches 0
+            }
+        }
+        if {$reaches} {
+            return $reference
+        }
     }
     return $planned
 }
