@@ -2529,8 +2529,9 @@ module madeleine_tb;
 
     // The test protocol: shift and capture sets with test_rst_n edges at several
     // offsets from test_clk, then back to func through por_n. Scan is stitched in
-    // layout, so scan_out stays 0 here and the shift counts are checked in the
-    // netlist scan simulation.
+    // layout, so in test mode scan_out is 0 in the RTL and carries the chains in a
+    // netlist; the chains are checked in the netlist scan simulation, and scan_out
+    // outside test mode by the checker beside the run selection.
     run_masters = 1'b0;
     checkers_armed = 1'b0;
     fabric_reset = 1'b1;
@@ -2562,8 +2563,6 @@ module madeleine_tb;
           por_n = (index == 2);
         end
       join
-      if (scan_out != 0)
-        fail("scan_out not 0 in the RTL");
       scan_in = {$urandom, $urandom};
     end
     shift_watch = 1'b0;
@@ -2615,6 +2614,12 @@ module madeleine_tb;
   // from the others.
   string test_name = "workload";
   logic started = 1'b0;
+
+  // Scan outputs are low whenever test_mode is: the RTL ties them low, and the
+  // layout gates each chain's output with test_mode.
+  always @(posedge clk)
+    if (started && !test_mode && scan_out !== '0)
+      fail("scan_out not 0 outside test mode");
 
   initial begin
     int seed;
