@@ -113,6 +113,15 @@ legalize_in_groups
 # each link runs to a neighbour.
 lassign [stitch_chains] shortest longest
 puts "SCAN chains stitched again: $shortest to $longest flops"
+
+# PORT BUFFERS
+# Every port that switches meets a buffer beside its pin, so that the load
+# seen from outside and the drive into the pad ring are those of one cell
+# (the electrical check of the sign-off run of freeze-2 found 883 ports
+# that met logic directly). The clock ports keep their tree roots. The
+# buffers go in after the last stitch, which reconnects the scan ports'
+# gates, and are legalized with the rest below.
+buffer_ports -inputs -outputs
 repair_design
 legalize_in_groups
 check_placement
