@@ -157,15 +157,18 @@ power-corner: $(PNR_DIR)/final.def
 
 # SIGN-OFF
 # The whole level from the sources to GDS, the project's own checks on the
-# final layout and netlist, then every check of the sign-off command. The
-# command alone needs about 40 GB at this size, so it runs after the rest
-# and on few cores.
-SIGNOFF_FULL_CORES ?= 2
+# final layout and netlist, then every check of the sign-off command, which
+# runs even when an own check fails; the target fails when either does. The
+# command needs hours at this size (signoff-2 had not ended after 3.5 hours
+# on 4 cores, with the machine at about 23 GB), so it runs after the rest.
+SIGNOFF_FULL_CORES ?= 6
 OWN_CHECKS ?= layout-reports netlist-sims power-corner
 
 signoff: gds ir-estimate
-	$(MAKE) --no-print-directory $(OWN_CHECKS)
-	signoff run signoff/madeleine_arb.toml -j $(SIGNOFF_FULL_CORES) --out build/signoff/madeleine_arb
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || { status=1; echo "signoff: an own check failed"; }; \
+	signoff run signoff/madeleine_arb.toml -j $(SIGNOFF_FULL_CORES) --out build/signoff/madeleine_arb || status=1; \
+	exit $$status
 
 # CI
 # The bench and the layout run side by side; the layout's checks start once
