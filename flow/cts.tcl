@@ -64,10 +64,20 @@ proc net_driver_xy {net} {
   return {}
 }
 
+# Each memory clock pin goes to the leaf nearest to it, but not onto the
+# leaf's own net: the tree sized that leaf's buffer for its registers, and a
+# memory clock pin loads about 25 fF, as much as forty registers. In
+# freeze-3 a BUFx4 leaf with two such pins and eight registers had 56 fF and
+# a slew of 230 ps at SS, and its registers arrived 80 ps after their group's
+# mean (make clock-report). Each memory clock pin now has a buffer of its
+# own, the tree's strongest, beside the pin and fed from the net that feeds
+# the nearest leaf buffer, so that it arrives with that leaf's registers.
 proc attach_macro_clocks {detached} {
+  global cts_root_buffer
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set leaves [dict create]
+  set index 0
   foreach pair $detached {
     lassign $pair iterm root_name
     if {![dict exists $leaves $root_name]} {
@@ -84,12 +94,33 @@ proc attach_macro_clocks {detached} {
         set best_distance $distance
       }
     }
-    if {$best eq "NULL"} {
-      set best [$block findNet $root_name]
+    set parent NULL
+    if {$best ne "NULL"} {
+      foreach leaf_iterm [$best getITerms] {
+        if {[$leaf_iterm isOutputSignal] && [string match BUF* [[[$leaf_iterm getInst] getMaster] getName]]} {
+          set parent [[[$leaf_iterm getInst] findITerm A] getNet]
+        }
+      }
     }
-    $iterm connect $best
-    puts [format "CTS %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {$parent eq "NULL"} {
+      # No leaf buffer: the pin goes on the root itself.
+      $iterm connect [$block findNet $root_name]
+      puts "CTS $pin_name on $root_name"
+      continue
+    }
+    set name memory_clock_buffer_$index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "CTS %s on %s, fed from %s beside %s (%.1f um from the pin)" $pin_name $name [$parent getName] \
       [$best getName] [expr {$best_distance / double($dbu)}]]
+    incr index
   }
 }
 
