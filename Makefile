@@ -110,16 +110,27 @@ check-design: $(PNR_DIR)/place.odb
 	@$(PNR_ENV) PNR_DB=$< $(PNR_RUN) flow/check_design.tcl > $(PNR_DIR)/check_design.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|check_design)" $(PNR_DIR)/check_design.log || tail -20 $(PNR_DIR)/check_design.log; exit $$status
 
-check-floorplan: $(PNR_DIR)/place.odb
+# A rule that the layout misses fails here unless tests/cases/floorplan_misses.txt
+# lists it with its reason; a listed miss that passes again fails too.
+FLOORPLAN_MISSES := tests/cases/floorplan_misses.txt
+FLOORPLAN_SUMMARY := ^check_floorplan: (all rules pass|[0-9]+ rules failed)$$
+
+check-floorplan: $(PNR_DIR)/place.odb $(FLOORPLAN_MISSES)
 	@sed -E '0,/(fakeram7_64x256 \+ [A-Z]+ \( [0-9]+ [0-9]+ \)) FN/s//\1 S/' \
 	  $(PNR_DIR)/place.def > $(PNR_DIR)/place_bad.def
-	@if $(PNR_ENV) PNR_DEF=$(PNR_DIR)/place_bad.def $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
-	  > $(PNR_DIR)/check_bad.log 2>&1; then \
+	@$(PNR_ENV) PNR_DEF=$(PNR_DIR)/place_bad.def $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
+	  > $(PNR_DIR)/check_bad.log 2>&1; \
+	if python3 scripts/listed_misses.py $(PNR_DIR)/check_bad.log $(FLOORPLAN_MISSES) --summary '$(FLOORPLAN_SUMMARY)' \
+	  > $(PNR_DIR)/check_bad_misses.log; then \
 	  echo "check-floorplan: the layout with a turned macro passed"; exit 1; \
-	else \
-	  grep -E "^FAIL macro" $(PNR_DIR)/check_bad.log; echo "check-floorplan: the layout with a turned macro fails, as it must"; \
-	fi
-	$(PNR_ENV) PNR_DEF=$(PNR_DIR)/place.def $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+	fi; \
+	grep -q "^FAIL macro_orientation: .* R180 (not listed)" $(PNR_DIR)/check_bad_misses.log \
+	  || { echo "check-floorplan: the turned macro did not fail macro_orientation"; exit 1; }; \
+	grep "(not listed)" $(PNR_DIR)/check_bad_misses.log; \
+	echo "check-floorplan: the layout with a turned macro fails, as it must"
+	@$(PNR_ENV) PNR_DEF=$(PNR_DIR)/place.def $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
+	  > $(PNR_DIR)/check_floorplan.log 2>&1; grep -E "^PASS" $(PNR_DIR)/check_floorplan.log; \
+	python3 scripts/listed_misses.py $(PNR_DIR)/check_floorplan.log $(FLOORPLAN_MISSES) --summary '$(FLOORPLAN_SUMMARY)'
 
 # Failing setup endpoints of a stage, counted by unit.
 STAGE ?= place
