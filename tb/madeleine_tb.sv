@@ -2424,6 +2424,23 @@ module madeleine_tb;
                        watched_outputs, $realtime, last_test_edge));
     end
 
+  // STOPPED PHASES
+  // Eight test_clk cycles after test_rst_n falls every phase is low, so no group
+  // clock has an edge and no output moves, whatever the mode pins and resets do.
+  logic phases_stopped = 1'b0;
+
+  always @(watched_outputs)
+    if (phases_stopped)
+      fail($sformatf("outputs changed to %h at %0.3f ns while the shift phases were stopped", watched_outputs,
+                     $realtime));
+
+  function automatic int readies_high();
+    int count = 0;
+    for (int port = 0; port < PORTS; port++)
+      count += int'(media_arready[port] === 1'b1) + int'(media_awready[port] === 1'b1);
+    return count;
+  endfunction
+
   // TEST RESET AND CONFIGURATION REGISTERS
   task automatic check_registers();
     transfer item;
@@ -2573,10 +2590,32 @@ module madeleine_tb;
     repeat (4)
       @(posedge test_clk);
     pulse_test_reset(offsets[1], 2);
+
+    // A release one cycle short, as when its rising edge is taken a cycle late,
+    // still gives one whole set: the capture with por_n low closes every port
+    if (readies_high() == 0)
+      fail("no media ready high before the short capture, so it went unchecked");
+    por_n = 1'b0;
+    pulse_test_reset(offsets[3], 1);
+    if (readies_high() != 0)
+      fail($sformatf("%0d media readies still high after a capture with por_n low from a release of one cycle",
+                     readies_high()));
+
+    // With the phases stopped, releasing por_n and raising scan_en give no clock
+    // edge, although the next edge of any group would open its ports
+    phases_stopped = 1'b1;
+    #0.7;
+    por_n = 1'b1;
+    repeat (4)
+      @(posedge test_clk);
+    #0.7;
     scan_en = 1'b1;
     repeat (4)
       @(posedge test_clk);
+    phases_stopped = 1'b0;
     pulse_test_reset(offsets[2], 4 * 3 - 2);
+    if (readies_high() == 0)
+      fail("no media ready high after the shift that followed the stopped phases");
     clk_hold = 1'b1;
     repeat (2)
       @(posedge test_clk);
