@@ -1313,6 +1313,48 @@ module madeleine_tb;
     set_position(camera, 0, 0);
   endtask
 
+  // A write with full strobes on every beat needs no strobe group. The fabric
+  // takes no W beat on the channel, so no burst leaves the write buffer and no
+  // group is freed; a best-effort write stopped after five beats holds one fill
+  // lane, and three full bursts of the camera fill through the other. Once urgent,
+  // the camera must still move a W beat of any burst left within the preemption
+  // limit.
+  task automatic full_strobe_preemption(input int camera, input int channel, input int best_effort, input int page);
+    transfer items[$];
+    transfer held;
+    transfer last;
+    longint sampled;
+    int taken;
+    if (channel == 0)
+      u_fabric0.wready_percent = 0;
+    else
+      u_fabric1.wready_percent = 0;
+    held = write_at(best_effort, place(best_effort, page, 0, channel), 31, 4'd6, 2);
+    while (held.w_beats_sent < 5)
+      @(posedge clk);
+    agents[best_effort].wvalid_percent = 0;
+    for (int burst = 0; burst < 3; burst++)
+      items.push_back(write_at(camera, place(camera, page + 2 * burst, 0, channel), 15, 4'(burst), 0));
+    wait_cycles(150);
+    last = items[2];
+    taken = last.w_beats_sent;
+    place_position(camera, 0, 65535);
+    sampled = cycle;
+    if (!(idle_slack(camera) < $signed(threshold[camera])))
+      fail($sformatf("%s slack %0d not below its threshold %0d", port_name(camera), idle_slack(camera),
+                     $signed(threshold[camera])));
+    wait_cycles(PREEMPT_LIMIT + 1);
+    if (last.w_beats_sent == taken && taken <= last.len)
+      fail($sformatf("urgent %s moved no W beat of its third full-strobe write on channel %0d within %0d cycles of %0d",
+                     port_name(camera), channel, PREEMPT_LIMIT, sampled));
+    u_fabric0.wready_percent = 100;
+    u_fabric1.wready_percent = 100;
+    agents[best_effort].wvalid_percent = 100;
+    wait_all(items, 2000, "full-strobe camera write");
+    wait_done(held, 2000, "best-effort write held beside full-strobe writes");
+    set_position(camera, 0, 0);
+  endtask
+
   // LATENCY AND PREEMPTION
   task automatic test_latency_preempt();
     transfer items[$];
@@ -1386,6 +1428,10 @@ module madeleine_tb;
     config_write(6 * 'h100 + REG_THRESHOLD, 32'd1);
     threshold[6] = 16'd1;
     write_preemption(6, 1, 10, 9, 'h870, 0, 5);
+
+    // Full-strobe writes beside a held best-effort write, with no group freed
+    full_strobe_preemption(7, 0, 9, 'h8A0);
+    full_strobe_preemption(7, 1, 9, 'h8B0);
 
     // Read back what the preempted writes left
     items.delete();
