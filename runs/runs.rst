@@ -144,3 +144,39 @@ the clock tree.
      - incremental route after the hold repair left twice the overflow of freeze-2 (18,223 against 9,454)
      - 241 router markers with shorts, no extraction
      - die 519.9 x 133.1 um
+   * - freeze-3
+     - synth-i netlist, flow of commit 5aaae5f (port buffers)
+     - ECO on the routed design, GDS
+     - +8.1
+     - 0.00
+     - +11.4 (FF)
+     - 11,720 gcell edges over the adjusted capacity at global route, none short of tracks
+     - 6 router markers (macro to macro, 8 nm gaps); sign-off DRC and LVS pass
+     - die 519.9 x 133.1 um, 57.6% utilization
+   * - clock-skew-1, attempt 1
+     - synth-i netlist, 5aaae5f with a copy of the leaf buffer for the memory clock pins (not committed)
+     - ECO on the routed design, GDS
+     - +2.7
+     - 0.00
+     - +12.2 (FF)
+     - -75.0 ps at global route
+     - 6 router markers (macro to macro)
+     - die 519.9 x 133.1 um
+   * - clock-skew-1, attempt 2
+     - synth-i netlist, as attempt 1 with a BUFx12f (not committed)
+     - ECO on the routed design, GDS
+     - +1.2
+     - 0.00
+     - +8.4 (FF)
+     - -105.2 ps at global route
+     - 6 router markers (macro to macro)
+     - die 519.9 x 133.1 um
+   * - clock-skew-1, attempt 3
+     - synth-i netlist, flow of commit 0e5e2f2 (a BUFx12f beside each memory clock pin)
+     - ECO on the routed design, GDS
+     - +7.5
+     - 0.00
+     - +11.8 (FF)
+     - -117.7 ps at global route
+     - 6 router markers (macro to macro)
+     - die 519.9 x 133.1 um
