@@ -6,7 +6,7 @@ signoff-3 is the whole run ``signoff run signoff/madeleine_arb.toml -j 6
 flow of commit 5aaae5f, ``runs/freeze-3.rst``), started at 10:27 UTC on
 2026-12-21 from commit 0056323, whose pending list named only throughput,
 the size and the clock skew of the own report. When this record was
-written, at 15:00 UTC, the run had judged 25 of its 34 checks, all of them
+written, at about 14:50 UTC, the run had judged 25 of its 34 checks, all of them
 passing, and was still running the constraint audit behind the other nine.
 The run's folder is the build folder of that layout, so its report is not
 kept; the figures below were read from the run's console and from its
