@@ -25,7 +25,16 @@ MACRO_LIBERTY := $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(ASAP7_LIB_DIR)/fakera
 # one version of the RTL even while it is being edited.
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC_FILES) tools/synth.tcl
+# Synthesis reruns when the content of its inputs changes, not their dates:
+# the hash file is rewritten only when it differs.
+SYNTH_INPUTS := $(SYNTH_RTL) $(SYNTH_SDC_FILES) tools/synth.tcl
+
+$(SYNTH_DIR)/synth.hash: $(SYNTH_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(SYNTH_INPUTS); echo "$(SYNTH_THREADS) $(SYNTH_SDC) $(SYNTH_BLACKBOX)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.hash
 	@mkdir -p $(SYNTH_DIR)
 	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(SYNTH_DIR)/reports $(SYNTH_DIR)/rtl
 	@mkdir -p $(SYNTH_DIR)/rtl && cp $(SYNTH_RTL) $(SYNTH_DIR)/rtl/
