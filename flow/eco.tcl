@@ -17,9 +17,10 @@ puts "ROUTE wiring faults: [check_wiring]"
 # patches.
 write_db $build_dir/eco.odb
 
-# Extraction refuses a layout with shorts; the stage then keeps its
-# database, and its timing is the last round's.
-if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+# The stage is timed on its extracted parasitics, handed to the timer with
+# -for_timing. Where the extraction fails, the stage keeps its database, and
+# its timing is the last round's.
+if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing} message]} {
   puts "ROUTE no parasitics: $message"
   exit 0
 }

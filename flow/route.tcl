@@ -58,9 +58,12 @@ puts "ROUTE markers left: $markers"
 puts "ROUTE wiring faults: [check_wiring]"
 write_db $build_dir/route.odb
 
-# Extraction refuses a layout with shorts; the stage then ends with its
-# database and no timing, and the ECO stage routes again.
-if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+# The stage is timed on its extracted parasitics, which the extraction
+# hands to the timer only with -for_timing: without it, the figures of
+# runs up to freeze-4 were timed without the routed wires. Where the
+# extraction fails, the stage ends with its database and no timing, and the
+# ECO stage routes again.
+if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing} message]} {
   puts "ROUTE no parasitics: $message"
   exit 0
 }
