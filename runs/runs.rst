@@ -180,3 +180,44 @@ the clock tree.
      - -117.7 ps at global route
      - 6 router markers (macro to macro)
      - die 519.9 x 133.1 um
+   * - freeze-4
+     - synthesis at cf421c2 (142,380 cells, as synth-i), flow of commit cf421c2
+     - ECO on the routed design, GDS
+     - +7.5
+     - 0.00
+     - +11.8 (FF)
+     - 11,552 gcell edges over the adjusted capacity at global route, all with free tracks
+     - 6 router markers (macro to macro, 8 nm gaps)
+     - die 519.9 x 133.1 um, 57.4% utilization, 191,347 instances
+   * - clock-skew-2, attempt 4
+     - freeze-4's routed database, the router's clock tree repair before the ECO rounds (not committed)
+     - ECO on the routed design, GDS
+     - +1.4
+     - 0.00
+     - +9.7 (FF)
+     - n/a (from freeze-4's route)
+     - 6 router markers (macro to macro)
+     - as freeze-4
+   * - clock-skew-2, attempt 5
+     - freeze-4's routed database, late clock gates one level earlier and buffers on B1 (not committed)
+     - ECO on the routed design, GDS
+     - +1.9
+     - 0.00
+     - +11.5 (FF)
+     - n/a (from freeze-4's route)
+     - 6 router markers (macro to macro)
+     - as freeze-4
+   * - clock-skew-2, attempt 6
+     - freeze-4's routed database, buffers on B1 (commit a52ca27, branch skew4)
+     - ECO on the routed design, GDS
+     - +3.8
+     - 0.00
+     - +11.8 (FF)
+     - n/a (from freeze-4's route)
+     - 6 router markers (macro to macro)
+     - as freeze-4
+
+Up to freeze-4, the route stage's own timing line was read without the
+routed wires (``runs/freeze-4.rst``); no route-stage figure in this table
+comes from that line, and the ECO-stage figures, which the table gives, come
+from the ECO's own extraction.
