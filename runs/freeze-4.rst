@@ -125,3 +125,20 @@ where it failed as it must:
 
 The IR estimate of the flow (``make ir-estimate``) read 2.32% on VDD and
 2.23% on VSS against its own bound of 2.4%.
+
+Placement density trial
+-----------------------
+
+The 19 bins of 10 um along the north edge over the 60% cap stay as in
+freeze-3. A placement trial from freeze-4's floorplan gave each of the
+4,544 port buffers four sites of padding on either side before they were
+legalized (branch ``density-trial``, not committed to the flow): the
+placement's timing was unchanged (-24.2 ps) and ``make check-floorplan``
+still found 19 bins over the cap, the worst at 62.5% at (112, 122) um, so
+the buffers are not what fills those bins. Sorted by kind, the cells whose
+centres lie in the trial's 10 um square at x 107 to 117 um and y 118.8 to
+128.8 um covered 41.9% of it with flip-flops, 13.3% with logic and 6.6%
+with buffers and inverters, and no port buffer lay there: the bins are full
+of the port registers that placement keeps near their pins. The earlier
+reading in ``runs/freeze-3.rst``, which put them down to the port buffers,
+does not hold.
