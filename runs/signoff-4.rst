@@ -4,8 +4,8 @@ signoff-4: the sign-off command on freeze-4
 signoff-4 judged the GDS, DEF and netlists of freeze-4 (``runs/freeze-4.rst``)
 with the sign-off command (version 1.6d), from commit cf421c2, on
 2026-12-21. A whole run cannot end on this machine (see `The constraint
-audit`_), so signoff-4 is three runs of the command, each in its own
-folder under the layout's build folder:
+audit`_), so signoff-4 is four runs of the command, each in its own
+folder under the layout's build folder (the fourth is in `The record`_):
 
 - ``signoff run signoff/madeleine_arb.toml -j 6 --only`` with every check
   but ``clocks``, ``sdc``, ``constrained`` and ``exceptions``, started at
@@ -25,7 +25,7 @@ Results
 
 The first run ended at 19:04 UTC with SIGNOFF FAIL: 24 checks passed,
 ``goals`` is open (listed), ``record`` failed because ``runs/signoff.csv``
-had no row yet, ``frozen``, ``antenna``, ``levels`` and ``faults`` had
+had no row yet (the fourth run wrote it), ``frozen``, ``antenna``, ``levels`` and ``faults`` had
 nothing to judge, and the four audit checks were left out. Its console,
 shortened::
 
@@ -109,9 +109,15 @@ The record
 ----------
 
 ``record`` compares a run's main figures with ``runs/signoff.csv``, which
-only a run with ``--record`` writes. A fourth partial run, ``--only
+only a run with ``--record`` writes. A fourth partial run, ``signoff run
+signoff/madeleine_arb.toml -j 8 --only
 bench,size,placement,routing,power,slack --record`` on freeze-4 (the checks
-that give the recorded figures), was started at 19:07 UTC to write it.
+that give the recorded figures), ran from 19:07 to 20:45 UTC: the six checks
+passed again with the same figures (slack 72 of 72, routing 6 of 6) and the
+command wrote its 14 figures to ``runs/signoff.csv``, which is committed as
+the command wrote it (synthesized cells 142,368, die 69,198 um2, cell area
+29,406 um2, wire 2.165 m, power 182.32 mW, setup slack 11.5 ps and hold slack 10.9 ps at a period
+of 1.176 ns). Later runs' ``record`` checks compare against it.
 
 The constraint audit
 --------------------
