@@ -216,6 +216,42 @@ the clock tree.
      - n/a (from freeze-4's route)
      - 6 router markers (macro to macro)
      - as freeze-4
+   * - clock-skew-3, attempt 7
+     - freeze-4's routed database, the router's clock tree repair by skew alone (not committed; its round was taken back)
+     - ECO on the routed design
+     - +7.3
+     - 0.00
+     - +11.8 (FF)
+     - n/a (from freeze-4's route)
+     - 6 router markers (macro to macro)
+     - as freeze-4
+   * - clock-skew-3, attempt 8
+     - freeze-4's routed database, first sizing of the tree buffers (not committed)
+     - ECO on the routed design, final DEF
+     - +12.2
+     - 0.00
+     - +8.6 (FF)
+     - n/a (from freeze-4's route)
+     - 6 router markers (macro to macro)
+     - as freeze-4
+   * - clock-skew-3, attempt 9
+     - freeze-4's routed database, the sizing of commit 932d02e
+     - ECO on the routed design, GDS (this is freeze-5)
+     - +4.7
+     - 0.00
+     - +11.8 (FF)
+     - n/a (from freeze-4's route)
+     - 6 router markers (macro to macro)
+     - see freeze-5
+   * - freeze-5
+     - synthesis at 932d02e (142,380 cells, as synth-i), flow of commit 932d02e; its databases up to the route are freeze-4's (equal content hashes up to global route; the route script differs only after it writes its database)
+     - ECO on the routed design, GDS
+     - +4.7
+     - 0.00
+     - +11.8 (FF)
+     - 11,552 gcell edges over the adjusted capacity at global route, all with free tracks (as freeze-4)
+     - 6 router markers (macro to macro, 8 nm gaps)
+     - die 519.9 x 133.1 um, 57.4% utilization, 191,738 instances
 
 Up to freeze-4, the route stage's own timing line was read without the
 routed wires (``runs/freeze-4.rst``); no route-stage figure in this table
