@@ -80,13 +80,13 @@ Attempts
 8. The first version of the sizing in ``flow/eco.tcl``. A node (a tree
    buffer or clock gate) is sized one step only where all its clock pins lie
    to one side of the window's middle. A first ladder in the order of drive
-   strength moved 20 of 70 nodes the wrong way: BUFx6f is faster than BUFx8
+   strength moved about 20 of 70 nodes the wrong way: BUFx6f is faster than BUFx8
    at these loads, and a BUFx12 under a clock gate made its registers 13 ps
    earlier, not later, since the gate gained more from the lighter load than
    the buffer lost. The ladder was reordered by the cells' Liberty delays at
    10 to 40 fF, nodes under clock gates were left out, and clock gates
-themselves could become ICGx2 to ICGx4. The spread at SS
-   fell from 61.4 to 48.1 ps on the ECO's late arrivals, then stopped: the
+   themselves could become ICGx2 to ICGx4. The spread at SS fell from 61.4
+   to 48.1 ps on the ECO's late arrivals, then stopped: the
    groups' extremes lay in subtrees that reach both sides of the middle.
 9. The version in the flow (commit 932d02e). A node moves when its pins
    reach past one edge of the window and would all stay 6 ps inside the
