@@ -96,3 +96,49 @@ where it failed as it must:
 
 The IR estimate of the flow (``make ir-estimate``) read 2.32% on VDD and
 2.23% on VSS against its own bound of 2.4%.
+
+Clean rebuild
+-------------
+
+freeze-5 reused freeze-4's databases up to the route, so it was built again
+from an empty build folder on 2026-12-22, by ``make gds`` at commit d4cab63
+(whose flow and RTL are those of 932d02e) on 8 threads, beside a sign-off
+run. It took 18.5 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - WNS (ps)
+   * - synthesis
+     - 32
+     - n/a
+   * - floorplan
+     - 10
+     - n/a
+   * - place
+     - 141
+     - -24.2
+   * - cts
+     - 152
+     - +20.3
+   * - groute
+     - 152
+     - -117.7
+   * - route
+     - 306
+     - -81.8
+   * - eco
+     - 251
+     - +4.7
+   * - final, GDS merge
+     - 26, about 40
+     - n/a
+
+The synthesized netlist, the routed and ECO databases, the final DEF and
+the final netlist are byte for byte those of freeze-5, and the GDS differs
+only in the dates of its library and structure records (1,728 bytes, 8 in
+each of 216 records). The stage hashes are equal. Every figure that
+signoff-5 and the project's checks read from freeze-5 therefore holds for a
+clean build.

@@ -252,6 +252,24 @@ the clock tree.
      - 11,552 gcell edges over the adjusted capacity at global route, all with free tracks (as freeze-4)
      - 6 router markers (macro to macro, 8 nm gaps)
      - die 519.9 x 133.1 um, 57.4% utilization, 191,738 instances
+   * - freeze-5 rebuilt
+     - d4cab63 (RTL and flow of 932d02e), from an empty build folder
+     - ECO on the routed design, GDS
+     - +4.7
+     - 0.00
+     - +11.8 (FF)
+     - as freeze-5
+     - as freeze-5
+     - byte for byte freeze-5's DEF and netlists (``runs/freeze-5.rst``)
+   * - density-3
+     - freeze-5's netlist and floorplan, branch edge-caps (3a04756)
+     - detailed placement
+     - +15.2
+     - 0.00
+     - n/a
+     - n/a
+     - n/a
+     - 67 bins over the 60% region cap, worst 63.6% (``runs/density-3.rst``)
 
 Up to freeze-4, the route stage's own timing line was read without the
 routed wires (``runs/freeze-4.rst``); no route-stage figure in this table
