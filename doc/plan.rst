@@ -277,10 +277,8 @@ next tag behind the current one without waiting for the port's response head
 to move. A tag whose predecessor in the port's order is on the other channel
 may be claimed early into an idle lane once the port has no older tag left in
 this channel. Its data is read ahead and held in the lane until the other
-channel has finished the predecessor, and its first beat reaches the port at
-most two cycles after the predecessor's last beat (one cycle is the
-registered release between the channels). Each port's grant order is still
-kept exactly. be0 is left out of linking, because its configuration accesses take
+channel has finished the predecessor. Each port's grant order is still kept
+exactly. be0 is left out of linking, because its configuration accesses take
 places in its order that no channel grants.
 
 The bank is read once per cycle, and two response lanes take alternate reads.

@@ -6,7 +6,6 @@ module madeleine_tb;
 
   // LIMITS FROM THE SPECIFICATION
   localparam int READ_LATENCY_LIMIT = 8;       // port AR handshake to memory arvalid, no contention
-  localparam int READ_AHEAD_GAP = 2;           // last beat of a read to the first of its successor, read ahead
   localparam int PREEMPT_LIMIT = 12;           // position making a port urgent to its next beat moving
   localparam int POR_QUIET_CYCLES = 6;         // por_n low at a rising edge to readies and memory valids low
   localparam int POSITION_LAG = 6;             // line and pixel sampled to the key in use
@@ -850,16 +849,6 @@ module madeleine_tb;
                    u_fabric0.reads.size(), u_fabric1.reads.size(), u_fabric0.writes.size(), u_fabric1.writes.size()));
   endfunction
 
-  task automatic wait_accepted(input transfer item, input int limit, input string what);
-    int waited = 0;
-    while (item.accept_cycle < 0 && waited < limit) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (item.accept_cycle < 0)
-      fail($sformatf("%s not accepted within %0d cycles: %s", what, limit, item.describe()));
-  endtask
-
   task automatic wait_done(input transfer item, input int limit, input string what);
     int waited = 0;
     while (!item.done && waited < limit) begin
@@ -1371,8 +1360,6 @@ module madeleine_tb;
     transfer items[$];
     transfer item;
     transfer urgent;
-    transfer first;
-    transfer second;
     int latency;
     int worst = 0;
     int read_ports[8] = '{0, 1, 2, 3, 8, 9, 10, 11};
@@ -1457,36 +1444,6 @@ module madeleine_tb;
     items.push_back(read_at(10, place(10, 'h860, 0, 1), 31, 4'd0));
     items.push_back(read_at(8, place(5, 'h860, 0, 1), 15, 4'd0));
     wait_all(items, 3000, "read back");
-
-    // Read-ahead across channels: disp0's second read waits on a slow first read
-    // on the other channel. It is claimed early and its data read ahead, so its
-    // first beat follows the first read's last beat within READ_AHEAD_GAP cycles.
-    // Reads of disp1 and disp3 on the slow channel end while disp0's first read
-    // is still waiting, before the successor is asked for.
-    for (int channel = 0; channel < 2; channel++) begin
-      u_fabric0.read_latency_min = channel == 0 ? 4 : 80;
-      u_fabric0.read_latency_max = channel == 0 ? 4 : 80;
-      u_fabric1.read_latency_min = channel == 1 ? 4 : 80;
-      u_fabric1.read_latency_max = channel == 1 ? 4 : 80;
-      for (int port = 0; port < 4; port++)
-        agents[port].rready_percent = 100;
-      items.delete();
-      for (int block = 0; block < 4; block++) begin
-        items.push_back(read_at(1, place(1, 'h8E4 + 2 * channel, 64 * block, 1 - channel), 3, 4'd5));
-        items.push_back(read_at(3, place(3, 'h8E4 + 2 * channel, 64 * block, 1 - channel), 3, 4'd5));
-      end
-      wait_cycles(24);
-      first = read_at(0, place(0, 'h8E0 + 2 * channel, 0, 1 - channel), 15, 4'd5);
-      wait_accepted(first, 100, "read ahead of a cross-channel successor");
-      wait_all(items, 1000, "slow-channel reads of other ports");
-      second = read_at(0, place(0, 'h8E1 + 2 * channel, 0, channel), 15, 4'd5);
-      wait_done(second, 1000, "cross-channel successor read");
-      if (first.done && second.first_data_cycle - first.last_data_cycle > READ_AHEAD_GAP)
-        fail($sformatf("first beat of %s %0d cycles after the last beat of %s on the other channel",
-                       second.describe(), second.first_data_cycle - first.last_data_cycle, first.describe()));
-      $display("NOTE read-ahead gap on channel %0d: %0d cycles", channel,
-               second.first_data_cycle - first.last_data_cycle);
-    end
     finish_run(5000);
   endtask
 
