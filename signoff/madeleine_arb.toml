@@ -1,6 +1,10 @@
 include = ["signoff/madeleine_arb.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
-patience = 3
+# The constraint audit of a whole run times each port on its own, in one
+# session a mode: about 3 s a port in func and bist and 6 s in shift on
+# freeze-5, or 9 and 17 hours for its two passes over 5,164 ports
+# (runs/signoff-6.rst).
+patience = 24
 
 # The layout's folder; another run's is given as -D layout=FOLDER.
 [vars]
