@@ -27,9 +27,10 @@ proc macro_width {master} {
 }
 
 # Pin phase: a master listed in macro_pin_phase has its signal pins' west
-# ends put that many nm east of an M5 track (see flow/settings.tcl). Returns
-# the shift in um that does so for a macro at x, east when the macro abuts
-# the one before it and the shorter way otherwise.
+# ends put a listed distance in nm east of an M5 track (see
+# flow/settings.tcl), the first one unless the macro abuts the one before it.
+# Returns the shift in um that does so for a macro at x, east when the macro
+# abuts and the shorter way otherwise.
 set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
 set m5_tracks [$m5_grid getGridX]
 set m5_origin [lindex $m5_tracks 0]
@@ -56,13 +57,19 @@ proc pin_west_offset {master orientation} {
 proc pin_phase_shift {master orientation x free_west} {
   global macro_pin_phase dbu m5_origin m5_pitch
   if {![dict exists $macro_pin_phase $master]} { return 0.0 }
-  set target [expr {round([dict get $macro_pin_phase $master] / 1000.0 * $dbu)}]
   set pin_x [expr {round($x * $dbu) + [pin_west_offset $master $orientation]}]
-  set shift [expr {($target - ($pin_x - $m5_origin)) % $m5_pitch}]
-  if {$free_west && $shift > $m5_pitch / 2} {
-    set shift [expr {$shift - $m5_pitch}]
+  set phases [dict get $macro_pin_phase $master]
+  if {$free_west} { set phases [lrange $phases 0 0] }
+  set best {}
+  foreach phase $phases {
+    set target [expr {round($phase / 1000.0 * $dbu)}]
+    set shift [expr {($target - ($pin_x - $m5_origin)) % $m5_pitch}]
+    if {$free_west && $shift > $m5_pitch / 2} {
+      set shift [expr {$shift - $m5_pitch}]
+    }
+    if {$best eq "" || abs($shift) < abs($best)} { set best $shift }
   }
-  return [expr {$shift / double($dbu)}]
+  return [expr {$best / double($dbu)}]
 }
 
 set channel_pairs [list $macro_pairs_channel0 [lreverse $macro_pairs_channel0]]
@@ -76,6 +83,10 @@ set x [expr {$core_lx + round(($centre - $row_width / 2.0 - $core_lx) / $site_wi
 set row_y [expr {$core_ly + $macro_row_south_band}]
 set previous_east -1e9
 
+# Positions first: a macro that must move to reach its pin phase while it
+# abuts an unphased predecessor moves that predecessor with it, into the
+# predecessor's pin channel, so that the back edges stay flush.
+set row {}
 set next_index [dict create]
 foreach pairs $channel_pairs channel_index {0 1} {
   set used [dict create]
@@ -90,18 +101,38 @@ foreach pairs $channel_pairs channel_index {0 1} {
     dict set used $master [expr {$taken + 2}]
     set width [macro_width $master]
     set free_west [expr {$x - $previous_east > $m5_pitch / double($dbu)}]
-    set x [expr {$x + [pin_phase_shift $master MY $x $free_west]}]
-    place_macro -macro_name $west -location [list [format %.3f $x] [format %.3f $row_y]] -orientation MY -exact
+    set shift [pin_phase_shift $master MY $x $free_west]
+    if {!$free_west && $shift > 0 && [llength $row] > 0} {
+      lassign [lindex $row end] previous_name previous_master previous_x previous_orientation
+      if {![dict exists $macro_pin_phase $previous_master]} {
+        lset row end 2 [expr {$previous_x + $shift}]
+        set x [expr {$x + $shift}]
+        set shift 0.0
+      }
+    }
+    set x [expr {$x + $shift}]
+    lappend row [list $west $master $x MY]
     set x [expr {$x + $width + $channel}]
     set x [expr {$x + [pin_phase_shift $master R0 $x 1]}]
-    place_macro -macro_name $east -location [list [format %.3f $x] [format %.3f $row_y]] -orientation R0 -exact
+    lappend row [list $east $master $x R0]
     set x [expr {$x + $width}]
     set previous_east $x
-    puts [format "MACRO channel %d pair %s | %.2f um | %s at x %.3f" $channel_index $west $channel $east $x]
   }
   if {$channel_index == 0} {
     set x [expr {$x + $macro_row_centre_gap}]
   }
+}
+
+set previous_east -1e9
+foreach macro $row {
+  lassign $macro name master x orientation
+  place_macro -macro_name $name -location [list [format %.3f $x] [format %.3f $row_y]] -orientation $orientation -exact
+  if {$previous_east > 0} {
+    puts [format "MACRO %s %s at x %.3f, %.3f um from the macro before" $name $orientation $x [expr {$x - $previous_east}]]
+  } else {
+    puts [format "MACRO %s %s at x %.3f" $name $orientation $x]
+  }
+  set previous_east [expr {$x + [macro_width $master]}]
 }
 
 foreach inst [$block getInsts] {

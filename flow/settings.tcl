@@ -55,8 +55,10 @@ set macro_strap {width 0.12 spacing 0.3 pitch 2.88 offset 1.2}   ;# M5 over a ma
 # the four files whose pins' west ends lay 26 nm east of an M5 track (a track
 # 2 nm inside the pin's end) left 800 router markers at their pin edges; the
 # four at 18 nm (no track over the pin) left none. Each file is moved by less
-# than one 48 nm track pitch to sit at 18 nm.
-set macro_pin_phase {fakeregfile_128x64 18}
+# than one 48 nm track pitch to sit at 18 nm. A file whose back edge abuts
+# another file's lands 40 nm further on, at 10 nm, where no track crosses its
+# pins either, so back edges stay flush.
+set macro_pin_phase {fakeregfile_128x64 {18 10}}
 set macro_min_channel 15.0
 set macro_min_row_piece 14.0              ;# shorter row pieces beside a macro get no taps
 set macro_channel_density 40              ;# percent of a pin channel that placement may fill
