@@ -270,6 +270,15 @@ the clock tree.
      - n/a
      - n/a
      - 67 bins over the 60% region cap, worst 63.6% (``runs/density-3.rst``)
+   * - freeze-6
+     - synthesis as freeze-5 (RTL of 9185d31), flow of commit 71e52c9: every macro back edge flush (``runs/freeze-6.rst``)
+     - ECO on the routed design, GDS
+     - +3.8
+     - 0.00
+     - +11.1 (FF)
+     - 6,227 gcell edges over the adjusted capacity at global route, all with free tracks (11,552 in freeze-5)
+     - 0 router markers
+     - die 519.9 x 133.1 um, 58.0% utilization, 196,358 instances
 
 Up to freeze-4, the route stage's own timing line was read without the
 routed wires (``runs/freeze-4.rst``); no route-stage figure in this table
