@@ -299,7 +299,7 @@ read_sdc $::env(PNR_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_hold $cts_hold_margin
 set_placement_padding -global -right $legalize_padding_sites
 detailed_placement
 check_placement

@@ -15,7 +15,7 @@ report_stage_timing groute_first
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_hold $cts_hold_margin
 set_placement_padding -global -right $legalize_padding_sites
 detailed_placement
 check_placement

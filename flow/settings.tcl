@@ -142,6 +142,12 @@ set cts_root_buffer BUFx12f_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_max_skew 30
 set cts_hold_margin 10
+# The platform's bar on *xp* cells also bars its hold buffers. Hold repair
+# alone takes them: an HB cell gives more delay per site than a BUFx2.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# An HB1xp67 takes 108 ps at SS: hold repair keeps this much setup slack on
+# the paths it pads, for the wires that routing adds.
+set hold_setup_margin 25
 
 # ROUTE
 set route_layer_adjustments {M2 0.5 M3 0.3 M4-M7 0.2}

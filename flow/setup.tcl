@@ -44,6 +44,14 @@ foreach master $macro_masters {
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+# Hold repair, with the hold buffers free for it alone.
+proc repair_hold {margin} {
+  global hold_cells dont_use_cells hold_setup_margin
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $margin -setup_margin $hold_setup_margin
+  set_dont_use $dont_use_cells
+}
+
 # The flow's constraints leave test_mode and scan_en free, so the core clock
 # also times paths from them that no mode has; the register-to-register
 # figures are reported beside the totals.
