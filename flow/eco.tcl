@@ -34,7 +34,7 @@ set balance_gate_ladder {ICGx1 ICGx2 ICGx3 ICGx4}
 set balance_half_window 14.0
 # A node moves only if its clock pins stay this far inside the window.
 set balance_margin 6.0
-set balance_rounds 12
+set balance_rounds 24
 
 # The clock tree of the core clock: each tree buffer and clock gate with its
 # parent, its children and the clock pins on its output net, from the group
