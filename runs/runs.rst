@@ -279,6 +279,33 @@ the clock tree.
      - 6,227 gcell edges over the adjusted capacity at global route, all with free tracks (11,552 in freeze-5)
      - 0 router markers
      - die 519.9 x 133.1 um, 58.0% utilization, 196,358 instances
+   * - hb-1
+     - synthesis as freeze-5 (RTL of 9185d31), freeze-6's placement; hold repair with the HB hold buffers and no setup margin (``runs/freeze-7.rst``)
+     - ECO on the routed design, GDS
+     - -90.0
+     - -0.52
+     - +11.8 (FF)
+     - 7,022 gcell edges over the adjusted capacity at global route, all with free tracks
+     - 0 router markers
+     - 56.7% utilization; not kept
+   * - hb-2
+     - as hb-1, flow of commit ba79597: 25 ps of setup slack kept by hold repair (``runs/freeze-7.rst``)
+     - ECO on the routed design, GDS
+     - +0.9
+     - 0.00
+     - +11.6 (FF)
+     - 10,334 gcell edges over the adjusted capacity at global route, all with free tracks
+     - 0 router markers
+     - 56.65% utilization; the command's slack +7.9 ps; clock report 42.9 ps, fails
+   * - freeze-7
+     - as hb-2, flow of commit cb86c65: 24 rounds of routed clock balance (``runs/freeze-7.rst``)
+     - ECO on the routed design, GDS
+     - +0.9
+     - 0.00
+     - +11.6 (FF)
+     - as hb-2
+     - 0 router markers
+     - die 519.9 x 133.1 um, 56.65% utilization, 185,576 instances; clock report 34.5 ps
 
 Up to freeze-4, the route stage's own timing line was read without the
 routed wires (``runs/freeze-4.rst``); no route-stage figure in this table
