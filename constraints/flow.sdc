@@ -17,6 +17,7 @@ set fabric_budget 590
 set test_budget [expr {0.4 * 1176}]
 set test_clock_budget [expr {0.4 * 2500}]
 set scan_budget 4000
+set capture_budget 4000
 set locate_groups 0
 set resets_asynchronous 1
 
@@ -51,6 +52,6 @@ set_false_path -from [get_ports {test_mode scan_en}]
 # rst_n and por_n reach the core's registers directly only through the test-mode bypass in reset_control, which
 # capture times against its 10 ns clock with a 4 ns budget. In functional mode they reach only the synchronizers,
 # which keep the bound of one core period past the budget.
-set_max_delay [expr {10000 - $test_budget}] -ignore_clock_latency -from [get_ports {rst_n por_n}]
+set_max_delay [expr {10000 - $capture_budget}] -ignore_clock_latency -from [get_ports {rst_n por_n}]
 set_max_delay [expr {$test_budget + 1176}] -ignore_clock_latency -from [get_ports {rst_n por_n}] \
     -to [get_pins {u_reset_control.u_reset_sync.first_stage*/D u_reset_control.u_power_on_sync.first_stage*/D}]

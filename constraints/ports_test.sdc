@@ -1,5 +1,5 @@
 # SCAN PORTS
-# Chain i is planned in group i/16, and its scan_in and scan_out are timed on that group's clock.
+# Chain i is planned in group i/32, and its scan_in and scan_out are timed on that group's clock.
 set chains [llength [get_ports scan_in*]]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set planned [expr {$chain * 4 / $chains}]
