@@ -128,6 +128,17 @@ check-floorplan: $(PNR_DIR)/place.odb $(FLOORPLAN_MISSES)
 	  || { echo "check-floorplan: the turned macro did not fail macro_orientation"; exit 1; }; \
 	grep "(not listed)" $(PNR_DIR)/check_bad_misses.log; \
 	echo "check-floorplan: the layout with a turned macro fails, as it must"
+	@python3 scripts/layout_faults.py crowd-cells $(PNR_DIR)/place.def $(PNR_DIR)/place_crowded.def
+	@$(PNR_ENV) PNR_DEF=$(PNR_DIR)/place_crowded.def $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
+	  > $(PNR_DIR)/check_crowded.log 2>&1; \
+	if python3 scripts/listed_misses.py $(PNR_DIR)/check_crowded.log $(FLOORPLAN_MISSES) --summary '$(FLOORPLAN_SUMMARY)' \
+	  > $(PNR_DIR)/check_crowded_misses.log; then \
+	  echo "check-floorplan: the layout with crowded cells passed"; exit 1; \
+	fi; \
+	grep -q "^FAIL region_density: .* (listed, but .* over " $(PNR_DIR)/check_crowded_misses.log \
+	  || { echo "check-floorplan: the crowded cells did not break the listed density bound"; exit 1; }; \
+	grep "(listed, but" $(PNR_DIR)/check_crowded_misses.log; \
+	echo "check-floorplan: the layout with crowded cells fails the listed bound, as it must"
 	@$(PNR_ENV) PNR_DEF=$(PNR_DIR)/place.def $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
 	  > $(PNR_DIR)/check_floorplan.log 2>&1; grep -E "^PASS" $(PNR_DIR)/check_floorplan.log; \
 	python3 scripts/listed_misses.py $(PNR_DIR)/check_floorplan.log $(FLOORPLAN_MISSES) --summary '$(FLOORPLAN_SUMMARY)'

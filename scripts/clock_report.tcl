@@ -3,12 +3,21 @@ source [file join [file dirname [info script]] layout_libraries.tcl]
 set layout $::env(LAYOUT_DEF)
 set mode $::env(CLOCK_MODE)
 set report_file $::env(LAYOUT_REPORT)
+set timing_corners {slow SS typical TT fast FF}
 set corners [dict keys $timing_corners]
-set clocks [dict get {func {clk} shift {shift_clk0 shift_clk1 shift_clk2 shift_clk3}} $mode]
+set clocks [dict get {func {clk test_clk} shift {shift_clk0 shift_clk1 shift_clk2 shift_clk3} capture {capture_clk}} $mode]
 
 # The timing budgets carry no line for clock skew: their only clock margin is
 # the setup uncertainty of 35 ps on every clock, so a tree may spend no more.
+# The port budgets count from the mean arrival of each clock, so a register
+# on a port path may sit at most 5% of the period, or 30 ps if more, from that
+# mean. Clock-pin slew is held to 60 ps at the typical corner.
 set skew_limit 35.0
+set skew_clocks {clk shift_clk0 shift_clk1 shift_clk2 shift_clk3}
+set port_share 0.05
+set port_least 30.0
+set slew_limit 60.0
+set slew_corner typical
 
 read_layout $layout
 read_libraries $corners
@@ -155,6 +164,78 @@ if {$unclocked > 0} {
   set still [measure]
 }
 
+# PORT REGISTERS
+# Registers whose data input an input port reaches, or whose output reaches an
+# output port, through logic alone. Scan inputs and enables are no data.
+set registers {}
+foreach inst [all_registers] {
+  dict set registers [[sta::sta_to_db_inst $inst] getName] 1
+}
+proc cone {nets forward} {
+  global registers
+  set found {}
+  set seen {}
+  set pending $nets
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lreplace $pending end end]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $registers [$inst getName]]} {
+        if {[[$iterm getMTerm] getName] ni {SI SE CLK}} {
+          dict set found [$inst getName] 1
+        }
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+          lappend pending [$other getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+set port_nets {input {} output {}}
+foreach port [all_inputs -no_clocks] {
+  dict lappend port_nets input [[$block findBTerm [get_full_name $port]] getNet]
+}
+foreach port [all_outputs] {
+  dict lappend port_nets output [[$block findBTerm [get_full_name $port]] getNet]
+}
+set port_registers [dict merge [cone [dict get $port_nets input] 1] [cone [dict get $port_nets output] 0]]
+set sink_instance {}
+foreach sink $sinks {
+  lassign $sink kind inst pin
+  dict set sink_instance [get_full_name $pin] [$inst getName]
+}
+
+# CLOCK-PIN SLEW
+# The larger of the rising and falling slew at each register's and memory's
+# clock pin, at the typical corner.
+set scene [sta::find_scene $slew_corner]
+set slews {}
+foreach sink $sinks {
+  lassign $sink kind inst pin
+  set vertex [lindex [$pin vertices] 0]
+  set worst 0.0
+  foreach edge {rise fall} {
+    set worst [expr {max($worst, [$vertex slew_scenes_string $edge [list $scene] max 0 3])}]
+  }
+  lappend slews [list $worst [get_full_name $pin]]
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+
 # REPORT
 proc spread {entries} {
   set times [lmap entry $entries {lindex $entry 0}]
@@ -191,7 +272,7 @@ foreach clock $clocks {
       set skew [expr {$all_high - $all_low}]
       lappend lines [format "%-11s %-5s %-6s %7d %7.1f %7.1f %7.1f %6.1f | %6s %7s %7s %7s | %6.1f" $clock $scope $corner \
         $count $low $mean $high [expr {$high - $low}] {*}$memory $skew]
-      if {$skew > $skew_limit} {
+      if {$skew > $skew_limit && $clock in $skew_clocks} {
         lappend failures [format "%s %s at %s: skew %.1f ps" $clock $scope $corner $skew]
       }
       if {$scope ne "all" && $corner eq [lindex $corners 0]} {
@@ -204,7 +285,64 @@ foreach clock $clocks {
     lappend failures "$clock reaches no register"
   }
 }
-lappend lines "" "skew is over registers and memories together; limit $skew_limit ps, the setup uncertainty of every clock"
+lappend lines "" "skew is over registers and memories together; limit $skew_limit ps, the setup uncertainty, on [join $skew_clocks {, }]"
+
+# Port registers against each clock's mean arrival over all its sinks.
+lappend lines "" "port registers from the mean arrival of their clock, in ps" \
+  [format "%-11s %-6s %7s %7s %9s %7s %s" clock corner mean registers "worst off" limit "worst register"]
+foreach clock $clocks {
+  set limit [expr {max($port_share * [[sta::find_clock $clock] period] * 1e12, $port_least)}]
+  foreach corner $corners {
+    set entries {}
+    foreach kind {register memory} {
+      if {[info exists arrival($clock,all,$corner,$kind)]} {
+        lappend entries {*}$arrival($clock,all,$corner,$kind)
+      }
+    }
+    if {$entries eq {}} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 0}]] / [llength $entries]}]
+    set worst {0.0 -}
+    set count 0
+    set over 0
+    foreach entry $entries {
+      lassign $entry ps pin
+      if {![dict exists $port_registers [dict get $sink_instance $pin]]} {
+        continue
+      }
+      incr count
+      set off [expr {abs($ps - $mean)}]
+      if {$off > $limit} {
+        incr over
+      }
+      if {$off > [lindex $worst 0]} {
+        set worst [list $off $pin]
+      }
+    }
+    lappend lines [format "%-11s %-6s %7.1f %7d %9.1f %7.1f %s" $clock $corner $mean $count [lindex $worst 0] $limit \
+      [lindex $worst 1]]
+    if {$count == 0} {
+      lappend failures "$clock at $corner: no port register found"
+    } elseif {$over > 0} {
+      lappend failures [format "%s at %s: %d port registers over %.1f ps from the mean, worst %.1f at %s" \
+        $clock $corner $over $limit {*}$worst]
+    }
+  }
+}
+
+set over 0
+foreach entry $slews {
+  if {[lindex $entry 0] > $slew_limit} {
+    incr over
+  }
+}
+lappend lines "" [format "clock-pin slew at %s: worst %.1f ps at %s, %d of %d pins over %.0f ps" \
+  $slew_corner {*}[lindex $slews 0] $over [llength $slews] $slew_limit]
+if {$over > 0} {
+  lappend failures [format "%d clock pins over %.0f ps of slew at %s, worst %.1f ps at %s" \
+    $over $slew_limit $slew_corner {*}[lindex $slews 0]]
+}
 if {$freed > 0} {
   lappend lines "$unclocked registers got no rising clock edge with the mode's constants; with the test enables of $freed clock gates set free, $still"
 }
@@ -220,7 +358,7 @@ foreach failure $failures {
 if {[llength $failures] > 0} {
   lappend lines "FAIL [llength $failures] faults in $scopes clock scopes"
 } else {
-  lappend lines "PASS $scopes clock scopes within $skew_limit ps of skew"
+  lappend lines "PASS $scopes clock scopes within $skew_limit ps of skew, port registers within their window, slew within $slew_limit ps"
 }
 write_report $report_file $lines
 set stream [open [file rootname $report_file].pins.tsv w]

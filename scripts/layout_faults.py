@@ -104,33 +104,99 @@ def cut_rails(source, target, options):
     print(f"layout_faults: {removed} VDD rail vias removed", file=sys.stderr)
 
 
-def move_clock_buffer(source, target, options):
-    """The leaf clock buffer with the most register loads moved 100 um toward the middle of the die."""
-    layout = Layout(options.layout)
-    pin_net = layout.pin_nets()
-    tree = clock_tree_cells(layout)
-    drivers = layout.drivers(outputs=("Y", "GCLK"))
-    best, best_loads = None, 0
+def leaf_buffers(layout, tree, drivers, pin_net):
+    """Leaf clock buffers fed by the tree, each with its count of register loads, most loads first."""
+    leaves = []
     for instance in sorted(tree):
         feeding = drivers.get(pin_net.get((instance, "A")))
         if feeding is None or feeding[0] not in tree:
             continue
         loads = layout.nets.get(pin_net.get((instance, "Y")), [])
         registers = sum(1 for load, pin in loads if pin == "CLK")
-        if registers == len(loads) - 1 and registers > best_loads:
-            best, best_loads = instance, registers
-    if best is None:
-        sys.exit("layout_faults: no leaf clock buffer drives registers")
-    component = layout.components[best]
+        if registers == len(loads) - 1 and registers > 0:
+            leaves.append((registers, instance))
+    return [instance for registers, instance in sorted(leaves, key=lambda leaf: (-leaf[0], leaf[1]))]
+
+
+def port_register(layout, pin_net):
+    """A register whose D input an input port reaches through its port buffers alone, with that port."""
+    inputs = sorted(name for name, (net, direction) in layout.pins.items() if direction == "INPUT" and net)
+    for port in inputs:
+        net, seen = layout.pins[port][0], 0
+        while net and seen < 3:
+            loads = [(instance, pin) for instance, pin in layout.nets.get(net, []) if instance != "PIN"]
+            registers = [instance for instance, pin in loads if pin == "D" and (instance, "CLK") in pin_net]
+            if registers:
+                return sorted(registers)[0], port
+            buffers = [instance for instance, pin in loads
+                       if pin == "A" and re.match(r"^BUF", layout.components[instance].master)]
+            net = pin_net.get((buffers[0], "Y")) if len(loads) == 1 and buffers else None
+            seen += 1
+    sys.exit("layout_faults: no input port reaches a register through buffers alone")
+
+
+def clock_faults(source, target, options):
+    """Three faults of the clock tree at once: the leaf buffer with the most register loads moved 100 um toward
+    the middle of the die, the next leaf made an HB1xp67, and a port register's clock pin taken from its leaf
+    onto the clock port's own net."""
+    layout = Layout(options.layout)
+    pin_net = layout.pin_nets()
+    tree = clock_tree_cells(layout)
+    drivers = layout.drivers(outputs=("Y", "GCLK"))
+    leaves = leaf_buffers(layout, tree, drivers, pin_net)
+    if len(leaves) < 2:
+        sys.exit("layout_faults: fewer than two leaf clock buffers drive registers")
+    moved, weak = leaves[0], leaves[1]
+    component = layout.components[moved]
     x0, y0, x1, y1 = layout.die
     step = 100 * layout.units
     new_x = component.x + step if component.x < (x0 + x1) / 2 else component.x - step
-    print(f"layout_faults: {best} with {best_loads} register loads moved from x {component.x / layout.units:.1f} "
-          f"to {new_x / layout.units:.1f} um", file=sys.stderr)
+    register, port = port_register(layout, pin_net)
+    old_net = pin_net[(register, "CLK")]
+    root_net = layout.pins["clk"][0]
+    print(f"layout_faults: {moved} moved by 100 um, {weak} made HB1xp67, clock pin of {register} "
+          f"(from {port}) moved from {old_net} to {root_net}", file=sys.stderr)
+    weak_master = layout.components[weak].master
+    net = None
     for section, line in sections(source):
-        if section == "COMPONENTS" and component_line(line)[0] == best:
-            line = re.sub(r"\+ (PLACED|FIXED) \( -?\d+ (-?\d+) \)", rf"+ PLACED ( {new_x} \2 )", line)
+        if section == "COMPONENTS":
+            name = component_line(line)[0]
+            if name == moved:
+                line = re.sub(r"\+ (PLACED|FIXED) \( -?\d+ (-?\d+) \)", rf"+ PLACED ( {new_x} \2 )", line)
+            elif name == weak:
+                line = line.replace(f" {weak_master} ", " HB1xp67_ASAP7_75t_R ", 1)
+        if section == "NETS":
+            match = re.match(r"^\s*- (\S+)", line)
+            if match:
+                net = match.group(1)
+            if net == old_net:
+                line = line.replace(f"( {register} CLK )", "")
+            if net == root_net:
+                line = line.replace("( PIN clk )", f"( PIN clk ) ( {register} CLK )", 1)
         target.write(line)
+
+
+def crowd_cells(source, target, options):
+    """Every tenth logic cell moved into a patch of 40 x 15 um in the port band, side by side in rows."""
+    width = height = None
+    units = 1000
+    count = moved = 0
+    for section, line in sections(source):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = int(line.split()[3])
+        if line.startswith("DIEAREA"):
+            width, height = [int(value) for value in re.findall(r"-?\d+", line)[2:4]]
+        if section == "COMPONENTS" and width:
+            name, master = component_line(line)
+            if master and not physical(master) and kind_of(cell_name(master)) == "logic":
+                count += 1
+                if count % 10 == 0:
+                    x = int(0.2 * width + (moved % 200) * 0.2 * units)
+                    y = int(0.8 * height + (moved // 200 % 55) * 0.27 * units)
+                    line = re.sub(r"\+ PLACED \( -?\d+ -?\d+ \)", f"+ PLACED ( {x} {y} )", line)
+                    moved += 1
+        target.write(line)
+    print(f"layout_faults: {moved} logic cells crowded into the port band", file=sys.stderr)
 
 
 FAULTS = {
@@ -139,7 +205,8 @@ FAULTS = {
     "slvt-cells": slvt_cells,
     "cut-chain": cut_chain,
     "cut-rails": cut_rails,
-    "move-clock-buffer": move_clock_buffer,
+    "crowd-cells": crowd_cells,
+    "clock-faults": clock_faults,
 }
 
 

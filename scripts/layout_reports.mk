@@ -68,17 +68,21 @@ chain-check: layout-present
 # The faulty copy is timed without the layout's SPEF, which would keep the
 # moved buffer's old wires.
 clock-report: layout-present
-	$(call must_fail,clock-report,move-clock-buffer,CLOCK_MODE=func LAYOUT_DEF=$(call faulty_copy,move-clock-buffer) \
-	  LAYOUT_SPEF= LAYOUT_REPORT=$(LAYOUT_REPORTS)/$(LAYOUT_NAME).move-clock-buffer.clocks.txt \
+	$(call must_fail,clock-report,clock-faults,CLOCK_MODE=func LAYOUT_DEF=$(call faulty_copy,clock-faults) \
+	  LAYOUT_SPEF= LAYOUT_REPORT=$(LAYOUT_REPORTS)/$(LAYOUT_NAME).clock-faults.clocks.txt \
 	  $(LAYOUT_OPENROAD) scripts/clock_report.tcl)
+	@for kind in "skew" "port registers over" "clock pins over"; do \
+	  grep -q "^fault: .*$$kind" $(LAYOUT_REPORTS)/$(LAYOUT_NAME).clock-faults.log \
+	    || { echo "clock-report: the layout with clock-faults did not fail on $$kind"; exit 1; }; \
+	done
 	@start=$$(date +%s); \
-	for mode in func shift; do \
+	for mode in func shift capture; do \
 	  CLOCK_MODE=$$mode LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_SPEF=$(LAYOUT_SPEF) \
 	    LAYOUT_REPORT=$(LAYOUT_REPORTS)/$(LAYOUT_NAME).clocks_$$mode.txt \
 	    $(LAYOUT_OPENROAD) scripts/clock_report.tcl > $(LAYOUT_REPORTS)/$(LAYOUT_NAME).clocks_$$mode.log 2>&1 & \
 	done; \
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
-	for mode in func shift; do sed -n '/^layout /,$$p' $(LAYOUT_REPORTS)/$(LAYOUT_NAME).clocks_$$mode.log; done; \
+	for mode in func shift capture; do sed -n '/^layout /,$$p' $(LAYOUT_REPORTS)/$(LAYOUT_NAME).clocks_$$mode.log; done; \
 	echo "clock-report: $$(( $$(date +%s) - start )) s"; exit $$status
 
 shift-ir: layout-present
