@@ -215,23 +215,26 @@ from 0 to 255 that does not cross a 4 KB boundary. Address bits 3 to 0 are
 ignored, so every beat is a whole 16-byte beat, and a write changes only the
 bytes whose ``wstrb`` bit is set. An AR or AW is accepted at a rising edge at
 which its valid and ready are both high. ``arready`` and ``awready`` go low
-when the port's request queue is full, while the port splits a long burst, and
-in the cases listed under Resets and Memory BIST.
+once the request queue is full and two more port bursts wait in the port's
+address registers, or once one more waits behind a long burst that the port is
+still splitting. They are also low in the cases listed under Resets and Memory
+BIST.
 
-A W beat is accepted only after the AW it belongs to has been accepted, from
-the second cycle after the AW handshake, so ``wready`` stays low for W that
-runs ahead of its AW. W beats follow AW order,
-and each AW takes exactly AWLEN + 1 beats.
+A W beat is accepted only after the AW it belongs to has been accepted. For an
+AW handshake at edge t, its first W beat can be accepted at edge t + 2 at the
+earliest, and ``wready`` stays low for W that runs ahead of its AW. W beats
+follow AW order, and each AW takes exactly AWLEN + 1 beats.
 
 Responses
 ~~~~~~~~~
 
 Each read burst returns ARLEN + 1 beats with ``rid`` equal to its ARID and
 ``rlast`` on the last beat only. ``rresp`` of a beat is that of the memory beat
-it came from, so both halves of one memory beat carry the same response. R
-bursts of one port leave strictly in the order in which their ARs were
-accepted, over all IDs and both channels, and the beats of one burst are never
-interleaved with another burst. ``rvalid`` may drop between beats of a burst.
+it came from, so both halves of one memory beat carry the same response.
+Outside the drain an R beat carries its memory beat's data, whatever its
+response. R bursts of one port leave strictly in the order in which their ARs
+were accepted, over all IDs and both channels, and the beats of one burst are
+never interleaved with another burst. ``rvalid`` may drop between beats of a burst.
 
 Each write burst returns one B, with ``bid`` equal to its AWID, after the
 fabric's B of its last memory burst. ``bresp`` is the worst response of its
@@ -316,10 +319,12 @@ issued on ``memM`` only if ``^addr[19:12]`` equals M.
 - ``arid`` is ``{4'h0, tag}`` with tag from 0 to 15, so one channel has at
   most 16 reads outstanding.
 - ``awid`` is ``{port index, AWID}``, with port index 4 to 7 for cam0 to cam3
-  and 8 to 11 for be0 to be3, and at most 16 writes outstanding per channel.
+  and 8 to 11 for be0 to be3. A channel holds at most 16 writes whose W beats
+  have not all left. Each write port has at most 8 writes outstanding, so up
+  to 64 writes wait for their B on one channel.
 - AWs leave in the order in which their bursts became complete in the write
-  buffer. W beats follow AW order, and the first W beat of a burst never
-  leaves before its AW.
+  buffer. W beats follow AW order, and ``wvalid`` for the first beat of a
+  burst never rises before that burst's ``awvalid``.
 - ``wstrb`` gives, for each 16-byte half, all bytes, no bytes, or the strobes
   the media port sent for that half.
 - ``rready`` and ``bready`` are high whenever the core is out of reset,
@@ -393,7 +398,8 @@ Per real-time port p (0 to 7), at offset ``p * 0x100`` plus:
      - SLACK
      - RO
      - 0x7FFF
-     - [15:0] registered slack, signed
+     - [15:0] registered slack, signed. It follows the formula whether or
+       not the enable is set.
    * - 0x90
      - MISSES
      - RO
@@ -404,12 +410,12 @@ Per real-time port p (0 to 7), at offset ``p * 0x100`` plus:
      - OCCUPANCY
      - RO
      - 0
-     - [3:0] memory bursts in the request queue
+     - [3:0] bursts in the request queue
 
 Per best-effort port p (8 to 11), only OCCUPANCY is implemented, at
-``p * 0x100 + 0xA0``, with the read queue in [3:0] and the write queue in
-[7:4]. The other offsets of a best-effort port are unmapped, because such a
-port has no slack.
+``p * 0x100 + 0xA0``. It gives the bursts in the read queue in [3:0] and those
+in the write queue in [7:4], be0's configuration accesses included. The other
+offsets of a best-effort port are unmapped, because such a port has no slack.
 
 Global registers:
 
@@ -436,8 +442,7 @@ Global registers:
        12 + j is RAM j of write buffer 0 and bit 14 + j that of write
        buffer 1 (j is 0 or 1).
 
-The requested-line counter advances at most once per memory burst, so a
-LINE_BYTES below 256 undercounts lines. CTRL.rearm does not change the ``L0``
+LINE_BYTES must be at least 256. CTRL.rearm does not change the ``L0``
 of requests already queued.
 
 
@@ -453,7 +458,9 @@ Where requests meet
    * - Two writes of one port with the same AWID to one address
      - Memory ends with the later write. The Bs return in AW order.
    * - Two writes of one port with different AWIDs to one address
-     - The order in memory is free. The Bs still return in AW order.
+     - Free, unless the second AW is accepted after the first write's B has
+       been returned, in which case the second write is the one kept. The Bs
+       still return in AW order.
    * - Writes of two ports to one address
      - Free, unless the second AW is accepted after the first write's B has
        been returned, in which case the second write is the one kept.
@@ -476,7 +483,7 @@ Where requests meet
        granted in a later cycle. On different channels both are granted in
        the same cycle.
    * - Two ports racing for the last reorder tag, the last write slot or the
-       last place in an AR or AW queue
+       last place in the AR path toward a memory port
      - The winner of that cycle's arbitration takes it. The other request
        stops competing on that channel until a resource is free, and is
        then served in key order. No request is dropped or answered with an
@@ -546,12 +553,14 @@ logic behind it is in reset.
        is completed (all R beats with ``rlast`` on the last, one B after the
        WLAST), and each R beat or B is either its normal response or SLVERR.
        A B with OKAY means the write is in memory, and the data of an R beat
-       with SLVERR is not specified. The memory ports issue no new AR or AW,
-       send the W beats of AWs already issued, and keep ``rready`` and
-       ``bready`` high. When nothing is outstanding on either side, or 4,096
-       cycles after the drain started, the core reset is applied. During it
-       every ready and valid output is low, and every register
-       takes its reset value. The ports open at most 8 cycles after
+       with SLVERR is not specified. ARs and AWs of bursts granted before the
+       drain started, at most 4 cycles after ``rst_n`` is low at a rising
+       edge, may still be issued, and no other AR or AW is issued. The memory
+       ports send the W beats of AWs already issued and keep ``rready`` and
+       ``bready`` high. The core reset is applied at most 16 cycles after
+       nothing is outstanding on either side, or 4,096 cycles after the drain
+       started. During it every ready and valid output is low, and every
+       register takes its reset value. The ports open at most 8 cycles after
        ``rst_n`` is high and the drain has ended. A drain that has started
        always ends in a core reset, even if ``rst_n`` rises first.
    * - ``test_rst_n``
@@ -581,7 +590,10 @@ specification describes. ``bist_done`` rises at most 4,000 cycles after the
 start, and ``bist_fail`` is then valid. Both hold until the next run or core
 reset, also after ``bist_mode`` falls, so the BIST register can be read through
 be0. The contents of the buffers after a run are not specified, and traffic
-resumes without a reset when ``bist_mode`` falls.
+resumes without a reset when ``bist_mode`` falls. The ports open at most 4
+cycles after ``bist_mode`` is low at a rising edge. Lowering ``bist_mode``
+before ``bist_done`` ends the run. ``bist_done`` and ``bist_fail`` are then not
+specified, and traffic resumes as after a whole run.
 
 
 Figures the testbench checks
@@ -589,7 +601,7 @@ Figures the testbench checks
 
 **Read latency.** If the AR handshake at a media port happens at rising edge
 t, ``memM_arvalid`` for its first memory burst is high at edge t + n, with n
-at most 8 and 6 as designed. This holds without contention, which means that
+at most 8 and 4 as designed. This holds without contention, which means that
 the port's queue and the channel have no other requests, a tag and a response
 FIFO place are free, and ``memM_arready`` is high.
 
@@ -602,13 +614,14 @@ eight consecutive cycles.
 best-effort burst take one cycle, from each channel's registered copies of the
 real-time ports' slack, threshold and enable. At the pins, a real-time port
 turns urgent when the line and pixel values at its pins make its slack fall
-below its threshold. If it then has work waiting on a channel (returned read data at
-the head of its response order, or a granted write whose W beats wait), and
-one lane of that channel is free or serves a best-effort port, its next beat
-moves at most 12 cycles after those values are sampled. For a display the
-next beat is ``rvalid`` high with its data, given ``rready`` high. For a camera
-it is ``wready`` high for its next W beat, given ``wvalid`` high. The stopped
-best-effort burst continues later with its remaining beats.
+below its threshold. Let s be the edge that first samples those values. If the
+port then has work waiting on a channel (returned read data at the head of its
+response order, or a granted write whose W beats wait), and one lane of that
+channel is free or serves a best-effort port, ``rvalid`` (for a camera,
+``wready``) rises at edge s + 12 at the latest. For a display this is its next
+beat with its data, given ``rready`` high. For a camera it is ``wready`` for
+its next W beat, given ``wvalid`` high. The stopped best-effort burst
+continues later with its remaining beats.
 
 **Throughput.** ``channel_beats_pct`` is 100 times the R beats plus W beats
 on a memory port, divided by the cycles of a steady-state window, and the
@@ -640,13 +653,13 @@ Unsupported values
    * - Address bits 3 to 0 not zero
      - Ignored, as for any request.
    * - A port burst that crosses 4 KB
-     - Not checked. The burst is split at 256-byte boundaries as usual, and
-       which channel carries the part beyond the boundary is not specified.
+     - Not checked. The address wraps to the start of the same 4 KB page,
+       and the burst is split at 256-byte boundaries as usual.
    * - WLAST on a beat other than AWLEN + 1
      - Not supported, outcome not specified.
    * - W before its AW
      - Held off by ``wready`` low, which is normal AXI behaviour.
    * - LINE_BYTES below 256
-     - Lines counted at most once per memory burst, as described above.
+     - Not supported, outcome not specified.
    * - Fabric R or B with an ID that is not outstanding, or EXOKAY
      - Not supported, outcome not specified.
