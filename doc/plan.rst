@@ -226,7 +226,10 @@ free, counting grants still in flight:
 - a real-time write needs one free write slot of channel c
 - a best-effort write needs three free slots, which keeps two for the
   real-time ports
-- a read also needs room in the channel's AR queue toward the memory port
+- a read also needs room in the AR path toward the memory port, which holds
+  six reads (a queue of four and the two registers of the pin slice). A read
+  competes only while at most four are in it, not counting the grant of the
+  cycle before.
 
 The free tags and slots are counted exactly, grants in flight included. The
 AW queue has a place for every slot and needs no check. Without the write
@@ -313,16 +316,18 @@ register that it writes on an odd cycle. The two lanes write on alternate odd
 cycles, so the channel fills one row every two cycles, which is 256 bits per
 cycle. Each write port exposes its oldest granted write whose data is not yet
 all taken, and a registered W beat that it pops when a lane selects it. A port
-accepts a W beat only for an AW it has already accepted, from the second cycle
-after the AW handshake. A channel links a port's consecutive write slots on it
-in the same way as read tags, so a fill lane queues the port's next slot behind
-the current one without waiting for the port's write head to move. be0 is
-again left out.
+accepts a W beat only for an AW it has already accepted. For an AW handshake at
+edge t, its first W beat can be accepted at edge t + 2 at the earliest. A
+channel links a port's consecutive write slots on it in the same way as read
+tags, so a fill lane queues the port's next slot behind the current one without
+waiting for the port's write head to move. be0 is again left out.
 
 The memory AW is issued once all of a slot's beats are in the buffer. AWs
 leave in completion order and W follows AW order, one 256-bit beat per cycle
-from the even-cycle reads. The first W beat of a burst never leaves before its
-AW.
+from the even-cycle reads. A burst's first row is not read until its AW is in
+the pin register, so ``wvalid`` for its first beat never rises before that
+burst's ``awvalid``. A fabric that holds ``awready`` low may still take the W
+beats first, as AXI4 allows.
 
 Strobes are kept as codes. Each 128-bit half of a slot has a two-bit code
 (all bytes, no bytes, partial), 32 bits per slot. A half with partial strobes
@@ -377,7 +382,7 @@ compare to an urgent display's first beat and 6 for a camera.
 Read latency
 ~~~~~~~~~~~~
 
-Without contention a read reaches its memory port in six cycles, against a
+Without contention a read reaches its memory port in four cycles, against a
 limit of eight. Edge t is the rising edge at which the AR handshake happens at
 the media port.
 
@@ -388,19 +393,18 @@ the media port.
    * - Edge
      - Register loaded
    * - t
-     - AR input register at the port
+     - burst register of the splitter at the port, straight from the pins
    * - t+1
-     - request queue, after the split, and the key of the new request
+     - request queue entry after the split, and the port's register that
+       presents it as head
    * - t+2
-     - head and next keys at the port
-   * - t+3
      - grant register, after the key wire and the pairwise compare
-   * - t+4
-     - winner's request from the AND-OR request bus, tag allocated
-   * - t+5
-     - AR register at the memory pin, so ``memM_arvalid`` is high at edge t+6
+   * - t+3
+     - AR register at the memory pin, with the winner's request from the
+       AND-OR request bus and the tag allocated, so ``memM_arvalid`` is high
+       at edge t+4
 
-This leaves two cycles of the limit for wire stages if placement asks for
+This leaves four cycles of the limit for wire stages if placement asks for
 them. The slack of a request that arrives at an idle port is computed ahead
 from ``RL``, so the new request competes in the cycle after it enters the
 queue.
@@ -610,7 +614,9 @@ starts:
   are either their normal response or SLVERR
 - the memory side sends the W beats of every AW already issued (their data is
   in the buffer, because AW waits for it), keeps ``rready`` and ``bready``
-  high, discards R and B, and issues no new AR or AW
+  high, and discards R and B
+- ARs and AWs of bursts granted before the drain started may still be issued,
+  and no other AR or AW is issued
 
 The core reset is applied when nothing is outstanding on either side, or
 after a time-out of 4,096 cycles, which covers a fabric or media master that
@@ -991,7 +997,7 @@ Targets and checks
      - 4 ns of 10 ns, and 40% of the period
      - signoff sdc
    * - read latency
-     - at most 8 cycles, 6 planned
+     - at most 8 cycles, 4 planned
      - testbench
    * - preemption
      - one cycle
@@ -1028,9 +1034,9 @@ Known limits
 
 The throughput goal is not met in read-only and write-only full load. With the
 testbench's traffic, in which every port alternates channels burst by burst,
-``+test=read_full`` reaches a ``channel_beats_pct`` of 79.1 and
-``+test=write_full`` 82.0. When each port stays on one channel, the same loads
-reach 99.3 and 100.0.
+``+test=read_full`` reaches a ``channel_beats_pct`` of 80.2 and
+``+test=write_full`` 82.0 on the frozen RTL (signoff-4). When each port stays
+on one channel, the same loads reach 99.2 and 100.0 (throughput-3).
 
 The cause is structural. A port's data is released in grant order over both
 channels, and the best-effort reserves hold tags and slots back, so one
