@@ -170,8 +170,8 @@ flop of chain k and is valid from 6 ns after the rising edge of its group
 clock until the next rising edge. Every chain stays inside its group, so no
 chain crosses groups and the netlist has no lockup latch. The chains invert
 at every flop, because ASAP7's scan flops have only an inverted output. The
-stitched chain list, handed off with the netlist, gives each chain's group and
-length. In capture every group is clocked by ``capture_clk``
+stitched chain list gives each chain's group and length (see Hand-off views).
+In capture every group is clocked by ``capture_clk``
 (phase 0), which rises at 0 ns.
 
 
@@ -225,10 +225,10 @@ Reset sequencing
   for at most 4,096 cycles, then resets its core, and opens its ports at most
   8 cycles after ``rst_n`` is high and the drain has ended. A system that
   also resets the fabric uses ``por_n``, or ``rst_n`` and the time-out.
-- For the memory BIST, after a reset and with no traffic, raise ``bist_mode``, wait for
-  ``bist_done`` (at most 4,000 cycles), read ``bist_fail``, and lower
-  ``bist_mode``. The BIST register stays readable through be0 until the next
-  run or core reset.
+- For the memory BIST, with the block idle (no media burst accepted and no
+  memory burst outstanding), raise ``bist_mode``, wait for ``bist_done`` (at
+  most 4,000 cycles), read ``bist_fail``, and lower ``bist_mode``. The BIST
+  register stays readable through be0 until the next run or core reset.
 - ``test_rst_n`` has no effect in functional use.
 
 The outcome of each reset at the ports is specified in Madeleine-ARB ports and
@@ -249,35 +249,58 @@ full beat rate) and for shift (all chains shifting random data).
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+The Makefile builds the GDS, the DEF, the netlist and one SPEF of the routed
+block from a clean checkout, and ``make signoff`` writes the IR reports. The
+views marked open are not written yet. The mode SDC files source ``/opt/signoff/sdc.tcl``, a helper that comes
+with the sign-off command and not with the block, so they cannot be handed off
+as they are.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 18 18 64
 
    * - View
+     - State
      - Contents
    * - GDS
+     - built (``make gds``)
      - merged layout of the routed block with the RAM layouts. The register
        file has no layout in the kit and is left as a black box.
+   * - DEF
+     - built
+     - routed block with placement, wiring and scan chains
+   * - netlist
+     - built
+     - Verilog of the routed block with scan chains and macros, also with
+       power and ground pins
+   * - SPEF
+     - one extraction
+     - parasitics of the routed block from the kit's extraction rules, for
+       the project's own clock and drop reports. None is written per corner.
+   * - IR reports
+     - built by ``make signoff``
+     - static drop per rail for the functional workload (sign-off command)
+       and the shift workload (``make shift-ir``)
+   * - SDC
+     - not handed off
+     - one file per mode (``func``, ``bist``, ``shift``, ``capture``), which
+       sources the sign-off command's helper
    * - LEF
+     - open
      - abstract with outline, pins and layers, obstructions on M1 to M7,
        and power on M8 and M9
    * - Liberty
+     - open
      - timing model of the block at SS (0.63 V, 100 C) and FF (0.77 V,
        0 C)
-   * - netlist
-     - Verilog of the routed block with scan chains and macros
-   * - SPEF
-     - parasitics of the routed block at each corner
-   * - SDC
-     - one file per mode: ``func``, ``bist``, ``shift``, ``capture``
    * - chain list
-     - each chain with its group and length
+     - open
+     - each chain with its group and length. The stitch step writes this
+       table for the placed design (``reports/scan_chains.tsv`` in the layout
+       folder), and nothing writes it for the final netlist.
    * - pin order
+     - open
      - every pin with its edge, layer and position
-   * - IR reports
-     - static drop per rail for the functional and the shift workload
 
 Timing through the macros rests on typical-only Liberty views at 0.7 V, with
 a 10% derate, so every figure that depends on them is an estimate.
