@@ -85,7 +85,8 @@
       "+test=reset_power",
       "+test=bist",
       "+test=bist_faults",
-      "+test=test_reset"
+      "+test=test_reset",
+      "+test=be_streams"
     ]
   },
   "spec": "doc/interface.rst",

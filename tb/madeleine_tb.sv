@@ -2699,6 +2699,76 @@ module madeleine_tb;
     finish_run(10000);
   endtask
 
+  // BEST-EFFORT STREAMS
+  // A be port's reads and writes are independent streams, so reads must reach
+  // their channel while the port's head write cannot compete.
+  localparam int STREAM_LIMIT = 3000;
+
+  task automatic stream_reads_served(ref transfer reads[$], input string what);
+    int waited = 0;
+    int left = reads.size();
+    while (left > 0 && waited < STREAM_LIMIT) begin
+      @(posedge clk);
+      waited++;
+      left = 0;
+      foreach (reads[index])
+        left += int'(!reads[index].done);
+    end
+    if (left > 0) begin
+      fail($sformatf("%s: %0d of %0d reads not served within %0d cycles", what, left, reads.size(), STREAM_LIMIT));
+      show_pins();
+    end else
+      note($sformatf("%s: %0d reads served in %0d cycles", what, reads.size(), waited));
+  endtask
+
+  task automatic test_be_streams();
+    transfer writes[$];
+    transfer reads[$];
+    transfer held;
+
+    // Case A: be2 and be3 hold back W with eight AWs each on mem1, which takes
+    // the 14 slots that best-effort writes may hold. be1's write to mem1 then
+    // waits for a slot, and its reads to mem0 must not wait with it.
+    agents[10].wvalid_percent = 0;
+    agents[11].wvalid_percent = 0;
+    for (int port = 10; port < 12; port++)
+      for (int burst = 0; burst < 8; burst++) begin
+        held = write_at(port, place(port, 'hE00, 64 * burst, 1), 3, 4'(burst % 4), 1);
+        held.bypass_locks = 1;
+        writes.push_back(held);
+      end
+    wait_cycles(300);
+    held = write_at(9, place(9, 'hE00, 0, 1), 3, 4'd0, 1);
+    writes.push_back(held);
+    wait_cycles(50);
+    for (int burst = 0; burst < 6; burst++)
+      reads.push_back(read_at(9, place(9, 'hE10, 256 * burst, 0), 15, 4'(burst % 4)));
+    stream_reads_served(reads, "be1 read behind a write waiting for a mem1 slot");
+    if (held.done)
+      fail("be1 write finished while be2 and be3 held 14 slots of mem1");
+    agents[10].wvalid_percent = 100;
+    agents[11].wvalid_percent = 100;
+    wait_all(reads, 2000, "be1 read");
+    wait_all(writes, 2000, "write of case A");
+
+    // Case B: a copy engine. be1 queues ten writes on mem1 and gives their data
+    // only once its reads on mem0 have returned. Eight writes take the port's
+    // whole write tracker, and its reads must still be presented.
+    writes.delete();
+    reads.delete();
+    agents[9].wvalid_percent = 0;
+    for (int burst = 0; burst < 10; burst++)
+      writes.push_back(write_at(9, place(9, 'hE20, 256 * burst, 1), 15, 4'(burst % 4), 1));
+    wait_cycles(100);
+    for (int burst = 0; burst < 4; burst++)
+      reads.push_back(read_at(9, place(9, 'hE30, 256 * burst, 0), 15, 4'(burst % 4)));
+    stream_reads_served(reads, "be1 read behind eight writes waiting for their data");
+    agents[9].wvalid_percent = 100;
+    wait_all(reads, 2000, "be1 read");
+    wait_all(writes, 2000, "write of case B");
+    finish_run(5000);
+  endtask
+
   // RUN SELECTION
   // Each run is its own process, which keeps the generated code of one run apart
   // from the others.
@@ -2724,7 +2794,7 @@ module madeleine_tb;
       power_on();
     started = 1'b1;
     if (!(test_name inside {"workload", "read_full", "write_full", "latency_preempt", "bursts", "ordering", "slack",
-                            "reset_core", "reset_power", "bist", "bist_faults", "test_reset"})) begin
+                            "reset_core", "reset_power", "bist", "bist_faults", "test_reset", "be_streams"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run(0);
     end
@@ -2800,6 +2870,12 @@ module madeleine_tb;
     wait (started);
     if (test_name == "test_reset")
       test_test_reset();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "be_streams")
+      test_be_streams();
   end
 
 endmodule
