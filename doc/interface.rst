@@ -501,8 +501,9 @@ Where requests meet
        the remaining lane. An urgent real-time port takes the lane of a
        best-effort port, never that of another real-time port.
    * - A be port with both reads and writes queued
-     - Its reads and writes are granted alternately. Between a read and a
-       write the rows above apply.
+     - Its reads and writes are granted alternately while both can compete.
+       A kind that waits for tags, slots or its own limit of 8 does not hold
+       up the other. Between a read and a write the rows above apply.
    * - Configuration write, then configuration read of one register (be0)
      - The read returns the new value if its AR is accepted after the
        write's B has been returned. Otherwise old or new, and which is free.

@@ -169,10 +169,14 @@ Key and arbitration
 ~~~~~~~~~~~~~~~~~~~
 
 Each port presents two requests to both channels, its head (oldest) and the
-one behind it (next). For a best-effort port these are the next two requests
-of one stream that alternates between its read and write queues after each
-grant when both hold requests. Both requests carry an 18-bit key,
-``{class[1:0], value[15:0]}``, and the least key wins.
+one behind it (next). For a best-effort port these come from its read and
+write queues, taking turns after each grant while both kinds can compete. A
+kind that cannot, because its tracker is full or its channel has too few tags
+or slots for a best-effort request, gives both places to the other kind. The
+port sees each channel's best-effort flags a cycle late, and its head changes
+kind without a grant only in a cycle in which it is not shown, so that a
+granted head is still the head in the issue cycle. Both requests carry an
+18-bit key, ``{class[1:0], value[15:0]}``, and the least key wins.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +200,7 @@ grant when both hold requests. Both requests carry an 18-bit key,
 
 The age of a best-effort request counts the cycles since the port first
 presented it, as head or as next, saturating at 65,535. It keeps counting when
-the request moves from next to head. Equal keys are resolved round-robin. Each channel keeps a
+the request moves between next and head. Equal keys are resolved round-robin. Each channel keeps a
 pointer, reset to 0 and set to the winner's index plus one (modulo 12) after
 every grant, and among equal least keys the first port at or after the pointer
 wins.

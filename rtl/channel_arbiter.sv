@@ -13,7 +13,9 @@ module channel_arbiter
   input  logic [1:0]              tag_release,    // reorder tags freed this cycle, one per lane
   input  logic                    slot_release,   // write-buffer slot freed this cycle
   input  logic                    ar_pop,         // AR accepted at the memory port
-  output logic [PORTS-1:0]        grant
+  output logic [PORTS-1:0]        grant,
+  output logic                    best_effort_read_open,
+  output logic                    best_effort_write_open
 );
 
   localparam int AR_ENTRIES = 6;                  // AR queue of channel_issue plus its pin slice
@@ -182,5 +184,9 @@ module channel_arbiter
   assign tag_best_effort_ok = tags_best_effort_ok_after[read_granted];
   assign slot_ok = slots_ok_after[write_granted];
   assign slot_best_effort_ok = slots_best_effort_ok_after[write_granted];
+
+  // Best-effort ports order their reads and writes by these.
+  assign best_effort_read_open = tag_best_effort_ok & ar_ok;
+  assign best_effort_write_open = slot_best_effort_ok;
 
 endmodule

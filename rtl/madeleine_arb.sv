@@ -392,6 +392,8 @@ module madeleine_arb
   port_req_t [PORTS-1:0] req_next;
   logic [1:0][PORTS-1:0] grant;        // channel, port
   alloc_t [1:0] alloc;
+  logic [1:0] best_effort_read_open;   // channel
+  logic [1:0] best_effort_write_open;
 
   // READ RESPONSE BUSES
   rsp_head_t [READ_PORTS-1:0] rsp_head;
@@ -860,6 +862,8 @@ module madeleine_arb
     .req_next(req_next[8]),
     .grant({grant[1][8], grant[0][8]}),
     .alloc(alloc),
+    .read_open(best_effort_read_open),
+    .write_open(best_effort_write_open),
     .rsp_head(rsp_head[4]),
     .rsp_beat(read_port_beat[4]),
     .r_space_ok(r_space_ok[4]),
@@ -915,6 +919,8 @@ module madeleine_arb
     .req_next(req_next[9]),
     .grant({grant[1][9], grant[0][9]}),
     .alloc(alloc),
+    .read_open(best_effort_read_open),
+    .write_open(best_effort_write_open),
     .rsp_head(rsp_head[5]),
     .rsp_beat(read_port_beat[5]),
     .r_space_ok(r_space_ok[5]),
@@ -970,6 +976,8 @@ module madeleine_arb
     .req_next(req_next[10]),
     .grant({grant[1][10], grant[0][10]}),
     .alloc(alloc),
+    .read_open(best_effort_read_open),
+    .write_open(best_effort_write_open),
     .rsp_head(rsp_head[6]),
     .rsp_beat(read_port_beat[6]),
     .r_space_ok(r_space_ok[6]),
@@ -1025,6 +1033,8 @@ module madeleine_arb
     .req_next(req_next[11]),
     .grant({grant[1][11], grant[0][11]}),
     .alloc(alloc),
+    .read_open(best_effort_read_open),
+    .write_open(best_effort_write_open),
     .rsp_head(rsp_head[7]),
     .rsp_beat(read_port_beat[7]),
     .r_space_ok(r_space_ok[7]),
@@ -1077,7 +1087,9 @@ module madeleine_arb
     .tag_release({tag_release[0][1].valid, tag_release[0][0].valid}),
     .slot_release(slot_release[0].valid),
     .ar_pop(ar_pop[0]),
-    .grant(grant[0])
+    .grant(grant[0]),
+    .best_effort_read_open(best_effort_read_open[0]),
+    .best_effort_write_open(best_effort_write_open[0])
   );
 
   channel_issue u_channel_issue_0 (
@@ -1192,7 +1204,9 @@ module madeleine_arb
     .tag_release({tag_release[1][1].valid, tag_release[1][0].valid}),
     .slot_release(slot_release[1].valid),
     .ar_pop(ar_pop[1]),
-    .grant(grant[1])
+    .grant(grant[1]),
+    .best_effort_read_open(best_effort_read_open[1]),
+    .best_effort_write_open(best_effort_write_open[1])
   );
 
   channel_issue u_channel_issue_1 (

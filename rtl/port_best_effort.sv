@@ -47,6 +47,8 @@ module port_best_effort import madeleine_pkg::*; #(
   output port_req_t    req_next,
   input  logic [1:0]   grant,
   input  alloc_t [1:0] alloc,
+  input  logic [1:0]   read_open,            // a best-effort read or write can compete, per channel
+  input  logic [1:0]   write_open,
 
   // READ RESPONSE
   output rsp_head_t    rsp_head,
@@ -216,7 +218,9 @@ module port_best_effort import madeleine_pkg::*; #(
   assign occupancy = {write_occupancy, read_occupancy};
 
   // PRESENTATION ORDER
-  // Reads and writes alternate after each grant. A request shown as next becomes the head when the head leaves.
+  // Reads and writes take turns after each grant, and a request shown as next becomes the head when the
+  // head leaves. A kind that cannot compete, for want of room in its tracker or of tags or slots on its
+  // channel, gives both places to the other kind, so that neither stream waits behind the other.
   port_req_t   head_q;
   port_req_t   next_q;
   logic        head_valid_q;
@@ -250,9 +254,46 @@ module port_best_effort import madeleine_pkg::*; #(
   assign read_pop = pop & ~head_is_write;
   assign write_pop = pop & head_is_write;
 
+  // Kinds that can compete
+  // These come from registers alone, a cycle old, so they only pick the order and stay off the grant
+  // paths. A head changes kind without a grant only in a cycle in which it is not shown, because a shown
+  // head may have won in that cycle.
+  logic [1:0]   read_open_q;
+  logic [1:0]   write_open_q;
+  queue_entry_t read_first;
+  queue_entry_t write_first;
+  logic         read_ready;
+  logic         write_ready;
+  logic         head_ready;
+  logic         other_ready;
+  logic         turn_wanted;
+  logic         turn;                     // the other kind becomes the head
+  logic         withdraw;                 // the head is not shown next cycle, so that it can turn then
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      read_open_q <= 2'b00;
+      write_open_q <= 2'b00;
+    end else begin
+      read_open_q <= read_open;
+      write_open_q <= write_open;
+    end
+  end
+
+  assign read_first = {read_head_bits, 12'd0};
+  assign write_first = {write_head_bits, 12'd0};
+  assign read_ready = read_head_valid & (read_first.window | (read_has_space & read_open_q[read_first.channel]));
+  assign write_ready = write_head_valid & (write_first.window | (write_has_space & write_open_q[write_first.channel]));
+  assign head_ready = head_is_write ? write_ready : read_ready;
+  assign other_ready = head_is_write ? read_ready : write_ready;
+  assign turn_wanted = head_exists & ~port_close & ~head_ready & other_ready;
+  assign turn = turn_wanted & ~head_valid_q & ~pop;
+  assign withdraw = turn_wanted & head_valid_q & ~pop;
+
   logic         side;                     // queue of the new head, 1 for writes
   logic         side_nonempty;
   logic         other_nonempty;
+  logic         other_shown;
   logic         side_second;
   logic         head_exists_next;
   logic         next_exists_next;
@@ -262,13 +303,17 @@ module port_best_effort import madeleine_pkg::*; #(
   logic [15:0]  head_age_next;
   logic [15:0]  next_age_next;
   logic         head_same;
+  logic         head_moved;
   logic         next_same;
+  logic         next_from_head;
 
   always_comb begin
     if (pop & next_exists) begin
       side = next_is_write;
     end else if (~pop & head_exists) begin
-      side = head_is_write;
+      side = head_is_write ^ turn;
+    end else if (read_head_valid_next & write_head_valid_next & (read_ready != write_ready)) begin
+      side = write_ready;
     end else if (read_head_valid_next & write_head_valid_next) begin
       side = ~head_is_write;
     end else begin
@@ -277,31 +322,37 @@ module port_best_effort import madeleine_pkg::*; #(
     side_nonempty = side ? write_head_valid_next : read_head_valid_next;
     other_nonempty = side ? read_head_valid_next : write_head_valid_next;
     side_second = side ? write_next_valid_next : read_next_valid_next;
+    other_shown = other_nonempty & ((side ? read_ready : write_ready) | ~side_second);
     head_exists_next = side_nonempty;
     next_exists_next = side_nonempty & (other_nonempty | side_second);
-    next_is_write_next = other_nonempty ? ~side : side;
+    next_is_write_next = other_shown ? ~side : side;
     head_entry = side ? write_head_after : read_head_after;
-    if (other_nonempty) begin
+    if (other_shown) begin
       next_entry = side ? read_head_after : write_head_after;
     end else begin
       next_entry = side ? write_next_after : read_next_after;
     end
   end
 
-  // Age of a request shown again in the same place keeps counting, a new one starts at zero.
-  assign head_same = ~pop & head_exists;
-  assign next_same = ~pop & next_exists & (next_is_write_next == next_is_write) & next_exists_next;
+  // Age of a request shown again, in either place, keeps counting, a new one starts at zero.
+  assign head_same = ~pop & head_exists & ~turn;
+  assign head_moved = pop ? next_exists : (turn & next_exists & (next_is_write != head_is_write));
+  assign next_same = ~pop & next_exists & next_exists_next & (next_is_write_next == next_is_write)
+                   & ((next_is_write != head_is_write) ? (next_is_write_next != side) : ~turn);
+  assign next_from_head = turn & next_exists_next & (next_is_write_next == head_is_write);
 
   always_comb begin
     if (head_same) begin
       head_age_next = head_age_q - {15'd0, head_age_q != 16'd0};
-    end else if (pop & next_exists) begin
+    end else if (head_moved) begin
       head_age_next = next_age_q - {15'd0, next_age_q != 16'd0};
     end else begin
       head_age_next = 16'hFFFF;
     end
     if (next_same) begin
       next_age_next = next_age_q - {15'd0, next_age_q != 16'd0};
+    end else if (next_from_head) begin
+      next_age_next = head_age_q - {15'd0, head_age_q != 16'd0};
     end else begin
       next_age_next = 16'hFFFF;
     end
@@ -309,10 +360,12 @@ module port_best_effort import madeleine_pkg::*; #(
 
   logic head_room;
   logic next_room;
+  logic head_shown_next;
 
   assign head_room = side ? write_room_one : read_room_one;
   assign next_room = (next_is_write_next == side) ? (side ? write_room_two : read_room_two)
                                                   : (next_is_write_next ? write_room_one : read_room_one);
+  assign head_shown_next = head_exists_next & ~head_entry.window & head_room & ~port_close & ~withdraw;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -333,9 +386,8 @@ module port_best_effort import madeleine_pkg::*; #(
       next_is_write <= next_is_write_next;
       head_window <= head_entry.window;
       shown_before <= head_valid_q | next_valid_q;
-      head_valid_q <= head_exists_next & ~head_entry.window & head_room & ~port_close;
-      next_valid_q <= head_exists_next & ~head_entry.window & head_room & ~port_close
-                    & next_exists_next & ~next_entry.window & next_room;
+      head_valid_q <= head_shown_next;
+      next_valid_q <= head_shown_next & next_exists_next & ~next_entry.window & next_room;
       head_age_q <= head_age_next;
       next_age_q <= next_age_next;
     end

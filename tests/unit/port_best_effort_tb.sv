@@ -21,6 +21,7 @@ module port_best_effort_tb;
   port_req_t req_head, req_next;
   logic [1:0] grant;
   alloc_t [1:0] alloc;
+  logic [1:0] read_open, write_open;
   rsp_head_t rsp_head;
   rsp_beat_t rsp_beat;
   logic r_space_ok;
@@ -40,6 +41,8 @@ module port_best_effort_tb;
   logic [7:0][3:0] depth;
   int errors = 0;
   int grant_percent = 70;
+  int read_open_percent = 80;
+  int write_open_percent = 80;
   int ready_percent = 80;
   int ar_percent = 20;
   int aw_percent = 20;
@@ -52,6 +55,7 @@ module port_best_effort_tb;
     .arvalid, .arready, .araddr, .arid, .arlen, .rvalid, .rready, .rdata, .rid, .rresp, .rlast,
     .awvalid, .awready, .awaddr, .awid, .awlen, .wvalid, .wready, .wdata, .wstrb, .wlast,
     .bvalid, .bready, .bid, .bresp, .occupancy, .outstanding, .req_head, .req_next, .grant, .alloc,
+    .read_open, .write_open,
     .rsp_head, .rsp_beat, .r_space_ok, .w_head, .w_beat, .fill_sel, .b_in,
     .config_request_valid, .config_request_write, .config_request_offset, .config_request_data,
     .config_response_valid, .config_response_data);
@@ -131,6 +135,8 @@ module port_best_effort_tb;
     if (core_reset) begin
       grant <= 2'b00;
       alloc <= '0;
+      read_open <= 2'b11;
+      write_open <= 2'b11;
     end else begin
       // The port pops its head in a cycle that shows a grant, and it must be the granted request.
       if (grant != 2'b00 && (req_head.addr !== granted_request.addr || req_head.id !== granted_request.id
@@ -139,11 +145,17 @@ module port_best_effort_tb;
       end
       chosen = (grant != 2'b00) ? req_next : req_head;
       grant <= 2'b00;
-      if (chosen.valid && ($urandom_range(99) < grant_percent)) begin
+      // Like the channel, grant only a kind that can compete on its channel in this cycle.
+      if (chosen.valid && (chosen.write ? write_open[chosen.channel] : read_open[chosen.channel])
+          && ($urandom_range(99) < grant_percent)) begin
         grant[chosen.channel] <= 1'b1;
         granted_request <= chosen;
         granted_channel <= chosen.channel;
         grants <= grants + 1;
+      end
+      for (int c = 0; c < 2; c++) begin
+        read_open[c] <= $urandom_range(99) < read_open_percent;
+        write_open[c] <= $urandom_range(99) < write_open_percent;
       end
       alloc <= '0;
       if (grant != 2'b00) begin
@@ -478,6 +490,30 @@ module port_best_effort_tb;
     repeat (40000) @(negedge clk);
     $display("normal traffic: reads %0d/%0d done, writes %0d/%0d done, %0d grants, %0d read-write alternations",
              r_burst, read_plan.size(), b_next, write_plan.size(), grants, alternations);
+    if (r_burst != read_plan.size() || b_next != write_plan.size()) begin $display("FAIL not all done"); errors++; end
+
+    // INDEPENDENT STREAMS
+    // Reads are served while no write can compete on either channel, and writes while no read can.
+    write_open_percent = 0;
+    plan_memory(1, 6);
+    plan_memory(0, 12);
+    repeat (8000) @(negedge clk);
+    if (r_burst != read_plan.size()) begin
+      $display("FAIL reads %0d/%0d done while writes could not compete", r_burst, read_plan.size()); errors++;
+    end
+    write_open_percent = 80;
+    read_open_percent = 0;
+    repeat (200) @(negedge clk);
+    plan_memory(1, 12);
+    plan_memory(0, 6);
+    repeat (8000) @(negedge clk);
+    if (b_next != write_plan.size()) begin
+      $display("FAIL writes %0d/%0d done while reads could not compete", b_next, write_plan.size()); errors++;
+    end
+    read_open_percent = 80;
+    repeat (8000) @(negedge clk);
+    $display("independent streams: reads %0d/%0d done, writes %0d/%0d done", r_burst, read_plan.size(), b_next,
+             write_plan.size());
     if (r_burst != read_plan.size() || b_next != write_plan.size()) begin $display("FAIL not all done"); errors++; end
     plan_memory(0, 40);
     plan_memory(1, 40);
