@@ -82,6 +82,7 @@
       "+test=ordering",
       "+test=slack",
       "+test=reset_core",
+      "+test=reset_writes",
       "+test=reset_power",
       "+test=bist",
       "+test=bist_faults",

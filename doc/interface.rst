@@ -316,7 +316,9 @@ issued on ``memM`` only if ``^addr[19:12]`` equals M.
 - ``arid`` is ``{4'h0, tag}`` with tag from 0 to 15, so one channel has at
   most 16 reads outstanding.
 - ``awid`` is ``{port index, AWID}``, with port index 4 to 7 for cam0 to cam3
-  and 8 to 11 for be0 to be3, and at most 16 writes outstanding per channel.
+  and 8 to 11 for be0 to be3. A write-buffer slot is freed once the W beats of
+  its burst have left, so one channel can have up to 64 writes waiting for
+  their B (eight write ports with eight memory bursts each).
 - AWs leave in the order in which their bursts became complete in the write
   buffer. W beats follow AW order, and the first W beat of a burst never
   leaves before its AW.

@@ -2252,6 +2252,132 @@ module madeleine_tb;
     finish_run(10000);
   endtask
 
+  // DRAIN WITH WRITES WAITING FOR B
+  // While ready_watch is set and a memory burst is still outstanding at the
+  // fabric, rready and bready must stay high on both memory ports until the
+  // drain time-out. A low ready there is the core reset.
+  logic   ready_watch = 1'b0;
+  longint ready_watch_end = 0;
+  bit     ready_watch_reported = 0;
+
+  always @(negedge clk)
+    if (ready_watch && cycle < ready_watch_end && !ready_watch_reported &&
+        u_fabric0.reads.size() + u_fabric0.writes.size() + u_fabric1.reads.size() + u_fabric1.writes.size() > 0 &&
+        !(mem0_rready && mem0_bready && mem1_rready && mem1_bready)) begin
+      ready_watch_reported = 1;
+      fail($sformatf("rready %b%b bready %b%b low in the drain with %0d writes outstanding at mem0",
+                     mem0_rready, mem1_rready, mem0_bready, mem1_bready, u_fabric0.writes.size()));
+    end
+
+  function automatic bit writes_held(input int expected);
+    if (u_fabric0.writes.size() != expected)
+      return 0;
+    foreach (u_fabric0.writes[index])
+      if (!u_fabric0.writes[index].data_complete)
+        return 0;
+    return 1;
+  endfunction
+
+  // Eight one-beat writes from each listed port, all taken by mem0, which holds
+  // back every B. rst_n is low for 200 cycles and the Bs return 50 cycles after
+  // it rises, so the drain must outlast rst_n and end only with the last B.
+  task automatic reset_with_writes(input int ports[$], input string what);
+    transfer items[$];
+    int expected = 8 * ports.size();
+    int waited = 0;
+    longint sampled;
+    longint released;
+    longint drained = -1;
+    longint hold_seen = -1;
+    longint reopened = -1;
+    transfer probe;
+    u_fabric0.bvalid_percent = 0;
+    foreach (ports[index])
+      for (int write = 0; write < 8; write++)
+        items.push_back(write_at(ports[index], place(ports[index], 'hE40, write * 256, 0), 0, 4'(write), 0));
+    while (!writes_held(expected) && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!writes_held(expected)) begin
+      fail($sformatf("%s: mem0 holds %0d of %0d writes with their data", what, u_fabric0.writes.size(), expected));
+      show_pins();
+    end
+
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    reset_window = 1;
+    for (int port = 0; port < PORTS; port++)
+      agents[port].allow_slverr();
+    @(posedge clk);
+    sampled = cycle;
+    ready_watch_end = sampled + 4096;
+    ready_watch_reported = 0;
+    ready_watch = 1'b1;
+    wait_cycles(3);
+    #(period_ns / 2.0);
+    expect_closed = 1'b1;
+    wait_cycles(4);
+    #(period_ns / 2.0);
+    memory_closed = 1'b1;
+    probe = new(8, 0, CONFIG_BASE + 40'(6 * 'h100 + REG_LINE_TIME), 0, 4'd14);
+    probe.data.push_back({96'd0, 32'd12593});
+    agents[8].read_queue.push_front(probe);
+    while (cycle < sampled + 200)
+      @(posedge clk);
+    #(period_ns * 0.7);
+    rst_n = 1'b1;
+    @(posedge clk);
+    released = cycle;
+    expect_closed = 1'b0;
+    wait_cycles(50);
+    if (u_fabric0.writes.size() != expected)
+      fail($sformatf("%s: %0d of %0d writes left at mem0 when the Bs are released", what, u_fabric0.writes.size(),
+                     expected));
+    u_fabric0.bvalid_percent = 100;
+
+    // The core reset follows the last B, and the ports open at most 8 cycles
+    // after it
+    while (reopened < 0 && cycle < sampled + 4096 + 400) begin
+      if (drained < 0 && !old_transfers_open() && u_fabric0.reads.size() + u_fabric0.writes.size() +
+          u_fabric1.reads.size() + u_fabric1.writes.size() == 0)
+        drained = cycle;
+      if (drained >= 0 && hold_seen < 0 && !mem0_bready && !mem0_rready)
+        hold_seen = cycle;
+      if (any_port_open()) begin
+        reopened = cycle;
+        if (old_transfers_open() || drained < 0)
+          fail($sformatf("%s: a media port opened before the drain ended", what));
+      end else
+        @(posedge clk);
+    end
+    ready_watch = 1'b0;
+    memory_closed = 1'b0;
+    reset_window = 0;
+    if (reopened < 0)
+      fail($sformatf("%s: ports still closed %0d cycles after rst_n", what, cycle - sampled));
+    else if (drained >= 0 && reopened > drained + 8)
+      fail($sformatf("%s: ports reopened at %0d, the drain over at %0d", what, reopened, drained));
+    if (reopened >= 0 && hold_seen < 0)
+      fail($sformatf("%s: no core reset seen at the memory ports between the drain and the reopening", what));
+    note($sformatf("%s: rst_n low at %0d, high from %0d, Bs from %0d, drain over by %0d, core reset at %0d, ports open at %0d",
+                   what, sampled, released, released + 50, drained, hold_seen, reopened));
+    forget_failed_writes();
+    configuration_reset();
+    wait_done(probe, 2000, "first access after reset");
+    wait_all(items, 2000, what);
+  endtask
+
+  task automatic test_reset_writes();
+    u_fabric0.max_writes = 64;
+    reset_with_writes({4, 5, 6, 9}, "32 writes");
+    wait_cycles(200);
+    reset_with_writes({4, 5, 6, 7, 9}, "40 writes");
+    wait_cycles(200);
+    finish_run(10000);
+  endtask
+
   // por_n low at a fraction of the cycle, with the fabric and masters reset too
   task automatic power_reset(input real fraction, input int low_cycles);
     longint sampled;
@@ -2724,7 +2850,7 @@ module madeleine_tb;
       power_on();
     started = 1'b1;
     if (!(test_name inside {"workload", "read_full", "write_full", "latency_preempt", "bursts", "ordering", "slack",
-                            "reset_core", "reset_power", "bist", "bist_faults", "test_reset"})) begin
+                            "reset_core", "reset_writes", "reset_power", "bist", "bist_faults", "test_reset"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run(0);
     end
@@ -2776,6 +2902,12 @@ module madeleine_tb;
     wait (started);
     if (test_name == "reset_core")
       test_reset_core();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_writes")
+      test_reset_writes();
   end
 
   initial begin

@@ -251,7 +251,7 @@ module madeleine_tb_fabric #(
         item.response = fabric_response(item.address);
         writes.push_back(item);
         aw_count++;
-        if (writes.size() > 16)
+        if (writes.size() > 64)
           fail($sformatf("%s has %0d writes outstanding", label(), writes.size()));
         while (orphan_data.size() > 0 && item.done_beats < item.beats)
           attach_beat(orphan_data.pop_front(), orphan_strobe.pop_front(), orphan_last.pop_front());
