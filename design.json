@@ -85,6 +85,7 @@
       "+test=reset_writes",
       "+test=reset_power",
       "+test=bist",
+      "+test=bist_async",
       "+test=bist_faults",
       "+test=test_reset"
     ]

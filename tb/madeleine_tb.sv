@@ -10,6 +10,9 @@ module madeleine_tb;
   localparam int POR_QUIET_CYCLES = 6;         // por_n low at a rising edge to readies and memory valids low
   localparam int POSITION_LAG = 6;             // line and pixel sampled to the key in use
   localparam int BIST_CYCLE_LIMIT = 4000;      // bist_mode high to bist_done
+  localparam int BIST_START_LIMIT = 4;         // bist_mode high at an edge to the start, which clears bist_done
+  localparam int BIST_CLOSE_LIMIT = 4;         // bist_mode high at an edge to arready and awready low
+  localparam int BIST_OPEN_LIMIT = 4;          // bist_mode low at an edge to the ports open
 
   // CLOCKS
   real period_ns = 1.176;
@@ -2517,6 +2520,107 @@ module madeleine_tb;
     finish_run(10000);
   endtask
 
+  // BIST MODE OFF THE CLOCK EDGE
+  // bist_mode may come from another clock, so each change lands at some point
+  // inside a clk cycle; the bounds count from the first rising edge that sees
+  // the new value. The start shows as bist_done falling, so it is measured on
+  // runs after the first. A simulator shows the protocol and the bounds here,
+  // never metastability.
+  task automatic bist_off_edge(input real rise_fraction, input real fall_fraction, input bit from_test_clk,
+                               input string what);
+    longint rise_edge;
+    longint fall_edge;
+    longint closed_at = -1;
+    longint started_at = -1;
+    longint done_at = -1;
+    longint opened_at = -1;
+    bit done_before;
+    transfer after;
+    done_before = bist_done;
+    if (from_test_clk)
+      @(posedge test_clk);
+    else
+      @(posedge clk);
+    #(period_ns * rise_fraction);
+    bist_mode = 1'b1;
+    @(posedge clk);
+    rise_edge = cycle;
+
+    // Each sample at a quarter period after edge k shows what edge k + 1 sees
+    #(period_ns / 4.0);
+    while (done_at < 0 && cycle < rise_edge + BIST_CYCLE_LIMIT + 8) begin
+      if (closed_at < 0 && !any_port_open())
+        closed_at = cycle + 1;
+      if (done_before && started_at < 0 && !bist_done)
+        started_at = cycle + 1;
+      if ((started_at >= 0 || !done_before) && bist_done)
+        done_at = cycle + 1;
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end
+    if (closed_at < 0 || closed_at > rise_edge + BIST_CLOSE_LIMIT)
+      fail($sformatf("%s: ports closed at edge %0d, bist_mode high from edge %0d", what, closed_at, rise_edge));
+    if (done_before && (started_at < 0 || started_at > rise_edge + BIST_START_LIMIT))
+      fail($sformatf("%s: bist_done cleared by the start at edge %0d, bist_mode high from edge %0d", what,
+                     started_at, rise_edge));
+    if (done_at < 0 || done_at > rise_edge + BIST_CYCLE_LIMIT)
+      fail($sformatf("%s: bist_done at edge %0d, bist_mode high from edge %0d", what, done_at, rise_edge));
+    if (bist_fail)
+      fail($sformatf("%s: bist_fail with clean models", what));
+    if (closed_at >= 0 && any_port_open())
+      fail($sformatf("%s: a port open in BIST mode", what));
+
+    wait_cycles(5);
+    if (from_test_clk)
+      @(posedge test_clk);
+    else
+      @(posedge clk);
+    #(period_ns * fall_fraction);
+    bist_mode = 1'b0;
+    @(posedge clk);
+    fall_edge = cycle;
+    #(period_ns / 4.0);
+    while (opened_at < 0 && cycle < fall_edge + 40) begin
+      if (any_port_open())
+        opened_at = cycle + 1;
+      else begin
+        @(posedge clk);
+        #(period_ns / 4.0);
+      end
+    end
+    if (opened_at < 0 || opened_at > fall_edge + BIST_OPEN_LIMIT)
+      fail($sformatf("%s: ports open at edge %0d, bist_mode low from edge %0d", what, opened_at, fall_edge));
+    if (!bist_done || bist_fail)
+      fail($sformatf("%s: result did not hold after bist_mode fell", what));
+    note($sformatf("%s: bist_mode high at edge %0d, ports closed at +%0d, start %s, bist_done at +%0d; low at edge %0d, ports open at +%0d",
+                   what, rise_edge, closed_at - rise_edge,
+                   done_before ? $sformatf("at +%0d", started_at - rise_edge) : "not seen in a first run",
+                   done_at - rise_edge, fall_edge, opened_at - fall_edge));
+    after = read_at(10, place(10, 'hF20, 0, int'(fall_edge % 2)), 7, 4'd2);
+    wait_done(after, 2000, {what, ": read after the BIST run"});
+  endtask
+
+  task automatic test_bist_async();
+    transfer item;
+    for (int port = 0; port < PORTS; port++)
+      if (agents[port].has_write)
+        item = write_at(port, place(port, 'hF30, 0, port % 2), 31, 4'd0, 1);
+    wait_cycles(1000);
+    drain(3000);
+    bist_off_edge(0.25, 0.75, 0, "bist_mode 0.29 ns after an edge, falling 0.88 ns after one");
+    bist_off_edge(0.6, 0.1, 0, "bist_mode 0.71 ns after an edge, falling 0.12 ns after one");
+    bist_off_edge(0.05, 0.5, 1, "bist_mode from test_clk edges");
+    bist_off_edge(0.95, 0.95, 0, "bist_mode 1.12 ns after an edge, falling the same");
+
+    // Traffic resumes without a reset
+    for (int port = 0; port < PORTS; port++) begin
+      agents[port].random_reads = agents[port].has_read;
+      agents[port].random_writes = agents[port].has_write;
+    end
+    wait_cycles(1500);
+    finish_run(10000);
+  endtask
+
   // One fault at a time in every macro of one kind: rows 64 and up exist only in
   // the register files, bits 64 and up only in the RAMs.
   typedef struct {
@@ -2850,7 +2954,8 @@ module madeleine_tb;
       power_on();
     started = 1'b1;
     if (!(test_name inside {"workload", "read_full", "write_full", "latency_preempt", "bursts", "ordering", "slack",
-                            "reset_core", "reset_writes", "reset_power", "bist", "bist_faults", "test_reset"})) begin
+                            "reset_core", "reset_writes", "reset_power", "bist", "bist_async", "bist_faults",
+                            "test_reset"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run(0);
     end
@@ -2920,6 +3025,12 @@ module madeleine_tb;
     wait (started);
     if (test_name == "bist")
       test_bist();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "bist_async")
+      test_bist_async();
   end
 
   initial begin
