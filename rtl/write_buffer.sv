@@ -908,8 +908,9 @@ module write_buffer
 
   // B
   // The memory ID carries the port, so B goes straight back to it. Room for every B is
-  // reserved, so bready is high whenever the core is out of reset.
-  logic [4:0] b_outstanding;
+  // reserved, so bready is high whenever the core is out of reset. A slot is freed once its
+  // W beats have left, so up to 64 writes wait for their B: eight per write port.
+  logic [6:0] b_outstanding;
   logic aw_accepted;
 
   always_ff @(posedge clk) begin
@@ -927,7 +928,7 @@ module write_buffer
       bresp.id <= mem_bid[3:0];
       bresp.resp <= mem_bresp;
       aw_accepted <= mem_awvalid & mem_awready;
-      b_outstanding <= b_outstanding + 5'(aw_accepted) - 5'(bresp.valid);
+      b_outstanding <= b_outstanding + 7'(aw_accepted) - 7'(bresp.valid);
     end
   end
 
@@ -936,7 +937,7 @@ module write_buffer
     if (reset) begin
       busy <= 1'b0;
     end else begin
-      busy <= mem_awvalid | aw_skid_valid | aw_accepted | (drain_count != 5'd0) | (|row_valid) | mem_wvalid | w_skid_valid | (b_outstanding != 5'd0);
+      busy <= mem_awvalid | aw_skid_valid | aw_accepted | (drain_count != 5'd0) | (|row_valid) | mem_wvalid | w_skid_valid | (b_outstanding != 7'd0);
     end
   end
 
