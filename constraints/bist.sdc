@@ -4,10 +4,10 @@ source $here/clocks_test.sdc
 source $here/clock_margins.sdc
 
 # MODE
-# The memory BIST runs at the core clock with scan held off.
+# The memory BIST runs at the core clock with scan held off. bist_mode is left free, as in func, because it
+# rises and falls with clk running.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 1 [get_ports bist_mode]
 
 # BUDGETS
 set group_clocks {clk clk clk clk}

@@ -4,10 +4,10 @@ source $here/clocks_test.sdc
 source $here/clock_margins.sdc
 
 # MODE
-# Functional operation holds scan and the memory BIST off.
+# Functional operation holds scan off. bist_mode is left free, because the SoC raises and lowers it with clk
+# running, and is bounded into its synchronizer with the resets.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports bist_mode]
 
 # BUDGETS
 set group_clocks {clk clk clk clk}

@@ -19,11 +19,21 @@ if {$resets_asynchronous} {
     # rst_n and por_n reach only the reset synchronizer here, so they are bounded to one core period past their budget, with no hold check.
     set_max_delay [expr {$test_budget + 1176}] -ignore_clock_latency -from [get_ports {rst_n por_n}]
     set_false_path -hold -from [get_ports {rst_n por_n}]
+
+    # bist_mode changes while clk runs, possibly from another clock, and meets only the first stage of its
+    # synchronizer. It gets the bound of the resets, one core period past its budget, with no hold check.
+    set bist_mode_first_stage [get_pins u_reset_control.u_bist_mode_sync.first_stage*/D]
+    set_max_delay [expr {$test_budget + 1176}] -ignore_clock_latency -from [get_ports bist_mode] -to $bist_mode_first_stage
+    set_false_path -hold -from [get_ports bist_mode] -to $bist_mode_first_stage
 } else {
     # In capture rst_n and por_n also reach the core through the test mode bypass, where they keep their budget
     # and hold check. Their synchronizers' first stages sample them asynchronously in every mode, and the second
     # stages settle what a late sample changes, so those two endpoints keep the budget's bound with no hold check.
     set_false_path -hold -from [get_ports {rst_n por_n}] -to [get_pins {u_reset_control.u_*_sync.first_stage*/D}]
+
+    # Shift holds bist_mode at 0. In capture it keeps its budget into its synchronizer, and for the reason
+    # above its first stage has no hold check.
+    set_false_path -hold -from [get_ports bist_mode] -to [get_pins u_reset_control.u_bist_mode_sync.first_stage*/D]
 }
 
 # test_rst_n meets the synchronizer of the phase generator in every mode, so it is bounded to one test clock period past its budget, with no hold check.

@@ -84,10 +84,15 @@ Clocks and modes
      - ``clk``, 40% of the period, into a synchronizer
      - 4 ns of 10 ns
      - 4 ns of 10 ns
-   * - ``test_mode``, ``scan_en``, ``bist_mode``
+   * - ``test_mode``, ``scan_en``
      - static, set by case analysis
      - static
      - static
+   * - ``bist_mode``
+     - asynchronous, into a synchronizer, at most 40% of the period plus
+       one period
+     - held at 0
+     - 4 ns of 10 ns, into a synchronizer
    * - ``test_rst_n``
      - ``test_clk``, 40% of the period, no effect in these modes
      - ``test_clk``, into a synchronizer
@@ -113,12 +118,12 @@ Case analysis for the constraints of each mode:
    * - ``func``
      - 0
      - 0
-     - 0
+     - free
      - ``clk``, ``test_clk``
    * - ``bist``
      - 0
      - 0
-     - 1
+     - free
      - ``clk``, ``test_clk``
    * - ``shift``
      - 1
@@ -128,9 +133,12 @@ Case analysis for the constraints of each mode:
    * - ``capture``
      - 1
      - 0
-     - 0
+     - free
      - ``clk``, ``test_clk``, ``capture_clk``
 
+``bist_mode`` is raised and lowered while ``clk`` runs, so func and bist do not
+hold it. The two modes differ only in their name, and both time the pin into
+its synchronizer.
 
 Scan pins
 ---------
@@ -226,9 +234,11 @@ Reset sequencing
   8 cycles after ``rst_n`` is high and the drain has ended. A system that
   also resets the fabric uses ``por_n``, or ``rst_n`` and the time-out.
 - For the memory BIST, after a reset and with no traffic, raise ``bist_mode``, wait for
-  ``bist_done`` (at most 4,000 cycles), read ``bist_fail``, and lower
-  ``bist_mode``. The BIST register stays readable through be0 until the next
-  run or core reset.
+  ``bist_done``, read ``bist_fail``, and lower ``bist_mode``. ``clk`` keeps
+  running throughout, and ``bist_mode`` may come from another clock. The
+  BIST register stays readable through be0 until the next run or core reset.
+  The delays from each change of ``bist_mode`` are given in Madeleine-ARB
+  ports and registers, section Memory BIST.
 - ``test_rst_n`` has no effect in functional use.
 
 The outcome of each reset at the ports is specified in Madeleine-ARB ports and

@@ -66,7 +66,7 @@ Clock, reset and test pins
    * - ``bist_mode``
      - in
      - 1
-     - 1 runs the memory BIST
+     - 1 runs the memory BIST, synchronized to ``clk`` inside
    * - ``bist_done``
      - out
      - 1
@@ -76,8 +76,10 @@ Clock, reset and test pins
      - 1
      - BIST found a fault in at least one macro
 
-``test_mode``, ``scan_en`` and ``bist_mode`` are mode inputs and change only as
-section Test protocol of the Madeleine-ARB integration notes allows.
+``test_mode`` and ``scan_en`` are mode inputs and change only as section Test
+protocol of the Madeleine-ARB integration notes allows. ``bist_mode`` may
+change at any point of the ``clk`` cycle, under the rules of section Memory
+BIST.
 
 
 Media ports
@@ -584,6 +586,23 @@ start, and ``bist_fail`` is then valid. Both hold until the next run or core
 reset, also after ``bist_mode`` falls, so the BIST register can be read through
 be0. The contents of the buffers after a run are not specified, and traffic
 resumes without a reset when ``bist_mode`` falls.
+
+``bist_mode`` passes a two-flop synchronizer. The delays of its changes count
+from the first rising edge t at which the new level is sampled:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - At the pins
+   * - ``bist_mode`` rises
+     - ``arready`` and ``awready`` are low at every media port from edge
+       t + 4 at the latest. The run starts by then, so ``bist_done`` and
+       ``bist_fail`` of an earlier run are low from edge t + 4 at the latest.
+   * - ``bist_mode`` falls
+     - The media ports open at edge t + 4 at the latest: an AR or AW
+       presented then is accepted.
 
 
 Figures the testbench checks

@@ -69,7 +69,8 @@ Units
        write ports
    * - ``reset_control``
      - 1
-     - reset synchronizer, drain, one core reset register per die quarter
+     - reset and BIST mode synchronizers, drain, one core reset register per
+       die quarter
    * - ``config_regs``
      - 1
      - registers behind the configuration window
@@ -520,7 +521,9 @@ group clocks, one per slice of the die from west to east (see Scan). Each group
 clock comes from its own mux at the clock root, built from two ``clock_mux``
 cells. The first selects phase g when ``scan_en`` is 1 and phase 0 otherwise,
 and the second selects that phase when ``test_mode`` is 1 and ``clk``
-otherwise. The modes are set by case analysis.
+otherwise. The modes are set by case analysis of ``test_mode`` and
+``scan_en``. ``bist_mode`` changes while ``clk`` runs and passes a synchronizer,
+so only shift holds it at 0. The table gives its level in each mode.
 
 .. list-table::
    :header-rows: 1

@@ -367,6 +367,7 @@ module madeleine_arb
   logic port_close;
   logic drain;
   logic memory_hold;
+  logic bist_mode_synced;
   logic [PORTS-1:0] outstanding;
   logic [1:0] issue_busy;
   logic [1:0] reorder_busy;
@@ -384,7 +385,8 @@ module madeleine_arb
     .port_close(port_close),
     .drain(drain),
     .memory_hold(memory_hold),
-    .core_reset_q(core_reset_q)
+    .core_reset_q(core_reset_q),
+    .bist_mode_synced(bist_mode_synced)
   );
 
   // ARBITRATION BUSES
@@ -455,7 +457,7 @@ module madeleine_arb
   memory_bist u_memory_bist (
     .clk(clk_group[1]),
     .reset(core_reset_q[1]),
-    .bist_mode(bist_mode),
+    .bist_mode(bist_mode_synced),
     .bist_select(bist_select),
     .rf_read_enable(bist_rf_read_enable),
     .rf_read_address(bist_rf_read_address),

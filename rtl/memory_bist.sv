@@ -2,7 +2,7 @@
 module memory_bist (
   input  logic                   clk,
   input  logic                   reset,
-  input  logic                   bist_mode,
+  input  logic                   bist_mode,        // synchronized in reset_control
   output logic                   bist_select,      // wrappers take the BIST ports
   output logic                   rf_read_enable,
   output logic [6:0]             rf_read_address,

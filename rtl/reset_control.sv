@@ -11,7 +11,8 @@ module reset_control #(
   output logic                  port_close,     // media ports hold arready and awready low, also in BIST runs
   output logic                  drain,          // reset drain running
   output logic                  memory_hold,    // memory-port valids and readies forced low
-  output logic [3:0]            core_reset_q
+  output logic [3:0]            core_reset_q,
+  output logic                  bist_mode_synced
 );
 
   localparam logic [1:0] STATE_RUN = 2'd0;
@@ -37,6 +38,13 @@ module reset_control #(
     .clk(clk),
     .data_in(rst_n),
     .data_out(reset_synced_n)
+  );
+
+  // bist_mode changes while clk runs, possibly from another clock, so it is synchronized like the resets.
+  sync_cell u_bist_mode_sync (
+    .clk(clk),
+    .data_in(bist_mode),
+    .data_out(bist_mode_synced)
   );
 
   assign power_on = ~power_on_synced_n;
@@ -98,7 +106,7 @@ module reset_control #(
 
   always_ff @(posedge clk) begin
     core_reset_copy <= {4{state == STATE_RESET}};
-    port_close_q <= power_on | reset_request | (state != STATE_RUN) | core_in_reset | bist_mode;
+    port_close_q <= power_on | reset_request | (state != STATE_RUN) | core_in_reset | bist_mode_synced;
     drain_q <= ~power_on & (state == STATE_DRAIN);
     memory_hold_q <= power_on | core_in_reset;
   end

@@ -108,3 +108,9 @@ reason = "in test mode the synchronizers are bypassed and the tester changes bot
 scheme = "synchroniser"
 from = ["test_rst_n"]
 reason = "test reset pin into the two-flop synchronizer of the phase generator"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_mode"]
+modes = ["func", "bist", "capture"]
+reason = "BIST mode pin, raised and lowered by the SoC with clk running and possibly from another clock, into a two-flop synchronizer in reset_control; shift holds it at 0"

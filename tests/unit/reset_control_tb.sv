@@ -109,14 +109,19 @@ module reset_control_tb;
     check(core_reset_q == 0 && !port_close, "released");
 
     // BIST RUN CLOSES THE PORTS
+    // bist_mode passes a two-flop synchronizer first, so each change shows at the third edge.
     @(negedge clk); bist_mode = 1;
+    wait_cycles(2);
+    check(!port_close, "ports open while bist_mode is synchronized");
     wait_cycles(1);
-    check(port_close && core_reset_q == 0 && !drain, "ports closed in the cycle after bist_mode");
+    check(port_close && core_reset_q == 0 && !drain, "ports closed at the third edge after bist_mode");
     wait_cycles(20);
     check(port_close && core_reset_q == 0 && !drain, "ports stay closed in BIST");
     @(negedge clk); bist_mode = 0;
+    wait_cycles(2);
+    check(port_close, "ports closed while the fall of bist_mode is synchronized");
     wait_cycles(1);
-    check(!port_close, "ports reopen after bist_mode");
+    check(!port_close, "ports reopen at the third edge after bist_mode falls");
 
     // TEST MODE BYPASS
     test_mode = 1;
