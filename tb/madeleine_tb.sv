@@ -10,6 +10,9 @@ module madeleine_tb;
   localparam int POR_QUIET_CYCLES = 6;         // por_n low at a rising edge to readies and memory valids low
   localparam int POSITION_LAG = 6;             // line and pixel sampled to the key in use
   localparam int BIST_CYCLE_LIMIT = 4000;      // bist_mode high to bist_done
+  localparam int BIST_START_LIMIT = 4;         // bist_mode high at an edge to the start, which clears bist_done
+  localparam int BIST_CLOSE_LIMIT = 4;         // bist_mode high at an edge to arready and awready low
+  localparam int BIST_OPEN_LIMIT = 4;          // bist_mode low at an edge to the ports open
 
   // CLOCKS
   real period_ns = 1.176;
@@ -2252,6 +2255,132 @@ module madeleine_tb;
     finish_run(10000);
   endtask
 
+  // DRAIN WITH WRITES WAITING FOR B
+  // While ready_watch is set and a memory burst is still outstanding at the
+  // fabric, rready and bready must stay high on both memory ports until the
+  // drain time-out. A low ready there is the core reset.
+  logic   ready_watch = 1'b0;
+  longint ready_watch_end = 0;
+  bit     ready_watch_reported = 0;
+
+  always @(negedge clk)
+    if (ready_watch && cycle < ready_watch_end && !ready_watch_reported &&
+        u_fabric0.reads.size() + u_fabric0.writes.size() + u_fabric1.reads.size() + u_fabric1.writes.size() > 0 &&
+        !(mem0_rready && mem0_bready && mem1_rready && mem1_bready)) begin
+      ready_watch_reported = 1;
+      fail($sformatf("rready %b%b bready %b%b low in the drain with %0d writes outstanding at mem0",
+                     mem0_rready, mem1_rready, mem0_bready, mem1_bready, u_fabric0.writes.size()));
+    end
+
+  function automatic bit writes_held(input int expected);
+    if (u_fabric0.writes.size() != expected)
+      return 0;
+    foreach (u_fabric0.writes[index])
+      if (!u_fabric0.writes[index].data_complete)
+        return 0;
+    return 1;
+  endfunction
+
+  // Eight one-beat writes from each listed port, all taken by mem0, which holds
+  // back every B. rst_n is low for 200 cycles and the Bs return 50 cycles after
+  // it rises, so the drain must outlast rst_n and end only with the last B.
+  task automatic reset_with_writes(input int ports[$], input string what);
+    transfer items[$];
+    int expected = 8 * ports.size();
+    int waited = 0;
+    longint sampled;
+    longint released;
+    longint drained = -1;
+    longint hold_seen = -1;
+    longint reopened = -1;
+    transfer probe;
+    u_fabric0.bvalid_percent = 0;
+    foreach (ports[index])
+      for (int write = 0; write < 8; write++)
+        items.push_back(write_at(ports[index], place(ports[index], 'hE40, write * 256, 0), 0, 4'(write), 0));
+    while (!writes_held(expected) && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!writes_held(expected)) begin
+      fail($sformatf("%s: mem0 holds %0d of %0d writes with their data", what, u_fabric0.writes.size(), expected));
+      show_pins();
+    end
+
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    reset_window = 1;
+    for (int port = 0; port < PORTS; port++)
+      agents[port].allow_slverr();
+    @(posedge clk);
+    sampled = cycle;
+    ready_watch_end = sampled + 4096;
+    ready_watch_reported = 0;
+    ready_watch = 1'b1;
+    wait_cycles(3);
+    #(period_ns / 2.0);
+    expect_closed = 1'b1;
+    wait_cycles(4);
+    #(period_ns / 2.0);
+    memory_closed = 1'b1;
+    probe = new(8, 0, CONFIG_BASE + 40'(6 * 'h100 + REG_LINE_TIME), 0, 4'd14);
+    probe.data.push_back({96'd0, 32'd12593});
+    agents[8].read_queue.push_front(probe);
+    while (cycle < sampled + 200)
+      @(posedge clk);
+    #(period_ns * 0.7);
+    rst_n = 1'b1;
+    @(posedge clk);
+    released = cycle;
+    expect_closed = 1'b0;
+    wait_cycles(50);
+    if (u_fabric0.writes.size() != expected)
+      fail($sformatf("%s: %0d of %0d writes left at mem0 when the Bs are released", what, u_fabric0.writes.size(),
+                     expected));
+    u_fabric0.bvalid_percent = 100;
+
+    // The core reset follows the last B, and the ports open at most 8 cycles
+    // after it
+    while (reopened < 0 && cycle < sampled + 4096 + 400) begin
+      if (drained < 0 && !old_transfers_open() && u_fabric0.reads.size() + u_fabric0.writes.size() +
+          u_fabric1.reads.size() + u_fabric1.writes.size() == 0)
+        drained = cycle;
+      if (drained >= 0 && hold_seen < 0 && !mem0_bready && !mem0_rready)
+        hold_seen = cycle;
+      if (any_port_open()) begin
+        reopened = cycle;
+        if (old_transfers_open() || drained < 0)
+          fail($sformatf("%s: a media port opened before the drain ended", what));
+      end else
+        @(posedge clk);
+    end
+    ready_watch = 1'b0;
+    memory_closed = 1'b0;
+    reset_window = 0;
+    if (reopened < 0)
+      fail($sformatf("%s: ports still closed %0d cycles after rst_n", what, cycle - sampled));
+    else if (drained >= 0 && reopened > drained + 8)
+      fail($sformatf("%s: ports reopened at %0d, the drain over at %0d", what, reopened, drained));
+    if (reopened >= 0 && hold_seen < 0)
+      fail($sformatf("%s: no core reset seen at the memory ports between the drain and the reopening", what));
+    note($sformatf("%s: rst_n low at %0d, high from %0d, Bs from %0d, drain over by %0d, core reset at %0d, ports open at %0d",
+                   what, sampled, released, released + 50, drained, hold_seen, reopened));
+    forget_failed_writes();
+    configuration_reset();
+    wait_done(probe, 2000, "first access after reset");
+    wait_all(items, 2000, what);
+  endtask
+
+  task automatic test_reset_writes();
+    u_fabric0.max_writes = 64;
+    reset_with_writes({4, 5, 6, 9}, "32 writes");
+    wait_cycles(200);
+    reset_with_writes({4, 5, 6, 7, 9}, "40 writes");
+    wait_cycles(200);
+    finish_run(10000);
+  endtask
+
   // por_n low at a fraction of the cycle, with the fabric and masters reset too
   task automatic power_reset(input real fraction, input int low_cycles);
     longint sampled;
@@ -2381,6 +2510,107 @@ module madeleine_tb;
     drain(3000);
     bist_run(16'h0000, "clean models");
     bist_run(16'h0000, "clean models, second run");
+
+    // Traffic resumes without a reset
+    for (int port = 0; port < PORTS; port++) begin
+      agents[port].random_reads = agents[port].has_read;
+      agents[port].random_writes = agents[port].has_write;
+    end
+    wait_cycles(1500);
+    finish_run(10000);
+  endtask
+
+  // BIST MODE OFF THE CLOCK EDGE
+  // bist_mode may come from another clock, so each change lands at some point
+  // inside a clk cycle; the bounds count from the first rising edge that sees
+  // the new value. The start shows as bist_done falling, so it is measured on
+  // runs after the first. A simulator shows the protocol and the bounds here,
+  // never metastability.
+  task automatic bist_off_edge(input real rise_fraction, input real fall_fraction, input bit from_test_clk,
+                               input string what);
+    longint rise_edge;
+    longint fall_edge;
+    longint closed_at = -1;
+    longint started_at = -1;
+    longint done_at = -1;
+    longint opened_at = -1;
+    bit done_before;
+    transfer after;
+    done_before = bist_done;
+    if (from_test_clk)
+      @(posedge test_clk);
+    else
+      @(posedge clk);
+    #(period_ns * rise_fraction);
+    bist_mode = 1'b1;
+    @(posedge clk);
+    rise_edge = cycle;
+
+    // Each sample at a quarter period after edge k shows what edge k + 1 sees
+    #(period_ns / 4.0);
+    while (done_at < 0 && cycle < rise_edge + BIST_CYCLE_LIMIT + 8) begin
+      if (closed_at < 0 && !any_port_open())
+        closed_at = cycle + 1;
+      if (done_before && started_at < 0 && !bist_done)
+        started_at = cycle + 1;
+      if ((started_at >= 0 || !done_before) && bist_done)
+        done_at = cycle + 1;
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end
+    if (closed_at < 0 || closed_at > rise_edge + BIST_CLOSE_LIMIT)
+      fail($sformatf("%s: ports closed at edge %0d, bist_mode high from edge %0d", what, closed_at, rise_edge));
+    if (done_before && (started_at < 0 || started_at > rise_edge + BIST_START_LIMIT))
+      fail($sformatf("%s: bist_done cleared by the start at edge %0d, bist_mode high from edge %0d", what,
+                     started_at, rise_edge));
+    if (done_at < 0 || done_at > rise_edge + BIST_CYCLE_LIMIT)
+      fail($sformatf("%s: bist_done at edge %0d, bist_mode high from edge %0d", what, done_at, rise_edge));
+    if (bist_fail)
+      fail($sformatf("%s: bist_fail with clean models", what));
+    if (closed_at >= 0 && any_port_open())
+      fail($sformatf("%s: a port open in BIST mode", what));
+
+    wait_cycles(5);
+    if (from_test_clk)
+      @(posedge test_clk);
+    else
+      @(posedge clk);
+    #(period_ns * fall_fraction);
+    bist_mode = 1'b0;
+    @(posedge clk);
+    fall_edge = cycle;
+    #(period_ns / 4.0);
+    while (opened_at < 0 && cycle < fall_edge + 40) begin
+      if (any_port_open())
+        opened_at = cycle + 1;
+      else begin
+        @(posedge clk);
+        #(period_ns / 4.0);
+      end
+    end
+    if (opened_at < 0 || opened_at > fall_edge + BIST_OPEN_LIMIT)
+      fail($sformatf("%s: ports open at edge %0d, bist_mode low from edge %0d", what, opened_at, fall_edge));
+    if (!bist_done || bist_fail)
+      fail($sformatf("%s: result did not hold after bist_mode fell", what));
+    note($sformatf("%s: bist_mode high at edge %0d, ports closed at +%0d, start %s, bist_done at +%0d; low at edge %0d, ports open at +%0d",
+                   what, rise_edge, closed_at - rise_edge,
+                   done_before ? $sformatf("at +%0d", started_at - rise_edge) : "not seen in a first run",
+                   done_at - rise_edge, fall_edge, opened_at - fall_edge));
+    after = read_at(10, place(10, 'hF20, 0, int'(fall_edge % 2)), 7, 4'd2);
+    wait_done(after, 2000, {what, ": read after the BIST run"});
+  endtask
+
+  task automatic test_bist_async();
+    transfer item;
+    for (int port = 0; port < PORTS; port++)
+      if (agents[port].has_write)
+        item = write_at(port, place(port, 'hF30, 0, port % 2), 31, 4'd0, 1);
+    wait_cycles(1000);
+    drain(3000);
+    bist_off_edge(0.25, 0.75, 0, "bist_mode 0.29 ns after an edge, falling 0.88 ns after one");
+    bist_off_edge(0.6, 0.1, 0, "bist_mode 0.71 ns after an edge, falling 0.12 ns after one");
+    bist_off_edge(0.05, 0.5, 1, "bist_mode from test_clk edges");
+    bist_off_edge(0.95, 0.95, 0, "bist_mode 1.12 ns after an edge, falling the same");
 
     // Traffic resumes without a reset
     for (int port = 0; port < PORTS; port++) begin
@@ -2794,7 +3024,8 @@ module madeleine_tb;
       power_on();
     started = 1'b1;
     if (!(test_name inside {"workload", "read_full", "write_full", "latency_preempt", "bursts", "ordering", "slack",
-                            "reset_core", "reset_power", "bist", "bist_faults", "test_reset", "be_streams"})) begin
+                            "reset_core", "reset_writes", "reset_power", "bist", "bist_async", "bist_faults",
+                            "test_reset", "be_streams"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run(0);
     end
@@ -2850,6 +3081,12 @@ module madeleine_tb;
 
   initial begin
     wait (started);
+    if (test_name == "reset_writes")
+      test_reset_writes();
+  end
+
+  initial begin
+    wait (started);
     if (test_name == "reset_power")
       test_reset_power();
   end
@@ -2858,6 +3095,12 @@ module madeleine_tb;
     wait (started);
     if (test_name == "bist")
       test_bist();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "bist_async")
+      test_bist_async();
   end
 
   initial begin
