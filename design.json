@@ -85,7 +85,9 @@
       "+test=reset_power",
       "+test=bist",
       "+test=bist_faults",
-      "+test=test_reset"
+      "+test=test_reset",
+      "+test=rresp_beats",
+      "+test=preempt_pair"
     ]
   },
   "spec": "doc/interface.rst",

@@ -62,14 +62,17 @@ package madeleine_scoreboard;
   address_locks locks = new();
 
   // FABRIC ERROR REGION
-  // Memory bursts that start inside [error_low, error_high) are answered with
-  // error_code. The region is kept to whole 256-byte blocks, so every port beat
-  // of one memory burst expects the same response.
+  // Memory beats inside [error_low, error_high) are answered with error_code,
+  // and a memory beat named in beat_error with its own code. R carries the
+  // response of each memory beat, and B the worst over its burst's beats.
   logic [39:0] error_low = 40'd0;
   logic [39:0] error_high = 40'd0;
   logic [1:0]  error_code = 2'b10;
+  logic [1:0]  beat_error[logic [34:0]];    // by address bits 39 to 5
 
   function automatic logic [1:0] fabric_response(input logic [39:0] address);
+    if (beat_error.exists(address[39:5]))
+      return beat_error[address[39:5]];
     return (address >= error_low && address < error_high) ? error_code : 2'b00;
   endfunction
 

@@ -1447,6 +1447,115 @@ module madeleine_tb;
     finish_run(5000);
   endtask
 
+  // PER-BEAT READ RESPONSES
+  // The fabric answers chosen memory beats with SLVERR or DECERR, and each port
+  // beat must carry the response of the memory beat it came from. be1 reads one
+  // aligned memory burst on mem0, and disp1 reads from a 16-byte offset on mem1,
+  // so that its port beats straddle memory beats and two memory bursts.
+  task automatic test_rresp_beats();
+    transfer items[$];
+    logic [1:0] aligned[8] = '{2'd0, 2'd2, 2'd0, 2'd3, 2'd0, 2'd0, 2'd2, 2'd0};
+    logic [1:0] offset[9] = '{2'd3, 2'd0, 2'd2, 2'd2, 2'd0, 2'd3, 2'd0, 2'd0, 2'd2};
+    logic [1:0] expected[16] = '{2'd0, 2'd0, 2'd2, 2'd2, 2'd0, 2'd0, 2'd3, 2'd3,
+                                 2'd0, 2'd0, 2'd0, 2'd0, 2'd2, 2'd2, 2'd0, 2'd0};
+    logic [39:0] address;
+    fabric_settings(1, 1, 12, 40);
+
+    address = place(9, 'hB00, 0, 0);
+    for (int beat = 0; beat < 8; beat++)
+      beat_error[address[39:5] + 35'(beat)] = aligned[beat];
+    items.push_back(read_at(9, address, 15, 4'd1));
+    address = place(1, 'hB10, 0, 1);
+    for (int beat = 0; beat < 9; beat++)
+      beat_error[address[39:5] + 35'(beat)] = offset[beat];
+    items.push_back(read_at(1, address + 40'h10, 15, 4'd2));
+    wait_all(items, 2000, "read with per-beat responses");
+
+    // The reference must give the responses worked out by hand
+    for (int beat = 0; beat < 16; beat++)
+      if (items[0].beat_resp[beat] != expected[beat])
+        fail($sformatf("reference expects resp %0d on beat %0d of %s, not %0d", items[0].beat_resp[beat], beat,
+                       items[0].describe(), expected[beat]));
+    beat_error.delete();
+    finish_run(2000);
+  endtask
+
+  // TWO URGENT DISPLAYS ON ONE CHANNEL
+  // be1 and be2 hold rready low with a 256-beat read each on mem0, so both lanes
+  // of the channel serve them. disp0 and disp1 wait with returned data and a
+  // slack of 3,000 against 2,000 until one edge moves both from line 1 to line
+  // 3, which makes each slack 1,000. Both lanes must be stopped at once, so that
+  // each display moves its first beat within the preemption limit. The lanes
+  // read the bank on alternate cycles, so the case runs with the edge on either
+  // cycle parity.
+  task automatic urgent_pair(input int page, input int parity);
+    transfer held[$];
+    transfer urgent[2];
+    memory_event entry;
+    longint sampled;
+    for (int display = 0; display < 2; display++) begin
+      set_position(display, 0, 0);
+      rearm(display);
+      set_position(display, 1, 0);
+      if (idle_slack(display) != 3000)
+        fail($sformatf("%s slack %0d, not 3000", port_name(display), idle_slack(display)));
+    end
+
+    for (int port = 9; port < 11; port++) begin
+      agents[port].hold_rready_low = 1;
+      held.push_back(read_at(port, place(port, page, 0, 0), 255, 4'd4));
+    end
+    wait_cycles(300);
+    for (int display = 0; display < 2; display++)
+      urgent[display] = read_at(display, place(display, page, 0, 0), 15, 4'd5);
+    for (int display = 0; display < 2; display++)
+      forever begin
+        @(posedge clk);
+        entry = find_request(urgent[display].address, urgent[display].address + 40'd256, 0);
+        if (entry != null)
+          if (entry.last_data_cycle >= 0)
+            break;
+      end
+    wait_cycles(20);
+    for (int display = 0; display < 2; display++)
+      if (urgent[display].first_data_cycle >= 0)
+        fail($sformatf("%s moved data before it was urgent, so the case is not exercised", port_name(display)));
+    while (cycle % 2 != parity)
+      @(posedge clk);
+
+    position_line[0] <= 12'd3;
+    position_line[1] <= 12'd3;
+    @(posedge clk);
+    sampled = cycle;
+    wait_cycles(PREEMPT_LIMIT + 1);
+    for (int display = 0; display < 2; display++) begin
+      if (idle_slack(display) != 1000)
+        fail($sformatf("%s slack %0d, not 1000", port_name(display), idle_slack(display)));
+      if (urgent[display].first_data_cycle < 0 || urgent[display].first_data_cycle > sampled + PREEMPT_LIMIT)
+        fail($sformatf("urgent %s moved no R beat within %0d cycles of the position sampled at %0d",
+                       port_name(display), PREEMPT_LIMIT, sampled));
+    end
+
+    for (int display = 0; display < 2; display++) begin
+      wait_done(urgent[display], 500, "urgent display read");
+      note($sformatf("urgent %s first R beat %0d cycles after the position was sampled", port_name(display),
+                     urgent[display].first_data_cycle - sampled));
+    end
+    for (int port = 9; port < 11; port++)
+      agents[port].hold_rready_low = 0;
+    wait_all(held, 3000, "preempted best-effort read");
+  endtask
+
+  task automatic test_preempt_pair();
+    fabric_settings(1, 1, 16, 24);
+    log_memory = 1;
+    for (int display = 0; display < 2; display++)
+      set_timing(display, 1000, 4, 2000, 16'd7680);
+    urgent_pair('hC00, 0);
+    urgent_pair('hC20, 1);
+    finish_run(3000);
+  endtask
+
   // LONG AND ODD BURSTS
   // R1 under load, with the specified handling of unsupported size, burst type
   // and address bits, and of fabric errors.
@@ -2724,7 +2833,8 @@ module madeleine_tb;
       power_on();
     started = 1'b1;
     if (!(test_name inside {"workload", "read_full", "write_full", "latency_preempt", "bursts", "ordering", "slack",
-                            "reset_core", "reset_power", "bist", "bist_faults", "test_reset"})) begin
+                            "reset_core", "reset_power", "bist", "bist_faults", "test_reset", "rresp_beats",
+                            "preempt_pair"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run(0);
     end
@@ -2800,6 +2910,18 @@ module madeleine_tb;
     wait (started);
     if (test_name == "test_reset")
       test_test_reset();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "rresp_beats")
+      test_rresp_beats();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "preempt_pair")
+      test_preempt_pair();
   end
 
 endmodule

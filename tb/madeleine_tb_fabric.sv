@@ -220,7 +220,6 @@ module madeleine_tb_fabric #(
         item.beats = int'(arlen) + 1;
         item.done_beats = 0;
         item.ready_cycle = cycle + latency(read_latency_min, read_latency_max);
-        item.response = fabric_response(item.address);
         reads.push_back(item);
         if (reads.size() > 16)
           fail($sformatf("%s has %0d reads outstanding", label(), reads.size()));
@@ -248,7 +247,10 @@ module madeleine_tb_fabric #(
         item.beats = int'(awlen) + 1;
         item.done_beats = 0;
         item.ready_cycle = cycle;
-        item.response = fabric_response(item.address);
+        item.response = 2'b00;
+        for (int beat = 0; beat < item.beats; beat++)
+          if (fabric_response(item.address + 40'(beat * 32)) > item.response)
+            item.response = fabric_response(item.address + 40'(beat * 32));
         writes.push_back(item);
         aw_count++;
         if (writes.size() > 16)
@@ -290,7 +292,7 @@ module madeleine_tb_fabric #(
           rdata <= fabric_memory.line(r_current.address[39:5] + 35'(r_current.done_beats)) ^
                    256'(read_beats == corrupt_beat);
           rid <= r_current.id;
-          rresp <= r_current.response;
+          rresp <= fabric_response(r_current.address + 40'(r_current.done_beats * 32));
           rlast <= (r_current.done_beats == r_current.beats - 1);
         end
       end
