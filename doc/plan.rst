@@ -266,7 +266,11 @@ beat has left toward the port. Fixed tags of eight entries allow no
 fragmentation, find a beat's entry from its tag alone, and let the real-time
 reserve be counted in whole bursts. Beat k of tag t is written at entry 8t+k,
 so the fabric may interleave beats of different tags, and ``rready`` is always
-high because room was reserved at issue.
+high because room was reserved at issue. The register files have no spare
+bits, so each entry's ``rresp`` (2 bits) is kept in a flop array of 128 x 2
+bits beside the bank. It is written with the entry and read one cycle after
+the lane's read address, like the data, so both port beats of a memory beat
+carry that memory beat's own response.
 
 Each read port exposes the head of its response FIFO (channel, tag), and a
 channel starts tag t for port p when that head is (this channel, t). A channel
@@ -352,12 +356,14 @@ buffer, and a read burst while its returned beats drain to the port, one beat
 per cycle. When
 a real-time port is urgent and has work waiting on a channel, and no lane of
 that channel serves it, a lane serving a best-effort port stops at the next
-beat boundary and takes the urgent port:
+beat boundary and takes the urgent port. The port waits as follows:
 
 - for reads, the urgent port's response FIFO head is in this channel and at
   least one of its beats has returned
 - for writes, the urgent port's oldest granted write is in this channel
 
+Every read lane that the urgent displays need stops in the same cycle, so
+with two urgent displays both best-effort lanes of the channel stop together.
 The stopped read keeps its count of beats sent and resumes later. The stopped
 write keeps its holding register, position and strobe group, and resumes after
 the urgent burst. An urgent port never takes a lane from another real-time
@@ -774,15 +780,15 @@ that this specification fixes:
      - 2,300
    * - response and write FIFOs
      - 1,200
-   * - reorder tag tables and response lanes
-     - 1,500
+   * - reorder tag tables, entry responses and response lanes
+     - 2,000
    * - write lanes (4 x 1,024), strobe groups (2,048), codes (1,024), slot
        tables (1,600)
      - 8,800
    * - issue queues, arbiters, BIST and reset control
      - 1,000
    * - total
-     - about 36,000
+     - about 36,500
 
 The outline is set at RTL freeze so that cells and macros fill 50% of the
 core, and the bands and positions below scale with it. In synth-b the cells

@@ -67,7 +67,6 @@ module reorder_buffer
   logic [TAGS-1:0] tag_best_effort;
   logic [TAGS-1:0][3:0] returned;
   logic [TAGS-1:0][4:0] next_half;
-  logic [TAGS-1:0][1:0] tag_resp;
   logic [TAGS-1:0] outstanding;
 
   logic [1:0] lane_stop;
@@ -99,11 +98,9 @@ module reorder_buffer
         tag_best_effort[t] <= tag_write.best_effort;
         returned[t] <= '0;
         next_half[t] <= {4'd0, tag_write.start_half};
-        tag_resp[t] <= RESP_OKAY;
       end else begin
         if (return_valid & (return_tag == 4'(t))) begin
           returned[t] <= returned[t] + 4'd1;
-          tag_resp[t] <= tag_resp[t] | return_resp;
         end
         if (lane_stop[0] & (lane_tag[0] == 4'(t))) begin
           next_half[t] <= lane_next_half[0];
@@ -168,6 +165,28 @@ module reorder_buffer
   end
 
   assign bist_rf_read_data = read_data;
+
+  // ENTRY RESPONSES
+  // Each entry keeps its memory beat's own rresp in flops beside the register files,
+  // which have no spare bits. The read address is registered like the register files'
+  // own, so the response arrives in the same cycle as the data.
+  logic [TAGS*8-1:0][1:0] entry_resp;
+  logic [6:0] resp_address;
+  logic [1:0] read_resp;
+
+  always_ff @(posedge clk) begin
+    if (return_valid) begin
+      entry_resp[write_address] <= return_resp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_enable_any) begin
+      resp_address <= read_address;
+    end
+  end
+
+  assign read_resp = entry_resp[resp_address];
 
   // LANE CANDIDATES
   // A read port is a candidate when its response head is a tag of this channel with
@@ -394,7 +413,8 @@ module reorder_buffer
   // CLAIM
   // One tag is claimed a cycle, into an idle lane first. An urgent display with no idle
   // lane stops a lane whose head serves a best-effort port; the stop clears that lane's
-  // beat enable in the same cycle. Otherwise the tag queues behind a lane's head.
+  // beat enable in the same cycle, and two urgent displays stop both such lanes at once.
+  // Otherwise the tag queues behind a lane's head.
   // An urgent display already queued behind a best-effort head stops that head and is
   // claimed again into the same lane in the same cycle.
   logic [READ_PORTS-1:0] rotate_after;
@@ -403,11 +423,14 @@ module reorder_buffer
   logic [2:0] pick_port;
   logic any_pick;
   logic any_wanted;
+  logic two_wanted;                               // at least two urgent ports need a lane
   logic any_wanted_claim;
   logic [1:0] lane_pending;
   logic [1:0] lane_idle;
   logic [1:0] lane_room;
   logic [1:0] lane_preemptable;
+  logic [1:0] lane_open;                          // preemptable and not requeued this cycle
+  logic [1:0] urgent_stop;
   logic [1:0] queued_urgent;
   logic [1:0][2:0] queued_port;
   logic requeue;
@@ -438,6 +461,7 @@ module reorder_buffer
 
   assign late_candidate = candidate & rotate_after;
   assign any_wanted = |wanted;
+  assign two_wanted = (wanted[0] & (|wanted[3:1])) | (wanted[1] & (|wanted[3:2])) | (wanted[2] & wanted[3]);
   assign any_wanted_claim = |wanted_claim;
 
   always_comb begin
@@ -456,6 +480,14 @@ module reorder_buffer
 
   assign requeue = |queued_urgent;
   assign requeue_lane = ~queued_urgent[0];
+
+  // Every preemptable lane that an urgent port needs stops in the same cycle. Lane 0 is
+  // taken first, and lane 1 as well when two ports wait or lane 0 cannot serve. A lane
+  // that requeues its own urgent port serves no other.
+  assign lane_open[0] = lane_preemptable[0] & ~(requeue & ~requeue_lane);
+  assign lane_open[1] = lane_preemptable[1] & ~(requeue & requeue_lane);
+  assign urgent_stop[0] = lane_open[0] & (two_wanted | (any_wanted & ~lane_idle[1]));
+  assign urgent_stop[1] = lane_open[1] & (two_wanted | (any_wanted & ~lane_idle[0] & ~lane_open[0]));
 
   // A tag queued behind one lane's head, and not yet read, moves to the other lane when that
   // lane is idle and no other port waits.
@@ -527,9 +559,11 @@ module reorder_buffer
   assign any_pick = |pick;
 
   // The stop needs no claim of its own: the stopped lane is idle in the next cycle, and the
-  // urgent port is claimed into it then.
+  // urgent port is claimed into it then. With both lanes idle the claim takes the lane whose
+  // read slot comes first after the claim, so that two urgent ports claimed on consecutive
+  // cycles both fetch without waiting for a slot.
   always_comb begin
-    lane_stop = '0;
+    lane_stop = urgent_stop;
     claim = 1'b0;
     claim_lane_next = 1'b0;
     if (requeue) begin
@@ -547,18 +581,9 @@ module reorder_buffer
       claim = 1'b1;
       claim_lane_next = displace_lane;
     end else begin
-      if (any_wanted & ~lane_idle[0] & ~lane_idle[1]) begin
-        if (lane_preemptable[0]) begin
-          lane_stop[0] = 1'b1;
-        end else if (lane_preemptable[1]) begin
-          lane_stop[1] = 1'b1;
-        end
-      end
-      if (any_pick & lane_idle[0]) begin
+      if (any_pick & (lane_idle[0] | lane_idle[1])) begin
         claim = 1'b1;
-      end else if (any_pick & lane_idle[1]) begin
-        claim = 1'b1;
-        claim_lane_next = 1'b1;
+        claim_lane_next = lane_idle[1] & (~lane_idle[0] | read_lane);
       end else if (any_pick & ~(any_wanted_claim & (|lane_preemptable)) & lane_room[0]) begin
         claim = 1'b1;
       end else if (any_pick & ~(any_wanted_claim & (|lane_preemptable)) & lane_room[1]) begin
@@ -575,7 +600,7 @@ module reorder_buffer
       chain_pending <= '0;
       rotate_after <= '0;
     end else begin
-      claim_pending <= claim_from_lane | early_claim | displace | (claim & ~(|lane_stop));
+      claim_pending <= claim_from_lane | early_claim | displace | (claim & (~(|lane_stop) | lane_idle[claim_lane_next]));
       early_pending <= early_claim;
       chain_pending <= chain_want & ~lane_stop;
       if (claim & ~any_wanted_claim & ~claim_from_lane & ~early_claim) begin
@@ -610,7 +635,6 @@ module reorder_buffer
 
   // LANES
   logic [1:0][1:0][3:0] lane_returned;
-  logic [1:0][1:0] lane_resp;
   logic [1:0] lane_space_ok;
   logic [1:0] lane_claim;
   logic [1:0][2:0] lane_claim_port;
@@ -619,7 +643,6 @@ module reorder_buffer
   for (genvar l = 0; l < 2; l++) begin : gen_lane
     assign lane_returned[l][0] = returned[context_tag[l][0]];
     assign lane_returned[l][1] = returned[context_tag[l][1]];
-    assign lane_resp[l] = tag_resp[context_tag[l][0]];
     assign lane_space_ok[l] = r_space_ok[context_port[l][0]] & ~lane_blocked[l];
     assign lane_tag[l] = context_tag[l][0];
     assign lane_claim[l] = lane_pending[l];
@@ -642,8 +665,8 @@ module reorder_buffer
       .drop_queued      (drop_queued[l]),
       .space_ok         (lane_space_ok[l]),
       .returned         (lane_returned[l]),
-      .resp             (lane_resp[l]),
       .read_data        (read_data),
+      .read_resp        (read_resp),
       .fetch            (lane_fetch[l]),
       .fetch_address    (lane_fetch_address[l]),
       .context_valid    (context_valid[l]),
@@ -658,6 +681,9 @@ module reorder_buffer
 
     // A stop at an edge leaves the stopped lane without a beat after that edge.
     assert property (@(posedge clk) disable iff (reset) lane_stop[l] |=> ~lane[l].valid);
+
+    // Two urgent ports waiting for a lane stop every preemptable lane in the compare cycle.
+    assert property (@(posedge clk) disable iff (reset) two_wanted & lane_preemptable[l] |-> lane_stop[l]);
   end
 
   // TAG RELEASE

@@ -17,8 +17,8 @@ module response_lane
   input  logic               drop_queued,        // the queued tag moves to the other lane
   input  logic               space_ok,           // r_space_ok of the head tag's port
   input  logic [1:0][3:0]    returned,           // memory beats returned: head, queued
-  input  logic [1:0]         resp,               // accumulated response of the head tag
   input  logic [255:0]       read_data,
+  input  logic [1:0]         read_resp,          // rresp of the entry in read_data
   output logic               fetch,
   output logic [6:0]         fetch_address,
   output logic [1:0]         context_valid,      // head, queued
@@ -49,6 +49,7 @@ module response_lane
   logic flight_queued;
   logic [3:0] flight_entry;
   logic [255:0] entry_data;
+  logic [1:0] entry_resp;
   logic entry_queued;
   logic [3:0] entry_index;
   logic [1:0] entry_valid;
@@ -59,6 +60,7 @@ module response_lane
   logic head_done;
   logic [4:0] next_half_after;
   logic [255:0] source;
+  logic [1:0] source_resp;
   logic [127:0] half_data;
 
   assign next_half = context_next_half[0];
@@ -69,6 +71,7 @@ module response_lane
   assign finish = head_done & ~stop;
   assign next_half_after = next_half + {4'd0, send};
   assign source = from_entry ? entry_data : read_data;
+  assign source_resp = from_entry ? entry_resp : read_resp;
   assign half_data = next_half[0] ? source[255:128] : source[127:0];
   assign head_best_effort = context_best_effort[0];
   assign head_next_half = next_half;
@@ -106,6 +109,7 @@ module response_lane
   always_ff @(posedge clk) begin
     if (in_flight) begin
       entry_data <= read_data;
+      entry_resp <= read_resp;
       entry_index <= flight_entry;
       entry_queued <= flight_queued & ~head_done;
     end else if (head_done) begin
@@ -228,7 +232,7 @@ module response_lane
       beat.port <= context_port[0][2] ? {2'b10, context_port[0][1:0]} : {2'b00, context_port[0][1:0]};
       beat.data <= half_data;
       beat.id <= context_id[0];
-      beat.resp <= resp;
+      beat.resp <= source_resp;
       beat.last <= head_done & context_last[0];
       beat.done <= head_done;
     end
