@@ -88,7 +88,9 @@
       "+test=bist_async",
       "+test=bist_faults",
       "+test=test_reset",
-      "+test=be_streams"
+      "+test=be_streams",
+      "+test=rresp_beats",
+      "+test=preempt_pair"
     ]
   },
   "spec": "doc/interface.rst",
