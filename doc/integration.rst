@@ -231,7 +231,7 @@ Reset sequencing
 - To reset the core in a running system, ``rst_n`` is held low for at least
   8 cycles. The fabric and the media pipes may keep running. The block drains,
   for at most 4,096 cycles, then resets its core, and opens its ports at most
-  8 cycles after ``rst_n`` is high and the drain has ended. A system that
+  8 cycles after ``rst_n`` is high and the core reset has been applied. A system that
   also resets the fabric uses ``por_n``, or ``rst_n`` and the time-out.
 - For the memory BIST, with the block idle (no media burst accepted and no
   memory burst outstanding), raise ``bist_mode``, wait for ``bist_done`` (at

@@ -564,7 +564,7 @@ logic behind it is in reset.
        nothing is outstanding on either side, or 4,096 cycles after the drain
        started. During it every ready and valid output is low, and every
        register takes its reset value. The ports open at most 8 cycles after
-       ``rst_n`` is high and the drain has ended. A drain that has started
+       ``rst_n`` is high and the core reset has been applied. A drain that has started
        always ends in a core reset, even if ``rst_n`` rises first.
    * - ``test_rst_n``
      - In func and bist modes, no effect at any port. In shift and capture

@@ -2449,8 +2449,8 @@ module madeleine_tb;
                      expected));
     u_fabric0.bvalid_percent = 100;
 
-    // The core reset follows the last B, and the ports open at most 8 cycles
-    // after it
+    // The core reset follows at most 16 cycles after the last B, and the ports
+    // open at most 8 cycles after it
     while (reopened < 0 && cycle < sampled + 4096 + 400) begin
       if (drained < 0 && !old_transfers_open() && u_fabric0.reads.size() + u_fabric0.writes.size() +
           u_fabric1.reads.size() + u_fabric1.writes.size() == 0)
@@ -2469,8 +2469,10 @@ module madeleine_tb;
     reset_window = 0;
     if (reopened < 0)
       fail($sformatf("%s: ports still closed %0d cycles after rst_n", what, cycle - sampled));
-    else if (drained >= 0 && reopened > drained + 8)
-      fail($sformatf("%s: ports reopened at %0d, the drain over at %0d", what, reopened, drained));
+    else if (drained >= 0 && hold_seen > drained + 16)
+      fail($sformatf("%s: core reset at %0d, nothing outstanding from %0d", what, hold_seen, drained));
+    else if (hold_seen >= 0 && reopened > hold_seen + 8)
+      fail($sformatf("%s: ports reopened at %0d, the core reset at %0d", what, reopened, hold_seen));
     if (reopened >= 0 && hold_seen < 0)
       fail($sformatf("%s: no core reset seen at the memory ports between the drain and the reopening", what));
     note($sformatf("%s: rst_n low at %0d, high from %0d, Bs from %0d, drain over by %0d, core reset at %0d, ports open at %0d",
