@@ -232,9 +232,9 @@ Later findings
        one port on consecutive cycles
    * - R22
      - In read-only and write-only full load, with every port alternating
-       channels burst by burst, ``channel_beats_pct`` is 79.1 and 82.0
-       against the goal of 100. With each port on one channel it is 99.3
-       and 100.0. Release in grant order per port over both channels, with
+       channels burst by burst, ``channel_beats_pct`` is 80.2 and 82.0
+       (signoff-4) against the goal of 100. With each port on one channel
+       it is 99.2 and 100.0 (``runs/throughput-3.rst``). Release in grant order per port over both channels, with
        the best-effort reserves, lets one channel's lanes wait for data of
        the other channel.
      - high
