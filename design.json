@@ -90,7 +90,8 @@
       "+test=test_reset",
       "+test=be_streams",
       "+test=rresp_beats",
-      "+test=preempt_pair"
+      "+test=preempt_pair",
+      "+test=preempt_cameras"
     ]
   },
   "spec": "doc/interface.rst",

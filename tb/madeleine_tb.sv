@@ -1559,6 +1559,89 @@ module madeleine_tb;
     finish_run(3000);
   endtask
 
+  // TWO URGENT CAMERAS ON ONE CHANNEL
+  // be1 and be2 each write 32 beats on mem0 and stop their W after five beats,
+  // so both fill lanes of the channel hold a best-effort burst with its next
+  // memory burst queued behind it. cam0 and cam1 each have a granted write
+  // whose first two beats sit in the port's W slice, so wready is low, and a
+  // slack of 3,000 against 2,000, until one edge
+  // moves both from line 1 to line 3 (slack 1,000). Both lanes must be stopped
+  // at once, so that each camera sees wready within the preemption limit. The
+  // case runs with the edge on either cycle parity.
+  task automatic urgent_cameras(input int page, input int parity);
+    transfer held[$];
+    transfer urgent[2];
+    longint sampled;
+    longint ready_cycle[2] = '{-1, -1};
+    for (int camera = 4; camera < 6; camera++) begin
+      set_position(camera, 0, 0);
+      rearm(camera);
+      set_position(camera, 1, 0);
+      if (idle_slack(camera) != 3000)
+        fail($sformatf("%s slack %0d, not 3000", port_name(camera), idle_slack(camera)));
+    end
+
+    for (int port = 9; port < 11; port++)
+      held.push_back(write_at(port, place(port, page, 0, 0), 31, 4'd5, 0));
+    while (held[0].w_beats_sent < 5 || held[1].w_beats_sent < 5) begin
+      @(posedge clk);
+      foreach (held[index])
+        if (held[index].w_beats_sent >= 5)
+          agents[held[index].port].wvalid_percent = 0;
+    end
+    for (int camera = 0; camera < 2; camera++)
+      urgent[camera] = write_at(camera + 4, place(camera + 4, page, 0, 0), 15, 4'd6, 0);
+    wait_cycles(60);
+    for (int camera = 0; camera < 2; camera++) begin
+      if (urgent[camera].accept_cycle < 0)
+        fail($sformatf("%s write not accepted before it was urgent", port_name(camera + 4)));
+      if (urgent[camera].w_beats_sent > 2)
+        fail($sformatf("%s moved %0d W beats before it was urgent, so the case is not exercised",
+                       port_name(camera + 4), urgent[camera].w_beats_sent));
+    end
+    while (cycle % 2 != parity)
+      @(posedge clk);
+    for (int camera = 0; camera < 2; camera++)
+      if (media_wready[camera + 4])
+        fail($sformatf("%s wready high before it was urgent, so the case is not exercised", port_name(camera + 4)));
+
+    position_line[4] <= 12'd3;
+    position_line[5] <= 12'd3;
+    @(posedge clk);
+    sampled = cycle;
+    for (int edge_count = 0; edge_count < 40; edge_count++) begin
+      for (int camera = 0; camera < 2; camera++)
+        if (ready_cycle[camera] < 0 && media_wready[camera + 4])
+          ready_cycle[camera] = cycle;
+      @(posedge clk);
+    end
+    for (int camera = 0; camera < 2; camera++) begin
+      if (idle_slack(camera + 4) != 1000)
+        fail($sformatf("%s slack %0d, not 1000", port_name(camera + 4), idle_slack(camera + 4)));
+      if (ready_cycle[camera] < 0 || ready_cycle[camera] > sampled + PREEMPT_LIMIT)
+        fail($sformatf("urgent %s saw no wready within %0d cycles of the position sampled at %0d, first at %0d",
+                       port_name(camera + 4), PREEMPT_LIMIT, sampled, ready_cycle[camera]));
+      else
+        note($sformatf("urgent %s wready %0d cycles after the position was sampled", port_name(camera + 4),
+                       ready_cycle[camera] - sampled));
+    end
+
+    foreach (urgent[camera])
+      wait_done(urgent[camera], 1000, "urgent camera write");
+    for (int port = 9; port < 11; port++)
+      agents[port].wvalid_percent = 100;
+    wait_all(held, 3000, "preempted best-effort write");
+  endtask
+
+  task automatic test_preempt_cameras();
+    fabric_settings(1, 1, 16, 24);
+    for (int camera = 4; camera < 6; camera++)
+      set_timing(camera, 1000, 4, 2000, 16'd7680);
+    urgent_cameras('hC40, 0);
+    urgent_cameras('hC60, 1);
+    finish_run(3000);
+  endtask
+
   // LONG AND ODD BURSTS
   // R1 under load, with the specified handling of unsupported size, burst type
   // and address bits, and of fabric errors.
@@ -3136,7 +3219,8 @@ module madeleine_tb;
     started = 1'b1;
     if (!(test_name inside {"workload", "read_full", "write_full", "latency_preempt", "bursts", "ordering", "slack",
                             "reset_core", "reset_writes", "reset_power", "bist", "bist_async", "bist_faults",
-                            "test_reset", "be_streams", "rresp_beats", "preempt_pair"})) begin
+                            "test_reset", "be_streams", "rresp_beats", "preempt_pair",
+                            "preempt_cameras"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run(0);
     end
@@ -3242,6 +3326,12 @@ module madeleine_tb;
     wait (started);
     if (test_name == "preempt_pair")
       test_preempt_pair();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "preempt_cameras")
+      test_preempt_cameras();
   end
 
 endmodule

@@ -418,6 +418,55 @@ module write_path_tb;
     write_slack[0] = 16'd1000;
     wait_empty(40000);
 
+    // TWO URGENT CAMERAS
+    // Both lanes fill best-effort bursts while cam0 and cam1 each have a granted write whose
+    // data waits. Both turn urgent at one edge, and both lanes must stop in the compare cycle.
+    // The best-effort strobes are full, so that no lane waits for a free strobe group.
+    for (int w = 4; w < 8; w++) add_bursts(w, 30, 0);
+    hold_head[1:0] = 2'b11;
+    key_class[0] = 2'd0;
+    key_class[1] = 2'd0;
+    repeat (100) @(posedge clk);
+    add_bursts(0, 1, 0);
+    add_bursts(1, 1, 0);
+    repeat (20) @(posedge clk);
+    begin
+      int guard;
+      guard = 0;
+      @(negedge clk);
+      while (!(u_wb.lane_next_valid == 2'b11 && u_wb.lane_preemptable == 2'b11) && guard < 2000) begin
+        @(negedge clk);
+        guard++;
+      end
+      if (guard >= 2000) begin errors++; $display("two-camera preemption scenario not reached"); end
+      first_take_cycle[0] = -1;
+      first_take_cycle[1] = -1;
+      hold_head[1:0] = 2'b00;
+      write_slack[0] = -16'sd50;
+      write_slack[1] = -16'sd50;
+      stop_cycle = cycle;
+      while (u_wb.wanted[1:0] != 2'b11 && guard < 2000) begin
+        @(negedge clk);
+        guard++;
+      end
+      if (u_wb.lane_stop != 2'b11) begin
+        errors++;
+        $display("lane stop %b in the cycle both urgent cameras wait, not 11", u_wb.lane_stop);
+      end
+    end
+    repeat (40) @(posedge clk);
+    for (int w = 0; w < 2; w++) begin
+      if (first_take_cycle[w] < 0 || first_take_cycle[w] - stop_cycle > 8) begin
+        errors++;
+        $display("urgent camera %0d not served promptly: first take %0d, urgent at %0d", w, first_take_cycle[w], stop_cycle);
+      end else begin
+        $display("urgent camera %0d's first beat taken %0d cycles after the urgent compare", w, first_take_cycle[w] - stop_cycle);
+      end
+    end
+    write_slack[0] = 16'd1000;
+    write_slack[1] = 16'd1000;
+    wait_empty(40000);
+
     repeat (30) @(posedge clk);
     if (by_serial.size() != 0) begin errors++; $display("%0d bursts never written", by_serial.size()); end
     if (write_busy) begin errors++; $display("busy after all traffic"); end
