@@ -372,8 +372,9 @@ beat boundary and takes the urgent port. The port waits as follows:
   least one of its beats has returned
 - for writes, the urgent port's oldest granted write is in this channel
 
-Every read lane that the urgent displays need stops in the same cycle, so
-with two urgent displays both best-effort lanes of the channel stop together.
+Every lane that the urgent ports need stops in the same cycle, so with two
+urgent displays, or two urgent cameras, both best-effort lanes of the channel
+stop together.
 The stopped read keeps its count of beats sent and resumes later. The stopped
 write keeps its holding register, position and strobe group, and resumes after
 the urgent burst. An urgent port never takes a lane from another real-time

@@ -318,21 +318,25 @@ module write_buffer
   // CLAIM
   // One burst is claimed a cycle, into an idle lane first. An urgent camera with no idle
   // lane stops a lane that fills a best-effort burst; the lane's fill select drops in the
-  // same cycle. Otherwise the burst queues behind a lane's running burst. An urgent camera
-  // already queued behind a best-effort burst stops that burst and is claimed again into
-  // the same lane in the same cycle.
+  // same cycle, and two urgent cameras stop both such lanes at once. Otherwise the burst
+  // queues behind a lane's running burst. An urgent camera already queued behind a
+  // best-effort burst stops that burst and is claimed again into the same lane in the same
+  // cycle.
   logic [WRITE_PORTS-1:0] rotate_after;
   logic [WRITE_PORTS-1:0] late_candidate;
   logic [WRITE_PORTS-1:0] pick;
   logic [2:0] pick_port;
   logic any_pick;
   logic any_wanted;
+  logic two_wanted;                               // at least two urgent ports need a lane
   logic any_wanted_claim;
   logic [1:0] lane_pending;
   logic [1:0] lane_idle;
   logic [1:0] lane_room;
   logic [1:0] lane_open;                          // no running or queued burst: a claim runs at once
   logic [1:0] lane_preemptable;
+  logic [1:0] lane_stoppable;                     // preemptable and not requeued this cycle
+  logic [1:0] urgent_stop;
   logic [1:0] lane_stop;
   logic [1:0] queued_urgent;
   logic [1:0][2:0] queued_port;
@@ -350,6 +354,7 @@ module write_buffer
 
   assign late_candidate = candidate & rotate_after;
   assign any_wanted = |wanted;
+  assign two_wanted = (wanted[0] & (|wanted[3:1])) | (wanted[1] & (|wanted[3:2])) | (wanted[2] & wanted[3]);
   assign any_wanted_claim = |wanted_claim;
 
   always_comb begin
@@ -368,6 +373,14 @@ module write_buffer
 
   assign requeue = |queued_urgent;
   assign requeue_lane = ~queued_urgent[0];
+
+  // Every preemptable lane that an urgent port needs stops in the same cycle. Lane 0 is
+  // taken first, and lane 1 as well when two ports wait or lane 0 cannot serve. A lane
+  // that requeues its own urgent port serves no other.
+  assign lane_stoppable[0] = lane_preemptable[0] & ~(requeue & ~requeue_lane);
+  assign lane_stoppable[1] = lane_preemptable[1] & ~(requeue & requeue_lane);
+  assign urgent_stop[0] = lane_stoppable[0] & (two_wanted | (any_wanted & ~lane_open[1]));
+  assign urgent_stop[1] = lane_stoppable[1] & (two_wanted | (any_wanted & ~lane_open[0] & ~lane_stoppable[0]));
 
   // A burst queued behind another port's burst moves to the other lane when that lane has
   // no running or queued burst and no other port waits.
@@ -411,7 +424,7 @@ module write_buffer
   // The stop needs no claim of its own: the stopped lane has no running burst in the next
   // cycle, and the urgent port is claimed into it then.
   always_comb begin
-    lane_stop = '0;
+    lane_stop = urgent_stop;
     claim = 1'b0;
     claim_lane_next = 1'b0;
     if (requeue) begin
@@ -422,13 +435,6 @@ module write_buffer
       claim = 1'b1;
       claim_lane_next = ~steal_from;
     end else begin
-      if (any_wanted & ~lane_open[0] & ~lane_open[1]) begin
-        if (lane_preemptable[0]) begin
-          lane_stop[0] = 1'b1;
-        end else if (lane_preemptable[1]) begin
-          lane_stop[1] = 1'b1;
-        end
-      end
       if (any_pick & lane_idle[0]) begin
         claim = 1'b1;
       end else if (any_pick & lane_idle[1]) begin
@@ -454,7 +460,7 @@ module write_buffer
       chain_pending <= '0;
       rotate_after <= '0;
     end else begin
-      claim_pending <= claim_from_lane | (claim & ~(|lane_stop));
+      claim_pending <= claim_from_lane | (claim & (~(|lane_stop) | lane_open[claim_lane_next]));
       chain_pending <= chain_want & ~lane_stop;
       if (claim & ~any_wanted_claim & ~claim_from_lane) begin
         for (int i = 0; i < WRITE_PORTS; i++) begin
@@ -565,6 +571,9 @@ module write_buffer
     // A stop at an edge leaves the stopped lane without a fill select after that edge, so
     // the preempted port moves no beat at the next edge.
     assert property (@(posedge clk) disable iff (reset) lane_stop[l] |=> (fill_sel[l] == '0));
+
+    // Two urgent ports waiting for a lane stop every preemptable lane in the compare cycle.
+    assert property (@(posedge clk) disable iff (reset) two_wanted & lane_preemptable[l] |-> lane_stop[l]);
   end
 
   // ROW WRITE
