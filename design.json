@@ -82,16 +82,10 @@
       "+test=ordering",
       "+test=slack",
       "+test=reset_core",
-      "+test=reset_writes",
       "+test=reset_power",
       "+test=bist",
-      "+test=bist_async",
       "+test=bist_faults",
-      "+test=test_reset",
-      "+test=be_streams",
-      "+test=rresp_beats",
-      "+test=preempt_pair",
-      "+test=preempt_cameras"
+      "+test=test_reset"
     ]
   },
   "spec": "doc/interface.rst",

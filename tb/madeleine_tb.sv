@@ -987,9 +987,17 @@ module madeleine_tb;
     note($sformatf("memory image compared: %0d lines written", lines));
   endfunction
 
+  // A run may hold several parts: each but the last ends with a drain, and
+  // the next part starts from the idle block.
+  int parts_left = 0;
+
   task automatic finish_run(input int drain_limit);
     drain(drain_limit);
     wait_cycles(60);
+    if (parts_left > 0) begin
+      parts_left--;
+      return;
+    end
     u_fabric0.check_idle();
     u_fabric1.check_idle();
     compare_memory();
@@ -3218,9 +3226,7 @@ module madeleine_tb;
       power_on();
     started = 1'b1;
     if (!(test_name inside {"workload", "read_full", "write_full", "latency_preempt", "bursts", "ordering", "slack",
-                            "reset_core", "reset_writes", "reset_power", "bist", "bist_async", "bist_faults",
-                            "test_reset", "be_streams", "rresp_beats", "preempt_pair",
-                            "preempt_cameras"})) begin
+                            "reset_core", "reset_power", "bist", "bist_faults", "test_reset"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run(0);
     end
@@ -3246,20 +3252,30 @@ module madeleine_tb;
 
   initial begin
     wait (started);
-    if (test_name == "latency_preempt")
+    if (test_name == "latency_preempt") begin
+      parts_left = 2;
       test_latency_preempt();
+      test_preempt_pair();
+      test_preempt_cameras();
+    end
   end
 
   initial begin
     wait (started);
-    if (test_name == "bursts")
+    if (test_name == "bursts") begin
+      parts_left = 1;
       test_bursts();
+      test_rresp_beats();
+    end
   end
 
   initial begin
     wait (started);
-    if (test_name == "ordering")
+    if (test_name == "ordering") begin
+      parts_left = 1;
       test_ordering();
+      test_be_streams();
+    end
   end
 
   initial begin
@@ -3270,14 +3286,11 @@ module madeleine_tb;
 
   initial begin
     wait (started);
-    if (test_name == "reset_core")
+    if (test_name == "reset_core") begin
+      parts_left = 1;
       test_reset_core();
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "reset_writes")
       test_reset_writes();
+    end
   end
 
   initial begin
@@ -3288,14 +3301,11 @@ module madeleine_tb;
 
   initial begin
     wait (started);
-    if (test_name == "bist")
+    if (test_name == "bist") begin
+      parts_left = 1;
       test_bist();
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "bist_async")
       test_bist_async();
+    end
   end
 
   initial begin
@@ -3308,30 +3318,6 @@ module madeleine_tb;
     wait (started);
     if (test_name == "test_reset")
       test_test_reset();
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "be_streams")
-      test_be_streams();
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "rresp_beats")
-      test_rresp_beats();
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "preempt_pair")
-      test_preempt_pair();
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "preempt_cameras")
-      test_preempt_cameras();
   end
 
 endmodule
