@@ -71,7 +71,7 @@ $$(PNR_DIR)/$(1).hash: $$(PNR_DIR)/$(2).hash $$(FLOW_COMMON) flow/$(1).tcl FORCE
 $$(PNR_DIR)/$(1).odb: $$(PNR_DIR)/$(1).hash $$(PNR_DIR)/$(2).odb
 	@echo "$(1): $$(PNR_DIR)/$(1).log"
 	@start=$$$$(date +%s); \
-	$$(PNR_ENV) PNR_DB=$$(PNR_DIR)/$(2).odb $$(PNR_RUN) flow/$(1).tcl > $$(PNR_DIR)/$(1).log 2>&1 \
+	$$(PNR_ENV) PNR_DB=$$(PNR_DIR)/$(2).odb $$(PNR_REPAIR_RUN) flow/$(1).tcl > $$(PNR_DIR)/$(1).log 2>&1 \
 	  || { tail -30 $$(PNR_DIR)/$(1).log; exit 1; }; \
 	echo "$(1): $$$$(( $$$$(date +%s) - start )) s"
 	@grep -A2 -E "^TIMING $(1)$$$$" $$(PNR_DIR)/$(1).log || true

@@ -280,12 +280,65 @@ detailed_placement
 set macro_clock_pins [detach_macro_clocks]
 puts "CTS [llength $macro_clock_pins] memory clock pins taken off the tree"
 
+# The tree builder delays the test clock's own registers by about 700 ps to
+# meet the latency of the shift trees behind the phase registers, though no
+# path joins them. The test reset synchronizer, which test_rst_n reaches, then
+# lies about 190 ps at SS from the mean arrival of the test clock, past the
+# port window of 5% of its period. Every register of the phase generator
+# moves onto the leaf of the first phase register, and the buffers left
+# without a load are removed.
+proc join_test_clock_leaf {} {
+  set block [ord::get_db_block]
+  set leaf NULL
+  set registers {}
+  foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {![string match u_test_clocks.* [$inst getName]] || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    lappend registers $clock
+    if {[regexp {^u_test_clocks\.phase_q\W+0\W} [$inst getName]]} {
+      set leaf [$clock getNet]
+    }
+  }
+  if {$leaf eq "NULL"} {
+    error "join_test_clock_leaf: no clock net at the first phase register"
+  }
+  foreach clock $registers {
+    if {[$clock getNet] ne $leaf} {
+      $clock disconnect
+      $clock connect $leaf
+    }
+  }
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_*test_clk* [$inst getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] > 1} {
+        continue
+      }
+      set net [$output getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
+    }
+  }
+  puts "CTS [llength $registers] test clock registers on [$leaf getName], $removed buffers removed"
+}
+
 # CLOCK TREES
 # Each group clock mux is the root of its own tree and is not copied. The
 # tree wires are estimated on M5, which the clock nets use.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew \
   -no_gate_clones
+join_test_clock_leaf
 attach_macro_clocks $macro_clock_pins
 order_chains_by_leaf
 set_propagated_clock [all_clocks]

@@ -49,7 +49,7 @@ set macro_halo 0.54                       ;# rows stay this far from a macro
 # 112 router markers there; above and below, the rails beside a macro keep
 # their straps.
 set macro_grid_halo {0.54 0.2 0.54 0.2}
-set macro_strap {width 0.12 spacing 0.3 pitch 2.88 offset 1.2}   ;# M5 over a macro, about 1 um clear of both edges
+set macro_strap {width 0.12 spacing 0.3 pitch 1.44 offset 1.2}   ;# M5 over a macro, about 1 um clear of both edges
 # The register files' signal pins are 24 nm squares on M4 at the pin edge,
 # 24 nm from the end of the macro's own M4 supply bars. In freeze-1, three of
 # the four files whose pins' west ends lay 26 nm east of an M5 track (a track
