@@ -306,6 +306,24 @@ the clock tree.
      - as hb-2
      - 0 router markers
      - die 519.9 x 133.1 um, 56.65% utilization, 185,576 instances; clock report 34.5 ps
+   * - fix-a
+     - repaired RTL without the write side's two-lane stop; flow with the test clock leaf and denser macro straps (``runs/freeze-8.rst``)
+     - ECO on the routed design, GDS
+     - -138.2
+     - -0.99
+     - +5.4 (FF)
+     - n/r
+     - 0 router markers
+     - 57.29% utilization; clock balance 37.5 ps at SS
+   * - freeze-8
+     - RTL of commit f57d144, flow of commit 24e90e4: as fix-a with the area price of 15% for the stages from the tree on (``runs/freeze-8.rst``)
+     - ECO on the routed design, GDS
+     - +1.6
+     - 0.00
+     - +11.5 (FF)
+     - 15,723 gcell edges over adjusted capacity, all with free tracks
+     - 0 router markers
+     - die 519.9 x 133.1 um, 57.24% utilization, 188,754 instances; clock report 30.9 ps
 
 Up to freeze-4, the route stage's own timing line was read without the
 routed wires (``runs/freeze-4.rst``); no route-stage figure in this table
