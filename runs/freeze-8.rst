@@ -159,11 +159,14 @@ existing runs. Console lines, shortened::
     PASS  parasitics   3 of 3 items passed
     PASS  corners      17 of 17 items passed
     PASS  slack        72 of 72 items passed
+    PASS  routing      6 of 6 items passed
+    OPEN  goals        0 of 1 items passed
+    SIGNOFF PARTIAL madeleine_arb (not signed off): 20 passed; open: goals
 
-At the landing ``routing``, ``goals`` and ``record`` of ``f9`` and the
-whole early run had not ended, so ``runs/signoff.csv`` was not rewritten;
-``goals`` will stay open with the bench's 80.2% (``read_full``) and 82.0%
-(``write_full``).
+``f9`` ended at 18:02 UTC (6,564 s) with ``SIGNOFF PARTIAL ... 20 passed;
+open: goals``, and wrote ``runs/signoff.csv``; ``goals`` stays open with the
+bench's 80.2% (``read_full``) and 82.0% (``write_full``). The early run had
+not ended at the landing, so no early verdict on freeze-8 is recorded.
 
 Slack in ``func`` is +8.9 ps setup at SS (``cam2_wvalid`` to its tracker's
 first clock gate), hold +20.9 ps at SS and +10.5 ps at FF; shift setup
