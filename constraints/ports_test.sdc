@@ -31,9 +31,11 @@ if {$resets_asynchronous} {
     # stages settle what a late sample changes, so those two endpoints keep the budget's bound with no hold check.
     set_false_path -hold -from [get_ports {rst_n por_n}] -to [get_pins {u_reset_control.u_*_sync.first_stage*/D}]
 
-    # Shift holds bist_mode at 0. In capture it keeps its budget into its synchronizer, and for the reason
-    # above its first stage has no hold check.
-    set_false_path -hold -from [get_ports bist_mode] -to [get_pins u_reset_control.u_bist_mode_sync.first_stage*/D]
+    # Shift holds bist_mode at 0. In capture it meets only its synchronizer's first stage, which for the reason
+    # above has no hold check, so its budget is written as a bound of the capture period less that budget.
+    set bist_mode_first_stage [get_pins u_reset_control.u_bist_mode_sync.first_stage*/D]
+    set_max_delay [expr {10000 - $test_budget}] -ignore_clock_latency -from [get_ports bist_mode] -to $bist_mode_first_stage
+    set_false_path -hold -from [get_ports bist_mode] -to $bist_mode_first_stage
 }
 
 # test_rst_n meets the synchronizer of the phase generator in every mode, so it is bounded to one test clock period past its budget, with no hold check.
