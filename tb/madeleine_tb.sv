@@ -1492,14 +1492,14 @@ module madeleine_tb;
   endtask
 
   // TWO URGENT DISPLAYS ON ONE CHANNEL
-  // be1 and be2 hold rready low with a 256-beat read each on mem0, so both lanes
-  // of the channel serve them. disp0 and disp1 wait with returned data and a
+  // be1 and be2 hold rready low with a 256-beat read each on one channel, so both
+  // lanes of the channel serve them. disp0 and disp1 wait with returned data and a
   // slack of 3,000 against 2,000 until one edge moves both from line 1 to line
   // 3, which makes each slack 1,000. Both lanes must be stopped at once, so that
   // each display moves its first beat within the preemption limit. The lanes
   // read the bank on alternate cycles, so the case runs with the edge on either
-  // cycle parity.
-  task automatic urgent_pair(input int page, input int parity);
+  // cycle parity, and on both channels.
+  task automatic urgent_pair(input int channel, input int page, input int parity);
     transfer held[$];
     transfer urgent[2];
     memory_event entry;
@@ -1514,11 +1514,11 @@ module madeleine_tb;
 
     for (int port = 9; port < 11; port++) begin
       agents[port].hold_rready_low = 1;
-      held.push_back(read_at(port, place(port, page, 0, 0), 255, 4'd4));
+      held.push_back(read_at(port, place(port, page, 0, channel), 255, 4'd4));
     end
     wait_cycles(300);
     for (int display = 0; display < 2; display++)
-      urgent[display] = read_at(display, place(display, page, 0, 0), 15, 4'd5);
+      urgent[display] = read_at(display, place(display, page, 0, channel), 15, 4'd5);
     for (int display = 0; display < 2; display++)
       forever begin
         @(posedge clk);
@@ -1543,14 +1543,14 @@ module madeleine_tb;
       if (idle_slack(display) != 1000)
         fail($sformatf("%s slack %0d, not 1000", port_name(display), idle_slack(display)));
       if (urgent[display].first_data_cycle < 0 || urgent[display].first_data_cycle > sampled + PREEMPT_LIMIT)
-        fail($sformatf("urgent %s moved no R beat within %0d cycles of the position sampled at %0d",
-                       port_name(display), PREEMPT_LIMIT, sampled));
+        fail($sformatf("urgent %s moved no R beat on channel %0d within %0d cycles of the position sampled at %0d",
+                       port_name(display), channel, PREEMPT_LIMIT, sampled));
     end
 
     for (int display = 0; display < 2; display++) begin
       wait_done(urgent[display], 500, "urgent display read");
-      note($sformatf("urgent %s first R beat %0d cycles after the position was sampled", port_name(display),
-                     urgent[display].first_data_cycle - sampled));
+      note($sformatf("urgent %s first R beat on channel %0d %0d cycles after the position was sampled",
+                     port_name(display), channel, urgent[display].first_data_cycle - sampled));
     end
     for (int port = 9; port < 11; port++)
       agents[port].hold_rready_low = 0;
@@ -1562,8 +1562,10 @@ module madeleine_tb;
     log_memory = 1;
     for (int display = 0; display < 2; display++)
       set_timing(display, 1000, 4, 2000, 16'd7680);
-    urgent_pair('hC00, 0);
-    urgent_pair('hC20, 1);
+    urgent_pair(0, 'hC00, 0);
+    urgent_pair(0, 'hC20, 1);
+    urgent_pair(1, 'hC80, 0);
+    urgent_pair(1, 'hCA0, 1);
     finish_run(3000);
   endtask
 
