@@ -1643,12 +1643,63 @@ module madeleine_tb;
     wait_all(held, 3000, "preempted best-effort write");
   endtask
 
+  // CAMERA LANES KEPT FROM AN URGENT CAMERA
+  // cam2 and cam3 each write 32 beats on one channel and stop their W after five
+  // beats, so both fill lanes hold a real-time burst. cam0 then waits with a
+  // granted write until one edge moves it from line 1 to line 3 (slack 1,000
+  // against 2,000). An urgent port never takes a lane from another real-time
+  // port, so cam0 must take no W beat beyond the two of its port's W slice until
+  // cam2 and cam3 go on.
+  task automatic camera_lanes_kept(input int channel, input int page);
+    transfer held[$];
+    transfer waiting;
+    longint sampled;
+    int taken;
+    set_position(4, 0, 0);
+    rearm(4);
+    set_position(4, 1, 0);
+
+    for (int port = 6; port < 8; port++)
+      held.push_back(write_at(port, place(port, page, 0, channel), 31, 4'd7, 0));
+    while (held[0].w_beats_sent < 5 || held[1].w_beats_sent < 5) begin
+      @(posedge clk);
+      foreach (held[index])
+        if (held[index].w_beats_sent >= 5)
+          agents[held[index].port].wvalid_percent = 0;
+    end
+    waiting = write_at(4, place(4, page, 0, channel), 15, 4'd7, 0);
+    wait_cycles(60);
+    taken = waiting.w_beats_sent;
+    if (waiting.accept_cycle < 0)
+      fail($sformatf("cam0 write not accepted beside the held camera writes on channel %0d", channel));
+    if (taken > 2)
+      fail($sformatf("cam0 moved %0d W beats on channel %0d before it was urgent, so the case is not exercised",
+                     taken, channel));
+
+    position_line[4] <= 12'd3;
+    @(posedge clk);
+    sampled = cycle;
+    wait_cycles(40);
+    if (idle_slack(4) != 1000)
+      fail($sformatf("cam0 slack %0d, not 1000", idle_slack(4)));
+    if (waiting.w_beats_sent != taken)
+      fail($sformatf("urgent cam0 took %0d W beats on channel %0d from lanes that hold camera bursts, position sampled at %0d",
+                     waiting.w_beats_sent - taken, channel, sampled));
+
+    for (int port = 6; port < 8; port++)
+      agents[port].wvalid_percent = 100;
+    wait_done(waiting, 1000, "urgent camera write beside held camera writes");
+    wait_all(held, 3000, "camera write held beside an urgent camera");
+  endtask
+
   task automatic test_preempt_cameras();
     fabric_settings(1, 1, 16, 24);
     for (int camera = 4; camera < 6; camera++)
       set_timing(camera, 1000, 4, 2000, 16'd7680);
     urgent_cameras('hC40, 0);
     urgent_cameras('hC60, 1);
+    camera_lanes_kept(0, 'hCC0);
+    camera_lanes_kept(1, 'hCE0);
     finish_run(3000);
   endtask
 
