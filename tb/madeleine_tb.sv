@@ -1492,14 +1492,14 @@ module madeleine_tb;
   endtask
 
   // TWO URGENT DISPLAYS ON ONE CHANNEL
-  // be1 and be2 hold rready low with a 256-beat read each on mem0, so both lanes
-  // of the channel serve them. disp0 and disp1 wait with returned data and a
+  // be1 and be2 hold rready low with a 256-beat read each on one channel, so both
+  // lanes of the channel serve them. disp0 and disp1 wait with returned data and a
   // slack of 3,000 against 2,000 until one edge moves both from line 1 to line
   // 3, which makes each slack 1,000. Both lanes must be stopped at once, so that
   // each display moves its first beat within the preemption limit. The lanes
   // read the bank on alternate cycles, so the case runs with the edge on either
-  // cycle parity.
-  task automatic urgent_pair(input int page, input int parity);
+  // cycle parity, and on both channels.
+  task automatic urgent_pair(input int channel, input int page, input int parity);
     transfer held[$];
     transfer urgent[2];
     memory_event entry;
@@ -1514,11 +1514,11 @@ module madeleine_tb;
 
     for (int port = 9; port < 11; port++) begin
       agents[port].hold_rready_low = 1;
-      held.push_back(read_at(port, place(port, page, 0, 0), 255, 4'd4));
+      held.push_back(read_at(port, place(port, page, 0, channel), 255, 4'd4));
     end
     wait_cycles(300);
     for (int display = 0; display < 2; display++)
-      urgent[display] = read_at(display, place(display, page, 0, 0), 15, 4'd5);
+      urgent[display] = read_at(display, place(display, page, 0, channel), 15, 4'd5);
     for (int display = 0; display < 2; display++)
       forever begin
         @(posedge clk);
@@ -1543,14 +1543,14 @@ module madeleine_tb;
       if (idle_slack(display) != 1000)
         fail($sformatf("%s slack %0d, not 1000", port_name(display), idle_slack(display)));
       if (urgent[display].first_data_cycle < 0 || urgent[display].first_data_cycle > sampled + PREEMPT_LIMIT)
-        fail($sformatf("urgent %s moved no R beat within %0d cycles of the position sampled at %0d",
-                       port_name(display), PREEMPT_LIMIT, sampled));
+        fail($sformatf("urgent %s moved no R beat on channel %0d within %0d cycles of the position sampled at %0d",
+                       port_name(display), channel, PREEMPT_LIMIT, sampled));
     end
 
     for (int display = 0; display < 2; display++) begin
       wait_done(urgent[display], 500, "urgent display read");
-      note($sformatf("urgent %s first R beat %0d cycles after the position was sampled", port_name(display),
-                     urgent[display].first_data_cycle - sampled));
+      note($sformatf("urgent %s first R beat on channel %0d %0d cycles after the position was sampled",
+                     port_name(display), channel, urgent[display].first_data_cycle - sampled));
     end
     for (int port = 9; port < 11; port++)
       agents[port].hold_rready_low = 0;
@@ -1562,8 +1562,10 @@ module madeleine_tb;
     log_memory = 1;
     for (int display = 0; display < 2; display++)
       set_timing(display, 1000, 4, 2000, 16'd7680);
-    urgent_pair('hC00, 0);
-    urgent_pair('hC20, 1);
+    urgent_pair(0, 'hC00, 0);
+    urgent_pair(0, 'hC20, 1);
+    urgent_pair(1, 'hC80, 0);
+    urgent_pair(1, 'hCA0, 1);
     finish_run(3000);
   endtask
 
@@ -1641,12 +1643,63 @@ module madeleine_tb;
     wait_all(held, 3000, "preempted best-effort write");
   endtask
 
+  // CAMERA LANES KEPT FROM AN URGENT CAMERA
+  // cam2 and cam3 each write 32 beats on one channel and stop their W after five
+  // beats, so both fill lanes hold a real-time burst. cam0 then waits with a
+  // granted write until one edge moves it from line 1 to line 3 (slack 1,000
+  // against 2,000). An urgent port never takes a lane from another real-time
+  // port, so cam0 must take no W beat beyond the two of its port's W slice until
+  // cam2 and cam3 go on.
+  task automatic camera_lanes_kept(input int channel, input int page);
+    transfer held[$];
+    transfer waiting;
+    longint sampled;
+    int taken;
+    set_position(4, 0, 0);
+    rearm(4);
+    set_position(4, 1, 0);
+
+    for (int port = 6; port < 8; port++)
+      held.push_back(write_at(port, place(port, page, 0, channel), 31, 4'd7, 0));
+    while (held[0].w_beats_sent < 5 || held[1].w_beats_sent < 5) begin
+      @(posedge clk);
+      foreach (held[index])
+        if (held[index].w_beats_sent >= 5)
+          agents[held[index].port].wvalid_percent = 0;
+    end
+    waiting = write_at(4, place(4, page, 0, channel), 15, 4'd7, 0);
+    wait_cycles(60);
+    taken = waiting.w_beats_sent;
+    if (waiting.accept_cycle < 0)
+      fail($sformatf("cam0 write not accepted beside the held camera writes on channel %0d", channel));
+    if (taken > 2)
+      fail($sformatf("cam0 moved %0d W beats on channel %0d before it was urgent, so the case is not exercised",
+                     taken, channel));
+
+    position_line[4] <= 12'd3;
+    @(posedge clk);
+    sampled = cycle;
+    wait_cycles(40);
+    if (idle_slack(4) != 1000)
+      fail($sformatf("cam0 slack %0d, not 1000", idle_slack(4)));
+    if (waiting.w_beats_sent != taken)
+      fail($sformatf("urgent cam0 took %0d W beats on channel %0d from lanes that hold camera bursts, position sampled at %0d",
+                     waiting.w_beats_sent - taken, channel, sampled));
+
+    for (int port = 6; port < 8; port++)
+      agents[port].wvalid_percent = 100;
+    wait_done(waiting, 1000, "urgent camera write beside held camera writes");
+    wait_all(held, 3000, "camera write held beside an urgent camera");
+  endtask
+
   task automatic test_preempt_cameras();
     fabric_settings(1, 1, 16, 24);
     for (int camera = 4; camera < 6; camera++)
       set_timing(camera, 1000, 4, 2000, 16'd7680);
     urgent_cameras('hC40, 0);
     urgent_cameras('hC60, 1);
+    camera_lanes_kept(0, 'hCC0);
+    camera_lanes_kept(1, 'hCE0);
     finish_run(3000);
   endtask
 
