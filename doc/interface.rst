@@ -503,8 +503,9 @@ Where requests meet
        its ready goes low once its queue fills.
    * - Several read ports with data waiting in one channel
      - The channel serves two ports at a time, and which ones is free, except
-       that an urgent real-time port takes a lane from a best-effort port.
-       The same holds for write ports and the fill lanes.
+       that an urgent real-time port takes a lane from a best-effort port,
+       never from another real-time port. The same holds for write ports and
+       the fill lanes.
    * - A read port that holds ``rready`` low
      - Its lane stays bound to it, and the other ports of that channel share
        the remaining lane. An urgent real-time port takes the lane of a
