@@ -324,6 +324,24 @@ the clock tree.
      - 15,723 gcell edges over adjusted capacity, all with free tracks
      - 0 router markers
      - die 519.9 x 133.1 um, 57.24% utilization, 188,754 instances; clock report 30.9 ps
+   * - ir-2
+     - as freeze-8; M7 straps at a pitch of 5.4 um and M5 straps over the macros 0.216 um wide (``runs/ir-drop-2.rst``)
+     - ECO on the routed design, GDS
+     - -48.3
+     - -0.07
+     - +12.0 (FF)
+     - 12,067 gcell edges over adjusted capacity, all with free tracks
+     - 0 router markers
+     - 57.6% utilization; clock balance 36.4 ps at SS
+   * - ir-3
+     - as freeze-8; M8 and M9 straps 2.0 um wide at a pitch of 6.0 um (``runs/ir-drop-2.rst``)
+     - ECO on the routed design, GDS
+     - -53.7
+     - -0.26
+     - +12.8 (FF)
+     - 14,656 gcell edges over adjusted capacity, all with free tracks
+     - 0 router markers
+     - 57.6% utilization; clock balance 34.9 ps at SS
 
 Up to freeze-4, the route stage's own timing line was read without the
 routed wires (``runs/freeze-4.rst``); no route-stage figure in this table
