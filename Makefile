@@ -17,7 +17,7 @@ PLACE_INPUTS := $(PNR_DIR)/floorplan.hash $(FLOW_COMMON) flow/place.tcl flow/sca
 OUTLINE ?=
 PNR_ENV = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(NETLIST) PNR_SDC=$(SDC) PNR_OUTLINE=$(OUTLINE)
 
-.PHONY: power-corner signoff floorplan place cts groute route eco final gds check-design check-floorplan timing-units ir-estimate ci ci-bench ci-layout ci-scan early-place FORCE
+.PHONY: power-corner signoff floorplan place cts groute route eco straps final gds check-design check-floorplan timing-units ir-estimate ci ci-bench ci-layout ci-scan early-place FORCE
 
 # A stage reruns only when the content of its inputs or its settings from the
 # command line change: the hash file is rewritten only when it differs.
@@ -80,7 +80,30 @@ $(eval $(call later_stage,cts,place))
 $(eval $(call later_stage,groute,cts))
 $(eval $(call later_stage,route,groute))
 $(eval $(call later_stage,eco,route))
-$(eval $(call later_stage,final,eco))
+# STRAPS
+# M7 straps at half the pitch over the register files, added to the routed
+# design; the nets that they cross are routed again.
+STRAPS_INPUTS := $(PNR_DIR)/eco.hash $(FLOW_COMMON) flow/pdn.tcl flow/straps_grid.tcl flow/straps.tcl \
+	scripts/strap_conflicts.py
+
+straps: $(PNR_DIR)/straps.odb
+
+$(PNR_DIR)/straps.hash: $(STRAPS_INPUTS) FORCE
+	$(call content_hash,$(STRAPS_INPUTS))
+
+$(PNR_DIR)/straps.odb: $(PNR_DIR)/straps.hash $(PNR_DIR)/eco.odb
+	@echo "straps: $(PNR_DIR)/straps.log"
+	@start=$$(date +%s); \
+	$(PNR_ENV) PNR_DB=$(PNR_DIR)/eco.odb $(PNR_RUN) flow/straps_grid.tcl > $(PNR_DIR)/straps_grid.log 2>&1 \
+	  || { tail -30 $(PNR_DIR)/straps_grid.log; exit 1; }; \
+	python3 scripts/strap_conflicts.py $(PNR_DIR)/straps_added.txt $(PNR_DIR)/straps_grid.def \
+	  $(PNR_DIR)/straps_nets.txt || exit 1; \
+	$(PNR_ENV) PNR_DB=$(PNR_DIR)/straps_grid.odb $(PNR_REPAIR_RUN) flow/straps.tcl > $(PNR_DIR)/straps.log 2>&1 \
+	  || { tail -30 $(PNR_DIR)/straps.log; exit 1; }; \
+	echo "straps: $$(( $$(date +%s) - start )) s"
+	@grep -A2 -E "^TIMING straps$$" $(PNR_DIR)/straps.log || true
+
+$(eval $(call later_stage,final,straps))
 
 $(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb ;
 

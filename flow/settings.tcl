@@ -93,6 +93,11 @@ set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.30}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 0.32 pitch 10.8 offset 1.0}
+# The straps stage adds M7 straps between these over the reorder buffers'
+# register files, x ranges and y range in um.
+set dense_m7_strap {width 0.544 spacing 0.32 pitch 5.4 offset 1.0}
+set dense_m7_columns {{60 170} {350 460}}
+set dense_m7_rows {13 58}
 # M8 and M9 allow 2 um at most, and straps over 1 um wide need 1 um between
 # them, so a VDD and VSS pair at 2.5 um leaves 1.1 um.
 set top_strap_width 1.4
