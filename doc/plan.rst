@@ -967,8 +967,10 @@ VDD and VSS bumps alternate on a 50 um grid over the block, at x = 25 + 50i (i
 from 0 to 9) and y = 25, 75 and 125 on the die of the first placement, which
 gives 15 bumps per rail. M8 (horizontal) and M9 (vertical) carry power only, as
 interleaved VDD and VSS straps aligned to the bump rows and columns. Below them
-come M5 and M6 straps and the M1 and M2 cell rails, with via arrays at every
-crossing. M5 straps run over every macro to reach its M4 power stripes. Signals
+come M7, M6 and M5 straps and the M1 and M2 cell rails, with via arrays at every
+crossing. M5 straps run over every macro to reach its M4 power stripes. Over the
+reorder buffers' register files, where the drop peaks, M7 straps are twice as
+dense; they are added after routing, so the placement does not change. Signals
 use M1 to M7.
 
 The limit is 3% static drop per rail at 1.25 times the worst power, which is
