@@ -82,7 +82,8 @@ $(eval $(call later_stage,route,groute))
 $(eval $(call later_stage,eco,route))
 # STRAPS
 # M7 straps at half the pitch over the register files, added to the routed
-# design; the nets that they cross are routed again.
+# design; the nets that they cross are routed again. The stage is not yet on
+# the way to final: its layout (run freeze-9) has not been through sign-off.
 STRAPS_INPUTS := $(PNR_DIR)/eco.hash $(FLOW_COMMON) flow/pdn.tcl flow/straps_grid.tcl flow/straps.tcl \
 	scripts/strap_conflicts.py
 
@@ -103,7 +104,7 @@ $(PNR_DIR)/straps.odb: $(PNR_DIR)/straps.hash $(PNR_DIR)/eco.odb
 	echo "straps: $$(( $$(date +%s) - start )) s"
 	@grep -A2 -E "^TIMING straps$$" $(PNR_DIR)/straps.log || true
 
-$(eval $(call later_stage,final,straps))
+$(eval $(call later_stage,final,eco))
 
 $(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb ;
 

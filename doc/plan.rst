@@ -968,9 +968,7 @@ from 0 to 9) and y = 25, 75 and 125 on the die of the first placement, which
 gives 15 bumps per rail. M8 (horizontal) and M9 (vertical) carry power only, as
 interleaved VDD and VSS straps aligned to the bump rows and columns. Below them
 come M7, M6 and M5 straps and the M1 and M2 cell rails, with via arrays at every
-crossing. M5 straps run over every macro to reach its M4 power stripes. Over the
-reorder buffers' register files, where the drop peaks, M7 straps are twice as
-dense; they are added after routing, so the placement does not change. Signals
+crossing. M5 straps run over every macro to reach its M4 power stripes. Signals
 use M1 to M7.
 
 The limit is 3% static drop per rail at 1.25 times the worst power, which is

@@ -122,6 +122,6 @@ design's layout and the drop stays listed
 as freeze-8's thinnest margin (+8.9 ps at sign-off on ``cam2_wvalid``): a
 port's valid or ready combined with the lane selects of both write buffers
 into a clock gate's enable. Every change to the grid draws a new placement,
-and only freeze-8's closes those paths. What remains is to add the M7
-straps to freeze-8's routed database as an ECO that keeps its placement, or
-to shorten those enable paths in the RTL.
+and only freeze-8's closes those paths. The fourth attempt adds the M7 straps
+to freeze-8's routed database in a stage of its own, so that the placement
+stays (``runs/freeze-9.rst``).

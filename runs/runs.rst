@@ -342,6 +342,15 @@ the clock tree.
      - 14,656 gcell edges over adjusted capacity, all with free tracks
      - 0 router markers
      - 57.6% utilization; clock balance 34.9 ps at SS
+   * - freeze-9
+     - RTL of commit f57d144, flow of commit cbaaff8: freeze-8 with 40 dense M7 straps over the register files and 387 nets routed again (``runs/freeze-9.rst``)
+     - straps stage on the routed design, GDS
+     - +1.6
+     - 0.00
+     - +11.4 (FF)
+     - 236 gcell edges over adjusted capacity by 244 tracks in the straps stage's incremental route
+     - 0 router markers
+     - die 519.9 x 133.1 um, 57.34% utilization, 189,526 instances; clock report 31.0 ps
 
 Up to freeze-4, the route stage's own timing line was read without the
 routed wires (``runs/freeze-4.rst``); no route-stage figure in this table
