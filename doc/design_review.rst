@@ -157,10 +157,12 @@ Later findings
        A second lane can never start a full burst beside the first, which
        halves the write rate.
      - high
-     - Each lane has two strobe groups of 16 entries, one for its running
-       and one for its stopped burst (A4).
-     - ``+test=latency_preempt`` with partial strobes,
-       ``+test=write_full``
+     - Each lane has three strobe groups of 16 entries, and best-effort
+       bursts take only two of them, so a port that stops a best-effort
+       burst always finds the third free of best-effort bursts (A4).
+     - ``+test=latency_preempt`` with partial strobes, also with both of a
+       lane's first two groups held by best-effort bursts and the fabric
+       taking no W, ``+test=write_full``
    * - R15
      - be1's 16-beat AW is accepted and three W beats are taken when
        ``rst_n`` falls. With every ready low the master cannot finish, an
@@ -283,7 +285,8 @@ earlier rule failed.
      - high
      - ``+test=write_full``, ``+test=workload``
    * - A4
-     - 64 strobe-group entries per channel, two groups of 16 per lane.
+     - 96 strobe-group entries per channel, three groups of 16 per lane,
+       the third for real-time bursts only.
      - R14.
      - high
      - ``+test=latency_preempt``, ``+test=write_full``

@@ -513,7 +513,7 @@ Where requests meet
    * - A be port with both reads and writes queued
      - Its reads and writes are granted alternately while both can compete.
        A kind that waits for tags, slots or its own limit of 8 does not hold
-       up the other. Between a read and a write the rows above apply.
+       up the other, and on be0 this includes a configuration access. Between a read and a write the rows above apply.
    * - Configuration write, then configuration read of one register (be0)
      - The read returns the new value if its AR is accepted after the
        write's B has been returned. Otherwise old or new, and which is free.

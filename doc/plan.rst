@@ -340,13 +340,18 @@ beats first, as AXI4 allows.
 
 Strobes are kept as codes. Each 128-bit half of a slot has a two-bit code
 (all bytes, no bytes, partial), 32 bits per slot. A half with partial strobes
-keeps its 16 strobe bits in a strobe group. Each lane has two groups of 16
-entries of 16 bits, one for its running burst and one for a burst it has
-stopped, which makes 64 entries per channel. Half k of a burst uses entry k of
-its group. A group is claimed at the burst's first partial half and freed when
-the burst has drained. If neither of the lane's groups is free at that point
-the lane waits, and because a drain never waits for a fill this wait always
-ends. Groups are tied to lanes, and sized for a whole burst, because a burst's
+keeps its 16 strobe bits in a strobe group. Each lane has three groups of 16
+entries of 16 bits, which makes 96 entries per channel. Half k of a burst uses
+entry k of its group. A group is claimed at the burst's first partial half
+and freed when the burst has drained, so a burst that is filled but still
+waits to drain keeps its group. A best-effort burst may take groups 0 and 1
+only; a real-time burst takes group 0 or 1 if one is free, and group 2
+otherwise. A lane lets its running burst fill only while the burst holds a
+group or one that it may take is free, and because a drain never waits for a
+fill this wait always ends. Best-effort bursts therefore never hold group 2,
+so a port that stops a best-effort burst finds it free unless a real-time
+burst holds it, and never waits for a best-effort burst to drain, whatever
+the fabric does. Groups are tied to lanes, and sized for a whole burst, because a burst's
 strobes are unknown until its W arrives, and a shared table sized by slots can
 leave a stopped burst and the burst that stopped it each waiting for the
 other.
@@ -796,13 +801,13 @@ that this specification fixes:
      - 1,200
    * - reorder tag tables, entry responses and response lanes
      - 2,000
-   * - write lanes (4 x 1,024), strobe groups (2,048), codes (1,024), slot
+   * - write lanes (4 x 1,024), strobe groups (3,072), codes (1,024), slot
        tables (1,600)
-     - 8,800
+     - 9,800
    * - issue queues, arbiters, BIST and reset control
      - 1,000
    * - total
-     - about 36,500
+     - about 37,500
 
 The outline is set at RTL freeze so that cells and macros fill 50% of the
 core, and the bands and positions below scale with it. In synth-b the cells

@@ -27,14 +27,14 @@ module fill_lane
   output logic [3:0]              code_half,
   output logic [1:0]              code,
   output logic                    group_write,
-  output logic                    group_index,
+  output logic [1:0]              group_index,
   output logic [3:0]              group_entry,
   output logic [15:0]             group_strobe,
-  input  logic [1:0]              group_release,
+  input  logic [2:0]              group_release,
   output logic                    filled,             // last beat of the running burst taken
   output logic [3:0]              filled_slot,
   output logic                    filled_has_group,
-  output logic                    filled_group,
+  output logic [1:0]              filled_group,
   output logic                    complete,           // last row of a burst written to the RAM
   output logic [3:0]              complete_slot,
   output logic                    running_valid,
@@ -62,13 +62,13 @@ module fill_lane
     logic       has_buffer;
     logic       buffer;
     logic       has_group;
-    logic       group;
+    logic [1:0] group;
   } fill_context_t;
 
   fill_context_t running;
   fill_context_t next;
   fill_context_t stopped;
-  logic [1:0] group_busy;
+  logic [2:0] group_busy;
 
   assign running_valid = running.valid;
   assign running_best_effort = running.best_effort;
@@ -88,7 +88,7 @@ module fill_lane
   logic strobe_all;
   logic strobe_none;
   logic take_partial;
-  logic free_group;
+  logic [1:0] free_group;
   logic [4:0] position_next;
   logic row_done;
   logic burst_done;
@@ -101,7 +101,9 @@ module fill_lane
   assign strobe_all = |(take_sel & beat_all);
   assign strobe_none = |(take_sel & beat_none);
   assign take_partial = take & ~strobe_all & ~strobe_none;
-  assign free_group = group_busy[0];
+  // Groups 0 and 1 serve any burst and group 2 a real-time burst only: a best-effort burst is never
+  // let into the fill with groups 0 and 1 busy (group_ready below), so it never takes group 2.
+  assign free_group = ~group_busy[0] ? 2'd0 : (~group_busy[1] ? 2'd1 : 2'd2);
   assign position_next = running.position + 5'd1;
   assign row_done = take & ((running.position[1:0] == 2'd3) | running.final_half);
   assign burst_done = take & running.final_half;
@@ -162,11 +164,11 @@ module fill_lane
   end
 
   // STROBE GROUPS
-  logic [1:0] group_busy_after;
+  logic [2:0] group_busy_after;
 
   always_comb begin
-    for (int g = 0; g < 2; g++) begin
-      group_busy_after[g] = (group_busy[g] & ~group_release[g]) | (take_partial & ~running.has_group & (free_group == 1'(g)));
+    for (int g = 0; g < 3; g++) begin
+      group_busy_after[g] = (group_busy[g] & ~group_release[g]) | (take_partial & ~running.has_group & (free_group == 2'(g)));
     end
   end
 
@@ -177,6 +179,10 @@ module fill_lane
       group_busy <= group_busy_after;
     end
   end
+
+  // A burst takes a group only while one is free, and a best-effort burst never takes group 2.
+  assert property (@(posedge clk) disable iff (reset)
+                   take_partial & ~running.has_group |-> ~(&group_busy) & ~(running.best_effort & (free_group == 2'd2)));
 
   // CONTEXTS
   // A stopped burst keeps its holding register and group and resumes before any queued burst.
@@ -241,7 +247,10 @@ module fill_lane
       running_next.buffer = ~spare[0];
     end
 
-    group_ready = running_next.has_group | ~group_busy_after[0] | ~group_busy_after[1];
+    // A port that stops a best-effort burst therefore finds group 2 free unless a real-time burst
+    // holds it, and never waits for a best-effort burst to drain.
+    group_ready = running_next.has_group | ~group_busy_after[0] | ~group_busy_after[1]
+                | (~running_next.best_effort & ~group_busy_after[2]);
   end
 
   // A stop acts only at the registers: the running burst, as advanced by this cycle's beat,

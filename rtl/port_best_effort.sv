@@ -282,8 +282,10 @@ module port_best_effort import madeleine_pkg::*; #(
 
   assign read_first = {read_head_bits, 12'd0};
   assign write_first = {write_head_bits, 12'd0};
-  assign read_ready = read_head_valid & (read_first.window | (read_has_space & read_open_q[read_first.channel]));
-  assign write_ready = write_head_valid & (write_first.window | (write_has_space & write_open_q[write_first.channel]));
+  // A head in the configuration window pops only with room in its tracker, like any other, so it
+  // counts as ready only then and never holds the other kind while its tracker is full.
+  assign read_ready = read_head_valid & read_has_space & (read_first.window | read_open_q[read_first.channel]);
+  assign write_ready = write_head_valid & write_has_space & (write_first.window | write_open_q[write_first.channel]);
   assign head_ready = head_is_write ? write_ready : read_ready;
   assign other_ready = head_is_write ? read_ready : write_ready;
   assign turn_wanted = head_exists & ~port_close & ~head_ready & other_ready;

@@ -56,12 +56,12 @@ module write_buffer
   logic [SLOTS-1:0][4:0] slot_end;
   logic [SLOTS-1:0][31:0] slot_code;
   logic [SLOTS-1:0] slot_has_group;
-  logic [SLOTS-1:0][1:0] slot_group;
+  logic [SLOTS-1:0][2:0] slot_group;             // {lane, group of the lane}
 
   logic [1:0] lane_filled;
   logic [1:0][3:0] lane_filled_slot;
   logic [1:0] lane_filled_has_group;
-  logic [1:0] lane_filled_group;
+  logic [1:0][1:0] lane_filled_group;
   logic [1:0] lane_complete;
   logic [1:0][3:0] lane_complete_slot;
   logic [1:0] lane_code_write;
@@ -121,19 +121,19 @@ module write_buffer
   end
 
   // STROBE GROUPS
-  // Group 2*lane+g belongs to fill lane "lane"; entry k holds the strobes of half k.
-  logic [3:0][15:0][15:0] group_strobes;
+  // group_strobes[lane][g] is group g of fill lane "lane"; entry k holds the strobes of half k.
+  logic [1:0][2:0][15:0][15:0] group_strobes;
   logic [1:0] lane_group_write;
-  logic [1:0] lane_group_index;
+  logic [1:0][1:0] lane_group_index;
   logic [1:0][3:0] lane_group_entry;
   logic [1:0][15:0] lane_group_strobe;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      for (int g = 0; g < 2; g++) begin
+      for (int g = 0; g < 3; g++) begin
         for (int k = 0; k < 16; k++) begin
-          if (lane_group_write[l] & (lane_group_index[l] == 1'(g)) & (lane_group_entry[l] == 4'(k))) begin
-            group_strobes[l*2+g][k] <= lane_group_strobe[l];
+          if (lane_group_write[l] & (lane_group_index[l] == 2'(g)) & (lane_group_entry[l] == 4'(k))) begin
+            group_strobes[l][g][k] <= lane_group_strobe[l];
           end
         end
       end
@@ -497,7 +497,7 @@ module write_buffer
   logic [1:0][1:0][511:0] buffer_data;
   logic [1:0] buffer_first;
   logic [1:0][1:0] buffer_written;
-  logic [1:0][1:0] group_release;
+  logic [1:0][2:0] group_release;
   w_beat_t [1:0] bus;
   logic [WRITE_PORTS-1:0] beat_valid;
   logic [WRITE_PORTS-1:0] beat_all;
@@ -760,7 +760,7 @@ module write_buffer
   logic [1:0] row_left;
   logic [31:0] source_strobe;
   logic [3:0] source_code;
-  logic [1:0] source_group;
+  logic [2:0] source_group;
 
   // The W slice takes a beat whenever its skid register is empty, so wready reaches no
   // further than the slice's own load enables.
@@ -805,7 +805,7 @@ module write_buffer
     for (int h = 0; h < 2; h++) begin
       case (source_code[h*2 +: 2])
         STROBE_ALL: source_strobe[h*16 +: 16] = 16'hFFFF;
-        STROBE_PARTIAL: source_strobe[h*16 +: 16] = group_strobes[source_group][{source_beat, 1'(h)}];
+        STROBE_PARTIAL: source_strobe[h*16 +: 16] = group_strobes[source_group[2]][source_group[1:0]][{source_beat, 1'(h)}];
         default: source_strobe[h*16 +: 16] = 16'h0000;
       endcase
     end
@@ -887,7 +887,7 @@ module write_buffer
 
   always_comb begin
     group_release = '0;
-    group_release[slot_group[drained_slot][1]][slot_group[drained_slot][0]] = drained & slot_has_group[drained_slot];
+    group_release[slot_group[drained_slot][2]][slot_group[drained_slot][1:0]] = drained & slot_has_group[drained_slot];
   end
 
   // RAM

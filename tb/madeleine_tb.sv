@@ -1692,6 +1692,87 @@ module madeleine_tb;
     wait_all(held, 3000, "camera write held beside an urgent camera");
   endtask
 
+  // URGENT CAMERA BESIDE A LANE WHOSE TWO STROBE GROUPS ARE HELD
+  // be1 writes 32 beats with partial strobes, two memory bursts, and stops after
+  // ten beats; be2 fills the other lane with partial strobes at about one beat in
+  // 30 cycles. cam0's granted write, also with partial strobes, waits behind both
+  // lanes. be1 then sends beats 11 to 17 and stops: its first memory burst is
+  // filled and keeps its group until it has drained, and its second has taken the
+  // lane's other group. `delay` cycles later one edge moves cam0 from line 1 to
+  // line 3 (slack 1,000 against 2,000). Whichever lane it takes, wready must rise
+  // within the preemption limit; with `stall` the channel's fabric holds awready
+  // and wready low until 40 cycles after that edge, so no burst drains.
+  task automatic group_held_preemption(input int channel, input int page, input int delay, input bit stall);
+    transfer held[$];
+    transfer waiting;
+    longint sampled;
+    longint ready_cycle = -1;
+    set_position(4, 0, 0);
+    rearm(4);
+    set_position(4, 1, 0);
+    if (idle_slack(4) != 3000)
+      fail($sformatf("cam0 slack %0d, not 3000", idle_slack(4)));
+
+    agents[10].wvalid_percent = 3;
+    held.push_back(write_at(9, place(9, page, 0, channel), 31, 4'd4, 2));
+    held.push_back(write_at(10, place(10, page, 0, channel), 200, 4'd4, 2));
+    while (held[0].w_beats_sent < 10)
+      @(posedge clk);
+    agents[9].wvalid_percent = 0;
+    waiting = write_at(4, place(4, page, 0, channel), 15, 4'd4, 2);
+    wait_cycles(40);
+    if (waiting.accept_cycle < 0)
+      fail($sformatf("cam0 write not accepted beside the best-effort writes on channel %0d", channel));
+    if (waiting.w_beats_sent > 2)
+      fail($sformatf("cam0 moved %0d W beats on channel %0d before it was urgent, so the case is not exercised",
+                     waiting.w_beats_sent, channel));
+
+    if (stall) begin
+      if (channel == 0) begin
+        u_fabric0.awready_percent = 0;
+        u_fabric0.wready_percent = 0;
+      end else begin
+        u_fabric1.awready_percent = 0;
+        u_fabric1.wready_percent = 0;
+      end
+    end
+    agents[9].wvalid_percent = 100;
+    while (held[0].w_beats_sent < 17)
+      @(posedge clk);
+    agents[9].wvalid_percent = 0;
+    wait_cycles(delay);
+    if (media_wready[4])
+      fail($sformatf("cam0 wready high on channel %0d before it was urgent, so the case is not exercised", channel));
+
+    position_line[4] <= 12'd3;
+    @(posedge clk);
+    sampled = cycle;
+    for (int edge_count = 0; edge_count < 60; edge_count++) begin
+      if (ready_cycle < 0 && media_wready[4])
+        ready_cycle = cycle;
+      if (edge_count == 40) begin
+        u_fabric0.awready_percent = 100;
+        u_fabric0.wready_percent = 100;
+        u_fabric1.awready_percent = 100;
+        u_fabric1.wready_percent = 100;
+      end
+      @(posedge clk);
+    end
+    if (idle_slack(4) != 1000)
+      fail($sformatf("cam0 slack %0d, not 1000", idle_slack(4)));
+    if (ready_cycle < 0 || ready_cycle > sampled + PREEMPT_LIMIT)
+      fail($sformatf("urgent cam0 saw no wready on channel %0d within %0d cycles of the position sampled at %0d, be1 at beat %0d, first at %0d%s",
+                     channel, PREEMPT_LIMIT, sampled, held[0].w_beats_sent, ready_cycle, stall ? ", fabric stalled" : ""));
+    else
+      note($sformatf("urgent cam0 wready %0d cycles after the position was sampled, channel %0d%s", ready_cycle - sampled,
+                     channel, stall ? ", fabric stalled" : ""));
+
+    wait_done(waiting, 1000, "urgent camera write beside held strobe groups");
+    agents[9].wvalid_percent = 100;
+    agents[10].wvalid_percent = 100;
+    wait_all(held, 3000, "best-effort write beside an urgent camera");
+  endtask
+
   task automatic test_preempt_cameras();
     fabric_settings(1, 1, 16, 24);
     for (int camera = 4; camera < 6; camera++)
@@ -1700,6 +1781,10 @@ module madeleine_tb;
     urgent_cameras('hC60, 1);
     camera_lanes_kept(0, 'hCC0);
     camera_lanes_kept(1, 'hCE0);
+    group_held_preemption(0, 'hD80, 0, 0);
+    group_held_preemption(1, 'hD90, 1, 0);
+    group_held_preemption(0, 'hDA0, 3, 1);
+    group_held_preemption(1, 'hDB0, 2, 1);
     finish_run(3000);
   endtask
 
@@ -3185,8 +3270,8 @@ module madeleine_tb;
   endtask
 
   // BEST-EFFORT STREAMS
-  // A be port's reads and writes are independent streams, so reads must reach
-  // their channel while the port's head write cannot compete.
+  // A be port's reads and writes are independent streams, so either kind must
+  // reach its channel while the port's head of the other kind cannot compete.
   localparam int STREAM_LIMIT = 3000;
 
   task automatic stream_reads_served(ref transfer reads[$], input string what);
@@ -3200,10 +3285,10 @@ module madeleine_tb;
         left += int'(!reads[index].done);
     end
     if (left > 0) begin
-      fail($sformatf("%s: %0d of %0d reads not served within %0d cycles", what, left, reads.size(), STREAM_LIMIT));
+      fail($sformatf("%s: %0d of %0d accesses not served within %0d cycles", what, left, reads.size(), STREAM_LIMIT));
       show_pins();
     end else
-      note($sformatf("%s: %0d reads served in %0d cycles", what, reads.size(), waited));
+      note($sformatf("%s: %0d accesses served in %0d cycles", what, reads.size(), waited));
   endtask
 
   task automatic test_be_streams();
@@ -3251,6 +3336,49 @@ module madeleine_tb;
     agents[9].wvalid_percent = 100;
     wait_all(reads, 2000, "be1 read");
     wait_all(writes, 2000, "write of case B");
+
+    // Case C: the copy engine on be0, with a configuration write queued behind its
+    // eight writes. The configuration write waits for room in the full write
+    // tracker, and be0's reads must still be presented; then every write ends.
+    writes.delete();
+    reads.delete();
+    agents[8].wvalid_percent = 0;
+    for (int burst = 0; burst < 8; burst++)
+      writes.push_back(write_at(8, place(8, 'hE60, 256 * burst, 1), 15, 4'(burst % 4), 1));
+    wait_cycles(100);
+    held = new(8, 1, CONFIG_BASE + 40'(2 * 'h100 + REG_THRESHOLD), 0, 4'd5);
+    held.data.push_back({96'd0, 16'd0, threshold[2]});
+    held.strobe.push_back(16'hFFFF);
+    agents[8].write_queue.push_back(held);
+    writes.push_back(held);
+    wait_cycles(50);
+    for (int burst = 0; burst < 4; burst++)
+      reads.push_back(read_at(8, place(8, 'hE70, 256 * burst, 0), 15, 4'(burst % 4)));
+    stream_reads_served(reads, "be0 read behind a configuration write waiting for its write tracker");
+    agents[8].wvalid_percent = 100;
+    wait_all(reads, 2000, "be0 read");
+    wait_all(writes, 2000, "write of case C");
+
+    // Case D, the reverse: be0 holds rready low with eight reads, which fill its
+    // read tracker, and a configuration read waits behind them. be0's writes must
+    // still be presented and end.
+    writes.delete();
+    reads.delete();
+    agents[8].hold_rready_low = 1;
+    for (int burst = 0; burst < 8; burst++)
+      reads.push_back(read_at(8, place(8, 'hE80, 256 * burst, 0), 15, 4'(burst % 4)));
+    wait_cycles(100);
+    held = new(8, 0, CONFIG_BASE + 40'(REG_ID), 0, 4'd5);
+    held.data.push_back({96'd0, 32'h4D41_5242});
+    agents[8].read_queue.push_back(held);
+    reads.push_back(held);
+    wait_cycles(50);
+    for (int burst = 0; burst < 4; burst++)
+      writes.push_back(write_at(8, place(8, 'hE90, 256 * burst, 1), 15, 4'(burst % 4), 1));
+    stream_reads_served(writes, "be0 write behind a configuration read waiting for its read tracker");
+    agents[8].hold_rready_low = 0;
+    wait_all(reads, 2000, "be0 read of case D");
+    wait_all(writes, 2000, "write of case D");
     finish_run(5000);
   endtask
 
