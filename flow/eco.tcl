@@ -336,9 +336,12 @@ balance_clock_trees $eco_extract_args
 
 # ECO ROUNDS
 # Setup and hold misses left on the extracted route are repaired in place;
-# each round routes only the nets it touched and extracts again.
+# each round routes only the nets it touched and extracts again. Every gain
+# is taken: on the layout of the repaired strobe groups the priced repair was
+# taken back at -6.1 ps on two endpoints, a camera tracker's clock gate
+# enable and a memory port's awready, with 26,945 um2 of the rows free.
 set eco_hold_margin 5
-repair_routed_timing -rounds 3 -hold_margin $eco_hold_margin \
+repair_routed_timing -rounds 3 -all_gains -hold_margin $eco_hold_margin \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
   -route_args [list -output_drc $build_dir/reports/eco.drc.rpt]
 puts "ROUTE markers left: [finish_route]"
