@@ -805,7 +805,9 @@ module write_buffer
     for (int h = 0; h < 2; h++) begin
       case (source_code[h*2 +: 2])
         STROBE_ALL: source_strobe[h*16 +: 16] = 16'hFFFF;
-        STROBE_PARTIAL: source_strobe[h*16 +: 16] = group_strobes[source_group[2]][source_group[1:0]][{source_beat, 1'(h)}];
+        // A lane has no group 3: that code reads group 2, so every index names a group.
+        STROBE_PARTIAL: source_strobe[h*16 +: 16] =
+          group_strobes[source_group[2]][source_group[1] ? 2'd2 : 2'(source_group[0])][{source_beat, 1'(h)}];
         default: source_strobe[h*16 +: 16] = 16'h0000;
       endcase
     end
@@ -886,8 +888,11 @@ module write_buffer
   assign slot_release.index = drained_slot;
 
   always_comb begin
-    group_release = '0;
-    group_release[slot_group[drained_slot][2]][slot_group[drained_slot][1:0]] = drained & slot_has_group[drained_slot];
+    for (int l = 0; l < 2; l++) begin
+      for (int g = 0; g < 3; g++) begin
+        group_release[l][g] = drained & slot_has_group[drained_slot] & (slot_group[drained_slot] == {1'(l), 2'(g)});
+      end
+    end
   end
 
   // RAM

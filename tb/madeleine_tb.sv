@@ -1327,9 +1327,9 @@ module madeleine_tb;
   // A write with full strobes on every beat needs no strobe group. The fabric
   // takes no W beat on the channel, so no burst leaves the write buffer and no
   // group is freed; a best-effort write stopped after five beats holds one fill
-  // lane, and three full bursts of the camera fill through the other. Once urgent,
-  // the camera must still move a W beat of any burst left within the preemption
-  // limit.
+  // lane, and four full bursts of the camera, one more than a lane has groups,
+  // fill through the other. Once urgent, the camera must still move a W beat of
+  // any burst left within the preemption limit.
   task automatic full_strobe_preemption(input int camera, input int channel, input int best_effort, input int page);
     transfer items[$];
     transfer held;
@@ -1344,10 +1344,10 @@ module madeleine_tb;
     while (held.w_beats_sent < 5)
       @(posedge clk);
     agents[best_effort].wvalid_percent = 0;
-    for (int burst = 0; burst < 3; burst++)
+    for (int burst = 0; burst < 4; burst++)
       items.push_back(write_at(camera, place(camera, page + 2 * burst, 0, channel), 15, 4'(burst), 0));
     wait_cycles(150);
-    last = items[2];
+    last = items[3];
     taken = last.w_beats_sent;
     place_position(camera, 0, 65535);
     sampled = cycle;
@@ -1356,7 +1356,7 @@ module madeleine_tb;
                      $signed(threshold[camera])));
     wait_cycles(PREEMPT_LIMIT + 1);
     if (last.w_beats_sent == taken && taken <= last.len)
-      fail($sformatf("urgent %s moved no W beat of its third full-strobe write on channel %0d within %0d cycles of %0d",
+      fail($sformatf("urgent %s moved no W beat of its fourth full-strobe write on channel %0d within %0d cycles of %0d",
                      port_name(camera), channel, PREEMPT_LIMIT, sampled));
     u_fabric0.wready_percent = 100;
     u_fabric1.wready_percent = 100;
@@ -2590,7 +2590,103 @@ module madeleine_tb;
     // The fabric and the media masters reset too: the drain ends by its time-out
     core_reset(0.55, 100, 1);
     wait_cycles(600);
+    reset_with_queued_reads();
+    wait_cycles(200);
     finish_run(10000);
+  endtask
+
+  // A display with two memory bursts waiting for a tag when rst_n falls. disp0
+  // and disp1 hold all 16 tags of mem0 while mem0 returns no data, and disp2's
+  // ARLEN 31 read waits with both of its memory bursts queued. Once the port is
+  // closed neither may be shown to the channel, so when mem0 returns the data
+  // in the drain and tags come free, no memory AR may leave. The drain outlasts
+  // rst_n, so the bounds are those of reset_with_writes.
+  task automatic reset_with_queued_reads();
+    transfer held[$];
+    transfer waiting;
+    transfer probe;
+    int waited = 0;
+    longint sampled;
+    longint released;
+    longint drained = -1;
+    longint hold_seen = -1;
+    longint reopened = -1;
+    drain(5000);
+    u_fabric0.arready_percent = 100;
+    u_fabric0.rvalid_percent = 0;
+    for (int port = 0; port < 2; port++)
+      for (int burst = 0; burst < 8; burst++)
+        held.push_back(read_at(port, place(port, 'hF50 + 2 * burst, 0, 0), 15, 4'(burst)));
+    while (u_fabric0.reads.size() < 16 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_fabric0.reads.size() != 16)
+      fail($sformatf("disp0 and disp1 hold %0d reads at mem0, not 16", u_fabric0.reads.size()));
+    waiting = read_at(2, place(2, 'hF60, 0, 0), 31, 4'd1);
+    wait_cycles(30);
+    if (waiting.accept_cycle < 0)
+      fail("disp2 read not accepted while the tags of mem0 are taken");
+    if (u_fabric0.reads.size() != 16)
+      fail($sformatf("mem0 holds %0d reads, so disp2 found a tag and the case is not exercised",
+                     u_fabric0.reads.size()));
+
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    reset_window = 1;
+    for (int port = 0; port < PORTS; port++)
+      agents[port].allow_slverr();
+    @(posedge clk);
+    sampled = cycle;
+    wait_cycles(3);
+    #(period_ns / 2.0);
+    expect_closed = 1'b1;
+    wait_cycles(4);
+    #(period_ns / 2.0);
+    memory_closed = 1'b1;
+    probe = new(8, 0, CONFIG_BASE + 40'(6 * 'h100 + REG_LINE_TIME), 0, 4'd14);
+    probe.data.push_back({96'd0, 32'd12593});
+    agents[8].read_queue.push_front(probe);
+    wait_cycles(30);
+    u_fabric0.rvalid_percent = 100;
+    while (cycle < sampled + 60)
+      @(posedge clk);
+    #(period_ns * 0.7);
+    rst_n = 1'b1;
+    @(posedge clk);
+    released = cycle;
+    expect_closed = 1'b0;
+
+    while (reopened < 0 && cycle < sampled + 4096 + 400) begin
+      if (drained < 0 && !old_transfers_open() && u_fabric0.reads.size() + u_fabric0.writes.size() +
+          u_fabric1.reads.size() + u_fabric1.writes.size() == 0)
+        drained = cycle;
+      if (drained >= 0 && hold_seen < 0 && !mem0_bready && !mem0_rready)
+        hold_seen = cycle;
+      if (any_port_open()) begin
+        reopened = cycle;
+        if (old_transfers_open() || drained < 0)
+          fail("queued reads: a media port opened before the drain ended");
+      end else
+        @(posedge clk);
+    end
+    memory_closed = 1'b0;
+    reset_window = 0;
+    if (reopened < 0)
+      fail($sformatf("queued reads: ports still closed %0d cycles after rst_n", cycle - sampled));
+    else if (drained >= 0 && hold_seen > drained + 16)
+      fail($sformatf("queued reads: core reset at %0d, nothing outstanding from %0d", hold_seen, drained));
+    else if (hold_seen >= 0 && reopened > hold_seen + 8)
+      fail($sformatf("queued reads: ports reopened at %0d, the core reset at %0d", reopened, hold_seen));
+    if (reopened >= 0 && hold_seen < 0)
+      fail("queued reads: no core reset seen at the memory ports between the drain and the reopening");
+    note($sformatf("queued reads: rst_n low at %0d, high from %0d, drain over by %0d, core reset at %0d, ports open at %0d",
+                   sampled, released, drained, hold_seen, reopened));
+    configuration_reset();
+    wait_done(probe, 2000, "first access after reset");
+    wait_all(held, 2000, "read holding a tag over the reset");
+    wait_done(waiting, 2000, "read queued for a tag over the reset");
   endtask
 
   // DRAIN WITH WRITES WAITING FOR B
