@@ -351,6 +351,33 @@ the clock tree.
      - 236 gcell edges over adjusted capacity by 244 tracks in the straps stage's incremental route
      - 0 router markers
      - die 519.9 x 133.1 um, 57.34% utilization, 189,526 instances; clock report 31.0 ps
+   * - fix-b
+     - working tree of 2026-12-24 02:40 UTC: the two RTL repairs of freeze-10, with two strobe groups a lane and a best-effort burst taking one only while both are free; flow of commit 878dd63 (``runs/freeze-10.rst``)
+     - detailed route; stopped in the ECO stage
+     - -164.9
+     - -1.42
+     - n/r
+     - n/r
+     - 0 router markers
+     - n/r
+   * - fix-c
+     - RTL of commit 84ca6ca (three strobe groups a lane), flow of commit 878dd63, then the ECO stage again with every gain (commit bd6f49b) (``runs/freeze-10.rst``)
+     - ECO on the routed design, GDS
+     - -6.1, then +12.9
+     - -0.01, then 0.00
+     - +6.9, then +6.8 (FF)
+     - 6,524 gcell edges over adjusted capacity, all with free tracks
+     - 0 router markers
+     - 58.27% utilization, 194,106 instances
+   * - freeze-10
+     - RTL of commit b689233, flow of commit bd6f49b (``runs/freeze-10.rst``)
+     - ECO on the routed design, GDS
+     - +20.9
+     - 0.00
+     - +11.8 (FF)
+     - 8,319 gcell edges over adjusted capacity, all with free tracks
+     - 0 router markers
+     - die 519.9 x 133.1 um, 58.25% utilization, 192,446 instances; clock report 33.4 ps
 
 Up to freeze-4, the route stage's own timing line was read without the
 routed wires (``runs/freeze-4.rst``); no route-stage figure in this table
