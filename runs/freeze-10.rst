@@ -236,17 +236,21 @@ structure, placement, grid, equiv, rtl, crossings 10 of 10, macros 11 of 11,
 DRC 3 of 3 in 146 of the die's 728 windows, LVS 7 of 7, power, parasitics,
 electrical 25 of 25, corners 17 of 17 and routing 6 of 6.
 
-The gatesim miss is a fault of the RTL that the new netlist's start states
-uncovered; the RTL and the final netlist pass the same case from every
-start state that was run. A monitor of the synthesized netlist's lane
+The RTL and the final netlist pass the same case from every start state
+that was run, so the miss comes from the synthesized netlist's start states
+of seed2 and seed3. A monitor of the synthesized netlist's lane
 registers (seed2) shows it: in ``read_preemption`` with disp0 holding
 ``rready`` low on lane 1 of mem0 and be2 streaming on lane 0, disp2's data
 became waiting at cycle 4516, one cycle before its urgent compare, and the
 ordinary claim queued it on lane 1 behind disp0 (context 1, port 2). From
 then on it counts as served, so it is no candidate for the best-effort lane,
 and only a preemptable lane requeues its queued urgent port. Its beats came
-once the bench let disp0 go. The mend is an RTL change to the claim rules
-and needs a new layout; it was not made in this run.
+once the bench let disp0 go. The same case on the RTL, with disp2's data
+left waiting 40 cycles before the position change (a copy of the bench with
+a settle time in ``read_preemption``), passes, so the order of waiting and
+urgency alone does not reproduce it. Why lane 1 had room for the ordinary
+claim from those start states, possibly a register that the reset does not
+clear, was not traced, and no mend was made.
 
 .. code-block:: text
 
