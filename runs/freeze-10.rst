@@ -236,21 +236,23 @@ structure, placement, grid, equiv, rtl, crossings 10 of 10, macros 11 of 11,
 DRC 3 of 3 in 146 of the die's 728 windows, LVS 7 of 7, power, parasitics,
 electrical 25 of 25, corners 17 of 17 and routing 6 of 6.
 
-The RTL and the final netlist pass the same case from every start state
-that was run, so the miss comes from the synthesized netlist's start states
-of seed2 and seed3. A monitor of the synthesized netlist's lane
-registers (seed2) shows it: in ``read_preemption`` with disp0 holding
-``rready`` low on lane 1 of mem0 and be2 streaming on lane 0, disp2's data
-became waiting at cycle 4516, one cycle before its urgent compare, and the
-ordinary claim queued it on lane 1 behind disp0 (context 1, port 2). From
-then on it counts as served, so it is no candidate for the best-effort lane,
-and only a preemptable lane requeues its queued urgent port. Its beats came
-once the bench let disp0 go. The same case on the RTL, with disp2's data
-left waiting 40 cycles before the position change (a copy of the bench with
-a settle time in ``read_preemption``), passes, so the order of waiting and
-urgency alone does not reproduce it. Why lane 1 had room for the ordinary
-claim from those start states, possibly a register that the reset does not
-clear, was not traced, and no mend was made.
+The miss is a fault of the RTL's claim rules, which the netlist's start
+states uncovered. A monitor of the synthesized netlist's lane registers
+(seed2) shows it: in ``read_preemption`` with disp0 holding ``rready`` low
+on lane 1 of mem0 and be2 streaming on lane 0, disp2's data became waiting
+at cycle 4516, one cycle before its urgent compare, and the ordinary claim
+queued it on lane 1 behind disp0 (context 1, port 2), since both best-effort
+reads sat on lane 0 and lane 1 had room. From then on it counts as served,
+so it is no candidate for the best-effort lane, and only a preemptable lane
+requeues its queued urgent port. Its beats came once the bench let disp0
+go. On the RTL with Verilator's own start states (``+verilator+rand+reset+2
++verilator+seed+N``), seeds 4 and 5 fail the same way (disp0 on mem1 behind
+disp3, and disp2 on mem0), and seeds 6 to 11 pass; from zeros the second
+best-effort read is queued on disp0's lane, which leaves no room, and disp2
+takes lane 0 once urgent. A bench part run only with ``+known_misses`` (one
+best-effort read, disp2's data waiting 40 cycles before it turns urgent)
+fails from each start state tried (zeros, ones and seed 6). The mend changes the claim rules and needs a
+new layout; it was not made in this run.
 
 .. code-block:: text
 
@@ -263,3 +265,17 @@ The command's early run on freeze-10's final DEF (``--early
 build/pnr/final.def``, folder ``early13``, ideal clocks and no parasitics)
 passes ``sdc`` 39 of 39, ``constrained`` 33 of 33 and ``exceptions`` 3 of 3.
 CI passed on a clean clone of commit b689233 in 1,973 s, beside this run.
+
+Constraint audit
+----------------
+
+The four checks that read the constraint audit were tried again on
+freeze-10 (``signoff run signoff/madeleine_arb.toml -j 4 --only
+clocks,sdc,constrained,exceptions``, folder ``audit13``, from 05:19 UTC,
+beside CI, the early run and simulator builds). The census of ``func`` and
+``bist``, counted as ``before-port`` lines of each mode's ``audit.tsv``, had
+reached 234 ports at 06:23:01, 404 at 06:29:46 and 657 at 06:33:59: 2.4 s a
+port while two simulator builds ran, then 1.6 s, as in signoff-9. Each
+census passes the 5,168 pins twice, so a whole run still needs far longer
+than a working session; the run was stopped at 06:34 and the four checks
+stay listed with ``tool:`` reasons.

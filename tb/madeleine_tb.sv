@@ -1226,11 +1226,12 @@ module madeleine_tb;
   endtask
 
   // Two best-effort ports stream 256-beat reads on one channel while taking a
-  // quarter of their beats; a display read behind them turns urgent once the
-  // fabric has returned all its data, and its first beat must move within the
-  // preemption limit. The stopped bursts complete afterwards.
+  // quarter of their beats (one port with second_be negative); a display read
+  // behind them turns urgent once the fabric has returned all its data, or
+  // `settle` cycles later, and its first beat must move within the preemption
+  // limit. The stopped bursts complete afterwards.
   task automatic read_preemption(input int display, input int channel, input int first_be, input int second_be,
-                                 input int page, input int blocker);
+                                 input int page, input int blocker, input int settle = 0);
     transfer items[$];
     transfer urgent;
     transfer held;
@@ -1242,10 +1243,12 @@ module madeleine_tb;
       wait_cycles(60);
     end
     agents[first_be].rready_percent = 25;
-    agents[second_be].rready_percent = 25;
+    if (second_be >= 0)
+      agents[second_be].rready_percent = 25;
     items.push_back(read_at(first_be, place(first_be, page, 0, channel), 255, 4'd2));
     wait_cycles(3);
-    items.push_back(read_at(second_be, place(second_be, page, 0, channel), 255, 4'd2));
+    if (second_be >= 0)
+      items.push_back(read_at(second_be, place(second_be, page, 0, channel), 255, 4'd2));
     wait_cycles(60);
     urgent = read_at(display, place(display, page, 0, channel), 15, 4'd0);
     while (urgent.accept_cycle < 0)
@@ -1259,6 +1262,8 @@ module madeleine_tb;
         if (entry.last_data_cycle >= 0)
           break;
     end
+    if (settle > 0)
+      wait_cycles(settle);
     if (urgent.first_data_cycle < 0) begin
       place_position(display, 0, 65535);
       sampled = cycle;
@@ -1271,7 +1276,8 @@ module madeleine_tb;
       note($sformatf("%s found a free lane on channel %0d before it turned urgent", port_name(display), channel));
     wait_done(urgent, 500, "urgent display read");
     agents[first_be].rready_percent = 100;
-    agents[second_be].rready_percent = 100;
+    if (second_be >= 0)
+      agents[second_be].rready_percent = 100;
     if (blocker >= 0) begin
       agents[blocker].hold_rready_low = 0;
       wait_done(held, 500, "display read that held rready low");
@@ -1428,6 +1434,13 @@ module madeleine_tb;
     read_preemption(3, 0, 9, 10, 'h860, -1);
     read_preemption(2, 0, 10, 9, 'h870, 0);
     read_preemption(0, 1, 10, 9, 'h880, 3);
+
+    // Known miss, run only with +known_misses: with one best-effort read on
+    // mem0, disp0's lane keeps room, so disp2's data, which waits 40 cycles
+    // before it turns urgent, is queued behind disp0 by the ordinary claim
+    // and never takes the best-effort lane
+    if ($test$plusargs("known_misses"))
+      read_preemption(2, 0, 10, -1, 'h890, 0, 40);
 
     // R14: write preemption with partial strobes. Two best-effort ports stop
     // their W in the middle of a memory burst, so both fill lanes wait, each with
