@@ -340,21 +340,29 @@ beats first, as AXI4 allows.
 
 Strobes are kept as codes. Each 128-bit half of a slot has a two-bit code
 (all bytes, no bytes, partial), 32 bits per slot. A half with partial strobes
-keeps its 16 strobe bits in a strobe group. Each lane has three groups of 16
-entries of 16 bits, which makes 96 entries per channel. Half k of a burst uses
-entry k of its group. A group is claimed at the burst's first partial half
-and freed when the burst has drained, so a burst that is filled but still
-waits to drain keeps its group. A best-effort burst may take groups 0 and 1
-only; a real-time burst takes group 0 or 1 if one is free, and group 2
-otherwise. A lane lets its running burst fill only while the burst holds a
-group or one that it may take is free, and because a drain never waits for a
-fill this wait always ends. Best-effort bursts therefore never hold group 2,
-so a port that stops a best-effort burst finds it free unless a real-time
-burst holds it, and never waits for a best-effort burst to drain, whatever
-the fabric does. Groups are tied to lanes, and sized for a whole burst, because a burst's
-strobes are unknown until its W arrives, and a shared table sized by slots can
-leave a stopped burst and the burst that stopped it each waiting for the
-other.
+keeps its 16 strobe bits in a strobe group of 16 entries of 16 bits, and half
+k of a burst uses entry k of its group. Each channel has six groups: two in
+each lane for best-effort bursts, and two shared groups for camera writes.
+
+- A best-effort burst takes a group of its lane at its first partial half. A
+  lane lets a best-effort burst fill only while the burst holds a group or one
+  of the lane's two is free, and because a drain never waits for a fill this
+  wait always ends.
+- A camera write takes a shared group when it is granted. The arbiter counts
+  the free shared groups and lets a camera write compete only while one is
+  free, in the same way as it counts slots. The group is given back when the
+  burst has filled without a partial half, or else when its last W beat has
+  left.
+
+A group with partial strobes is freed only when its burst has drained, so a
+burst that is filled but still waits to drain keeps its group. A granted
+camera write brings its group, so a camera that stops a best-effort burst
+never waits for any burst to drain, whatever the fabric does and however many
+real-time bursts filled before it. A third camera write on a channel whose
+two shared groups wait to drain is not granted until one drains. Lane groups
+are sized for a whole burst, because a burst's strobes are unknown until its W
+arrives, and a table sized by beats could leave a stopped burst and the burst
+that stopped it each waiting for the other.
 
 B from the fabric (``bid = {port, awid}``) goes to the port named by
 ``bid[7:4]``. The port's write FIFO (8 entries, in grant order) marks its
@@ -383,7 +391,9 @@ stop together.
 The stopped read keeps its count of beats sent and resumes later. The stopped
 write keeps its holding register, position and strobe group, and resumes after
 the urgent burst. An urgent port never takes a lane from another real-time
-port. The port side sees only ``rvalid`` or ``wready`` low between beats,
+port. A real-time port that was queued behind another real-time port's burst
+before it turned urgent moves to the channel's other lane once urgent, and
+stops that lane if it serves a best-effort port. The port side sees only ``rvalid`` or ``wready`` low between beats,
 which AXI allows.
 
 Each channel registers its own copy of the real-time ports' slack, threshold

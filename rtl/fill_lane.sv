@@ -10,6 +10,7 @@ module fill_lane
   input  logic [4:0]              claim_start,        // start_half
   input  logic [4:0]              claim_end,          // start_half + halves
   input  logic                    claim_best_effort,
+  input  logic                    claim_shared,       // shared group of a real-time burst, taken at its grant
   input  logic                    stop,               // preempted: save the running burst
   input  logic                    drop_next,          // the queued burst moves to the other lane
   input  w_beat_t                 bus,                // W beat of the port that fill_sel selects
@@ -27,14 +28,16 @@ module fill_lane
   output logic [3:0]              code_half,
   output logic [1:0]              code,
   output logic                    group_write,
-  output logic [1:0]              group_index,
+  output logic [1:0]              group_index,        // 0, 1: the lane's own groups; 2, 3: shared groups 0, 1
   output logic [3:0]              group_entry,
   output logic [15:0]             group_strobe,
-  input  logic [2:0]              group_release,
+  input  logic [1:0]              group_release,
   output logic                    filled,             // last beat of the running burst taken
   output logic [3:0]              filled_slot,
   output logic                    filled_has_group,
   output logic [1:0]              filled_group,
+  output logic                    shared_release,     // a real-time burst filled without a partial half
+  output logic                    shared_index,
   output logic                    complete,           // last row of a burst written to the RAM
   output logic [3:0]              complete_slot,
   output logic                    running_valid,
@@ -63,12 +66,13 @@ module fill_lane
     logic       buffer;
     logic       has_group;
     logic [1:0] group;
+    logic       partial;                            // a partial half was taken
   } fill_context_t;
 
   fill_context_t running;
   fill_context_t next;
   fill_context_t stopped;
-  logic [2:0] group_busy;
+  logic [1:0] group_busy;
 
   assign running_valid = running.valid;
   assign running_best_effort = running.best_effort;
@@ -88,7 +92,7 @@ module fill_lane
   logic strobe_all;
   logic strobe_none;
   logic take_partial;
-  logic [1:0] free_group;
+  logic free_group;
   logic [4:0] position_next;
   logic row_done;
   logic burst_done;
@@ -101,9 +105,9 @@ module fill_lane
   assign strobe_all = |(take_sel & beat_all);
   assign strobe_none = |(take_sel & beat_none);
   assign take_partial = take & ~strobe_all & ~strobe_none;
-  // Groups 0 and 1 serve any burst and group 2 a real-time burst only: a best-effort burst is never
-  // let into the fill with groups 0 and 1 busy (group_ready below), so it never takes group 2.
-  assign free_group = ~group_busy[0] ? 2'd0 : (~group_busy[1] ? 2'd1 : 2'd2);
+  // The lane's two groups serve best-effort bursts. A real-time burst brings the shared group
+  // that its channel set aside at the grant, so it never waits for a burst to drain.
+  assign free_group = group_busy[0];
   assign position_next = running.position + 5'd1;
   assign row_done = take & ((running.position[1:0] == 2'd3) | running.final_half);
   assign burst_done = take & running.final_half;
@@ -113,14 +117,16 @@ module fill_lane
   assign code_half = running.position[3:0];
   assign code = strobe_all ? STROBE_ALL : (strobe_none ? STROBE_NONE : STROBE_PARTIAL);
   assign group_write = take_partial;
-  assign group_index = running.has_group ? running.group : free_group;
+  assign group_index = running.has_group ? running.group : {1'b0, free_group};
   assign group_entry = running.position[3:0];
   assign group_strobe = bus.strb;
 
   assign filled = burst_done;
   assign filled_slot = running.slot;
-  assign filled_has_group = running.has_group | take_partial;
+  assign filled_has_group = running.partial | take_partial;
   assign filled_group = group_index;
+  assign shared_release = burst_done & ~running.best_effort & ~running.partial & ~take_partial;
+  assign shared_index = running.group[0];
 
   // HOLDING REGISTERS
   // A burst is complete only when its last row has reached the RAM, so the drain never
@@ -164,11 +170,11 @@ module fill_lane
   end
 
   // STROBE GROUPS
-  logic [2:0] group_busy_after;
+  logic [1:0] group_busy_after;
 
   always_comb begin
-    for (int g = 0; g < 3; g++) begin
-      group_busy_after[g] = (group_busy[g] & ~group_release[g]) | (take_partial & ~running.has_group & (free_group == 2'(g)));
+    for (int g = 0; g < 2; g++) begin
+      group_busy_after[g] = (group_busy[g] & ~group_release[g]) | (take_partial & ~running.has_group & (free_group == 1'(g)));
     end
   end
 
@@ -180,9 +186,9 @@ module fill_lane
     end
   end
 
-  // A burst takes a group only while one is free, and a best-effort burst never takes group 2.
+  // Only a best-effort burst takes a lane group, and only while one is free.
   assert property (@(posedge clk) disable iff (reset)
-                   take_partial & ~running.has_group |-> ~(&group_busy) & ~(running.best_effort & (free_group == 2'd2)));
+                   take_partial & ~running.has_group |-> ~(&group_busy) & running.best_effort);
 
   // CONTEXTS
   // A stopped burst keeps its holding register and group and resumes before any queued burst.
@@ -201,9 +207,12 @@ module fill_lane
       advanced.position = position_next;
       advanced.final_half = running.position + 5'd2 == running.end_half;
     end
+    if (take_partial) begin
+      advanced.partial = 1'b1;
+    end
     if (take_partial & ~running.has_group) begin
       advanced.has_group = 1'b1;
-      advanced.group = free_group;
+      advanced.group = {1'b0, free_group};
     end
     if (row_done) begin
       advanced.has_buffer = 1'b0;
@@ -217,6 +226,8 @@ module fill_lane
     claimed.end_half = claim_end;
     claimed.final_half = claim_start + 5'd1 == claim_end;
     claimed.best_effort = claim_best_effort;
+    claimed.has_group = ~claim_best_effort;
+    claimed.group = {1'b1, claim_shared};
 
     next_kept = drop_next ? '0 : next;
     running_next = advanced;
@@ -247,10 +258,7 @@ module fill_lane
       running_next.buffer = ~spare[0];
     end
 
-    // A port that stops a best-effort burst therefore finds group 2 free unless a real-time burst
-    // holds it, and never waits for a best-effort burst to drain.
-    group_ready = running_next.has_group | ~group_busy_after[0] | ~group_busy_after[1]
-                | (~running_next.best_effort & ~group_busy_after[2]);
+    group_ready = running_next.has_group | ~group_busy_after[0] | ~group_busy_after[1];
   end
 
   // A stop acts only at the registers: the running burst, as advanced by this cycle's beat,

@@ -416,7 +416,8 @@ module reorder_buffer
   // beat enable in the same cycle, and two urgent displays stop both such lanes at once.
   // Otherwise the tag queues behind a lane's head.
   // An urgent display already queued behind a best-effort head stops that head and is
-  // claimed again into the same lane in the same cycle.
+  // claimed again into the same lane in the same cycle. One queued behind another display
+  // moves to the other lane, which it stops when that lane serves a best-effort port.
   logic [READ_PORTS-1:0] rotate_after;
   logic [READ_PORTS-1:0] late_candidate;
   logic [READ_PORTS-1:0] pick;
@@ -432,9 +433,13 @@ module reorder_buffer
   logic [1:0] lane_open;                          // preemptable and not requeued this cycle
   logic [1:0] urgent_stop;
   logic [1:0] queued_urgent;
+  logic [1:0] queued_behind;                      // urgent behind another display, the other lane idle or best-effort
+  logic [1:0] queued_movable;
   logic [1:0][2:0] queued_port;
   logic requeue;
-  logic requeue_lane;
+  logic requeue_same;
+  logic requeue_lane;                             // lane that holds the urgent port
+  logic requeue_target;                           // lane that takes it
   logic [1:0] lane_fetching;
   logic [1:0] stealable;
   logic [1:0] drop_queued;
@@ -474,18 +479,23 @@ module reorder_buffer
       lane_room[l] = ~(&context_valid[l]) & ~lane_pending[l] & ~chain_want[l] & ~lane_blocked[l];
       queued_port[l] = context_port[l][1];
       queued_urgent[l] = lane_preemptable[l] & context_valid[l][1] & ~queued_port[l][2] & urgent[queued_port[l][1:0]];
+      queued_behind[l] = context_valid[l][0] & ~lane_best_effort[l] & context_valid[l][1] & ~lane_pending[l]
+                       & queued_movable[l] & ~queued_port[l][2] & urgent[queued_port[l][1:0]]
+                       & (queued_port[l] != context_port[l][0]) & (lane_preemptable[~l] | lane_idle[~l]);
       stealable[l] = context_valid[l][0] & context_valid[l][1] & lane_fetching[l] & (context_port[l][1] != context_port[l][0]) & ~lane_pending[l];
     end
   end
 
-  assign requeue = |queued_urgent;
-  assign requeue_lane = ~queued_urgent[0];
+  assign requeue_same = |queued_urgent;
+  assign requeue = requeue_same | (|queued_behind);
+  assign requeue_lane = requeue_same ? ~queued_urgent[0] : ~queued_behind[0];
+  assign requeue_target = requeue_same ? requeue_lane : ~requeue_lane;
 
   // Every preemptable lane that an urgent port needs stops in the same cycle. Lane 0 is
   // taken first, and lane 1 as well when two ports wait or lane 0 cannot serve. A lane
-  // that requeues its own urgent port serves no other.
-  assign lane_open[0] = lane_preemptable[0] & ~(requeue & ~requeue_lane);
-  assign lane_open[1] = lane_preemptable[1] & ~(requeue & requeue_lane);
+  // that takes a requeued urgent port serves no other.
+  assign lane_open[0] = lane_preemptable[0] & ~(requeue & ~requeue_target);
+  assign lane_open[1] = lane_preemptable[1] & ~(requeue & requeue_target);
   assign urgent_stop[0] = lane_open[0] & (two_wanted | (any_wanted & ~lane_idle[1]));
   assign urgent_stop[1] = lane_open[1] & (two_wanted | (any_wanted & ~lane_idle[0] & ~lane_open[0]));
 
@@ -493,7 +503,8 @@ module reorder_buffer
   // lane is idle and no other port waits.
   assign steal = ~requeue & ~any_pick & ((lane_idle[1] & stealable[0]) | (lane_idle[0] & stealable[1]));
   assign steal_from = ~(lane_idle[1] & stealable[0]);
-  assign drop_queued = {steal & steal_from, steal & ~steal_from};
+  assign drop_queued = {(steal & steal_from) | (requeue & ~requeue_same & requeue_lane),
+                        (steal & ~steal_from) | (requeue & ~requeue_same & ~requeue_lane)};
   assign claim_from_lane = requeue | steal;
 
   always_comb begin
@@ -567,9 +578,9 @@ module reorder_buffer
     claim = 1'b0;
     claim_lane_next = 1'b0;
     if (requeue) begin
-      lane_stop[requeue_lane] = 1'b1;
+      lane_stop[requeue_target] = lane_preemptable[requeue_target];
       claim = 1'b1;
-      claim_lane_next = requeue_lane;
+      claim_lane_next = requeue_target;
     end else if (steal) begin
       claim = 1'b1;
       claim_lane_next = ~steal_from;
@@ -675,6 +686,7 @@ module reorder_buffer
       .head_best_effort (lane_best_effort[l]),
       .head_next_half   (lane_next_half[l]),
       .head_fetching    (lane_fetching[l]),
+      .queued_movable   (queued_movable[l]),
       .finish           (lane_finish[l]),
       .beat             (lane[l])
     );

@@ -27,6 +27,7 @@ module response_lane
   output logic               head_best_effort,
   output logic [4:0]         head_next_half,     // saved into the tag table when stopped
   output logic               head_fetching,      // head has entries left to read, so the queued tag has none in the lane
+  output logic               queued_movable,     // no entry of the queued tag read and the head not finishing
   output logic               finish,             // last beat of the head tag leaves this cycle, not stopped
   output rsp_beat_t          beat
 );
@@ -128,6 +129,7 @@ module response_lane
   assign fetch_half = context_fetch_half[fetch_queued];
   assign fetch = read_slot & context_valid[fetch_queued] & context_fetch_more[fetch_queued] & ({1'b0, fetch_half[4:1]} < {1'b0, returned[fetch_queued]}) & (entry_left == 2'b00);
   assign fetch_address = {context_tag[fetch_queued], fetch_half[3:1]};
+  assign queued_movable = (context_fetch_half[1] == context_next_half[1]) & ~(fetch & fetch_queued) & ~head_done;
 
   always_ff @(posedge clk) begin
     if (reset | stop) begin

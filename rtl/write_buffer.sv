@@ -12,6 +12,7 @@ module write_buffer
   input  logic [3:0]                 other_write_port,
   input  logic                       memory_hold,
   output release_t                   slot_release,
+  output logic [2:0]                 shared_release, // shared strobe groups freed, one bit per source
   input  w_head_t [WRITE_PORTS-1:0]  w_head,         // write port order: cam0..3, be0..3
   input  w_beat_t [WRITE_PORTS-1:0]  w_beat,
   output logic [1:0][WRITE_PORTS-1:0] fill_sel,      // per fill lane, one-hot over the write ports
@@ -56,12 +57,15 @@ module write_buffer
   logic [SLOTS-1:0][4:0] slot_end;
   logic [SLOTS-1:0][31:0] slot_code;
   logic [SLOTS-1:0] slot_has_group;
-  logic [SLOTS-1:0][2:0] slot_group;             // {lane, group of the lane}
+  logic [SLOTS-1:0][2:0] slot_group;             // {lane, group index of the lane}
+  logic [SLOTS-1:0] slot_shared;                 // shared group of a real-time slot
 
   logic [1:0] lane_filled;
   logic [1:0][3:0] lane_filled_slot;
   logic [1:0] lane_filled_has_group;
   logic [1:0][1:0] lane_filled_group;
+  logic [1:0] lane_shared_release;
+  logic [1:0] lane_shared_index;
   logic [1:0] lane_complete;
   logic [1:0][3:0] lane_complete_slot;
   logic [1:0] lane_code_write;
@@ -121,8 +125,11 @@ module write_buffer
   end
 
   // STROBE GROUPS
-  // group_strobes[lane][g] is group g of fill lane "lane"; entry k holds the strobes of half k.
-  logic [1:0][2:0][15:0][15:0] group_strobes;
+  // group_strobes[lane][g] is group g of fill lane "lane" and shared_strobes[g] shared group g;
+  // entry k holds the strobes of half k. A shared group belongs to one real-time slot from its
+  // grant, so one lane at most writes it.
+  logic [1:0][1:0][15:0][15:0] group_strobes;
+  logic [1:0][15:0][15:0] shared_strobes;
   logic [1:0] lane_group_write;
   logic [1:0][1:0] lane_group_index;
   logic [1:0][3:0] lane_group_entry;
@@ -130,7 +137,7 @@ module write_buffer
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      for (int g = 0; g < 3; g++) begin
+      for (int g = 0; g < 2; g++) begin
         for (int k = 0; k < 16; k++) begin
           if (lane_group_write[l] & (lane_group_index[l] == 2'(g)) & (lane_group_entry[l] == 4'(k))) begin
             group_strobes[l][g][k] <= lane_group_strobe[l];
@@ -138,7 +145,73 @@ module write_buffer
         end
       end
     end
+    for (int g = 0; g < 2; g++) begin
+      for (int k = 0; k < 16; k++) begin
+        if (shared_write[g] & (shared_entry[g] == 4'(k))) begin
+          shared_strobes[g][k] <= shared_strobe[g];
+        end
+      end
+    end
   end
+
+  // One lane at most writes a shared group, so each group takes its entry and strobes once.
+  logic [1:0] shared_write;
+  logic [1:0] shared_from;
+  logic [1:0][3:0] shared_entry;
+  logic [1:0][15:0] shared_strobe;
+
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      shared_from[g] = lane_group_write[1] & (lane_group_index[1] == 2'(2 + g));
+      shared_write[g] = shared_from[g] | (lane_group_write[0] & (lane_group_index[0] == 2'(2 + g)));
+      shared_entry[g] = lane_group_entry[shared_from[g]];
+      shared_strobe[g] = lane_group_strobe[shared_from[g]];
+    end
+  end
+
+  // SHARED GROUPS
+  // The arbiter grants a camera write only while its count of free shared groups allows, so a
+  // granted real-time slot always finds one here. A slot gives its group back when its burst
+  // fills without a partial half, or else when its last W beat has left.
+  logic [1:0] shared_busy;
+  logic shared_take;
+  logic shared_free;
+  logic [1:0] shared_freed;
+  logic drained_shared;
+
+  assign shared_take = slot_write.valid & (slot_write.port < 4'd8);
+  assign shared_free = shared_busy[0];
+  assign drained_shared = drained & slot_has_group[drained_slot] & slot_group[drained_slot][1];
+
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      shared_freed[g] = (drained_shared & (slot_group[drained_slot][0] == 1'(g)))
+                      | (lane_shared_release[0] & (lane_shared_index[0] == 1'(g)))
+                      | (lane_shared_release[1] & (lane_shared_index[1] == 1'(g)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      shared_busy <= '0;
+      shared_release <= '0;
+    end else begin
+      for (int g = 0; g < 2; g++) begin
+        shared_busy[g] <= (shared_busy[g] & ~shared_freed[g]) | (shared_take & (shared_free == 1'(g)));
+      end
+      shared_release <= {drained_shared, lane_shared_release};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (shared_take & (slot_write.slot == 4'(s))) begin
+        slot_shared[s] <= shared_free;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset) shared_take |-> ~(&shared_busy));
 
   // WRITE HEADS
   // The heads arrive over long wires and are registered here before the slot lookups. The
@@ -321,7 +394,8 @@ module write_buffer
   // same cycle, and two urgent cameras stop both such lanes at once. Otherwise the burst
   // queues behind a lane's running burst. An urgent camera already queued behind a
   // best-effort burst stops that burst and is claimed again into the same lane in the same
-  // cycle.
+  // cycle. One queued behind another camera moves to the other lane, which it stops when that
+  // lane fills a best-effort burst.
   logic [WRITE_PORTS-1:0] rotate_after;
   logic [WRITE_PORTS-1:0] late_candidate;
   logic [WRITE_PORTS-1:0] pick;
@@ -339,10 +413,13 @@ module write_buffer
   logic [1:0] urgent_stop;
   logic [1:0] lane_stop;
   logic [1:0] queued_urgent;
+  logic [1:0] queued_behind;                      // urgent behind another camera, the other lane free or best-effort
   logic [1:0][2:0] queued_port;
   logic [1:0] chain_want;
   logic requeue;
-  logic requeue_lane;
+  logic requeue_same;
+  logic requeue_lane;                             // lane that holds the urgent port
+  logic requeue_target;                           // lane that takes it
   logic [1:0] stealable;
   logic [1:0] drop_next;
   logic steal;
@@ -367,18 +444,23 @@ module write_buffer
       lane_preemptable[l] = lane_running_valid[l] & lane_running_best_effort[l] & ~lane_stopped_valid[l] & ~lane_pending[l];
       queued_port[l] = lane_context_port[l][1];
       queued_urgent[l] = lane_preemptable[l] & lane_next_valid[l] & ~queued_port[l][2] & urgent[queued_port[l][1:0]];
+      queued_behind[l] = lane_running_valid[l] & ~lane_running_best_effort[l] & lane_next_valid[l] & ~lane_pending[l]
+                       & ~queued_port[l][2] & urgent[queued_port[l][1:0]] & (queued_port[l] != lane_running_port[l])
+                       & (lane_preemptable[~l] | lane_open[~l]);
       stealable[l] = lane_next_valid[l] & (queued_port[l] != lane_running_port[l]) & ~lane_pending[l];
     end
   end
 
-  assign requeue = |queued_urgent;
-  assign requeue_lane = ~queued_urgent[0];
+  assign requeue_same = |queued_urgent;
+  assign requeue = requeue_same | (|queued_behind);
+  assign requeue_lane = requeue_same ? ~queued_urgent[0] : ~queued_behind[0];
+  assign requeue_target = requeue_same ? requeue_lane : ~requeue_lane;
 
   // Every preemptable lane that an urgent port needs stops in the same cycle. Lane 0 is
   // taken first, and lane 1 as well when two ports wait or lane 0 cannot serve. A lane
-  // that requeues its own urgent port serves no other.
-  assign lane_stoppable[0] = lane_preemptable[0] & ~(requeue & ~requeue_lane);
-  assign lane_stoppable[1] = lane_preemptable[1] & ~(requeue & requeue_lane);
+  // that takes a requeued urgent port serves no other.
+  assign lane_stoppable[0] = lane_preemptable[0] & ~(requeue & ~requeue_target);
+  assign lane_stoppable[1] = lane_preemptable[1] & ~(requeue & requeue_target);
   assign urgent_stop[0] = lane_stoppable[0] & (two_wanted | (any_wanted & ~lane_open[1]));
   assign urgent_stop[1] = lane_stoppable[1] & (two_wanted | (any_wanted & ~lane_open[0] & ~lane_stoppable[0]));
 
@@ -386,7 +468,8 @@ module write_buffer
   // no running or queued burst and no other port waits.
   assign steal = ~requeue & ~any_pick & ((lane_open[1] & stealable[0]) | (lane_open[0] & stealable[1]));
   assign steal_from = ~(lane_open[1] & stealable[0]);
-  assign drop_next = {steal & steal_from, steal & ~steal_from};
+  assign drop_next = {(steal & steal_from) | (requeue & ~requeue_same & requeue_lane),
+                     (steal & ~steal_from) | (requeue & ~requeue_same & ~requeue_lane)};
   assign claim_from_lane = requeue | steal;
   assign claim_source_lane = requeue ? requeue_lane : steal_from;
 
@@ -428,9 +511,9 @@ module write_buffer
     claim = 1'b0;
     claim_lane_next = 1'b0;
     if (requeue) begin
-      lane_stop[requeue_lane] = 1'b1;
+      lane_stop[requeue_target] = lane_preemptable[requeue_target];
       claim = 1'b1;
-      claim_lane_next = requeue_lane;
+      claim_lane_next = requeue_target;
     end else if (steal) begin
       claim = 1'b1;
       claim_lane_next = ~steal_from;
@@ -497,7 +580,7 @@ module write_buffer
   logic [1:0][1:0][511:0] buffer_data;
   logic [1:0] buffer_first;
   logic [1:0][1:0] buffer_written;
-  logic [1:0][2:0] group_release;
+  logic [1:0][1:0] group_release;
   w_beat_t [1:0] bus;
   logic [WRITE_PORTS-1:0] beat_valid;
   logic [WRITE_PORTS-1:0] beat_all;
@@ -527,6 +610,7 @@ module write_buffer
       .claim_start        (chain_pending[l] ? chain_start[l] : claim_start),
       .claim_end          (chain_pending[l] ? chain_end[l] : claim_end),
       .claim_best_effort  (chain_pending[l] ? chain_best_effort[l] : claim_best_effort),
+      .claim_shared       (slot_shared[chain_pending[l] ? chain_slot[l] : claim_slot]),
       .stop               (lane_stop[l]),
       .drop_next          (drop_next[l]),
       .bus                (bus[l]),
@@ -552,6 +636,8 @@ module write_buffer
       .filled_slot        (lane_filled_slot[l]),
       .filled_has_group   (lane_filled_has_group[l]),
       .filled_group       (lane_filled_group[l]),
+      .shared_release     (lane_shared_release[l]),
+      .shared_index       (lane_shared_index[l]),
       .complete           (lane_complete[l]),
       .complete_slot      (lane_complete_slot[l]),
       .running_valid      (lane_running_valid[l]),
@@ -805,9 +891,9 @@ module write_buffer
     for (int h = 0; h < 2; h++) begin
       case (source_code[h*2 +: 2])
         STROBE_ALL: source_strobe[h*16 +: 16] = 16'hFFFF;
-        // A lane has no group 3: that code reads group 2, so every index names a group.
-        STROBE_PARTIAL: source_strobe[h*16 +: 16] =
-          group_strobes[source_group[2]][source_group[1] ? 2'd2 : 2'(source_group[0])][{source_beat, 1'(h)}];
+        STROBE_PARTIAL: source_strobe[h*16 +: 16] = source_group[1]
+          ? shared_strobes[source_group[0]][{source_beat, 1'(h)}]
+          : group_strobes[source_group[2]][source_group[0]][{source_beat, 1'(h)}];
         default: source_strobe[h*16 +: 16] = 16'h0000;
       endcase
     end
@@ -889,7 +975,7 @@ module write_buffer
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      for (int g = 0; g < 3; g++) begin
+      for (int g = 0; g < 2; g++) begin
         group_release[l][g] = drained & slot_has_group[drained_slot] & (slot_group[drained_slot] == {1'(l), 2'(g)});
       end
     end

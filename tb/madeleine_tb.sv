@@ -3522,6 +3522,14 @@ module madeleine_tb;
     end
   end
 
+  // The design's assertions hold from the first core reset on. From a random start state the
+  // registers before that reset may hold any value.
+  initial begin
+    $assertoff;
+    wait (checkers_armed);
+    $asserton;
+  end
+
   initial begin
     wait (started);
     if (test_name == "workload")
