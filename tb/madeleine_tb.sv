@@ -864,6 +864,24 @@ module madeleine_tb;
     end
   endtask
 
+  // Waits for a write's AW handshake, then `count` cycles in which at most the
+  // two beats of the port's W slice may move
+  task automatic wait_accepted(input transfer item, input int count, input string what);
+    int waited = 0;
+    while (item.accept_cycle < 0 && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (item.accept_cycle < 0) begin
+      fail($sformatf("%s not accepted %s", item.describe(), what));
+      show_pins();
+    end
+    wait_cycles(count);
+    if (item.w_beats_sent > 2)
+      fail($sformatf("%s moved %0d W beats %s before it was urgent, so the case is not exercised", port_name(item.port),
+                     item.w_beats_sent, what));
+  endtask
+
   function automatic transfer read_at(input int port, input logic [39:0] address, input int len,
                                       input logic [3:0] id);
     // A handle first: a queue method on an element picked by a variable index
@@ -1184,6 +1202,26 @@ module madeleine_tb;
     set_position(port, int'(requested[port].requested_line) + int'(depth[port]) - lines_left, pixel);
   endtask
 
+  // Line 1 after a rearm at line 0: slack 3,000 with LINE_TIME 1000 and DEPTH 4,
+  // and line 3 later gives 1,000
+  task automatic start_at_line_one(input int port);
+    set_position(port, 0, 0);
+    rearm(port);
+    set_position(port, 1, 0);
+    if (idle_slack(port) != 3000)
+      fail($sformatf("%s slack %0d, not 3000", port_name(port), idle_slack(port)));
+  endtask
+
+  function automatic void fabric_stall(input int channel, input bit stalled);
+    if (channel == 0) begin
+      u_fabric0.awready_percent = stalled ? 0 : 100;
+      u_fabric0.wready_percent = stalled ? 0 : 100;
+    end else begin
+      u_fabric1.awready_percent = stalled ? 0 : 100;
+      u_fabric1.wready_percent = stalled ? 0 : 100;
+    end
+  endfunction
+
   // Every best-effort port holds rready low with eight reads on one channel, so
   // both lanes are bound to best-effort ports that take no beat. A display read
   // still reaches the memory port within the read latency, and once its position
@@ -1229,14 +1267,18 @@ module madeleine_tb;
   // quarter of their beats (one port with second_be negative); a display read
   // behind them turns urgent once the fabric has returned all its data, or
   // `settle` cycles later, and its first beat must move within the preemption
-  // limit. The stopped bursts complete afterwards.
+  // limit. The stopped bursts complete afterwards. With `line_step` the display
+  // turns urgent by moving from line 1 to line 3, otherwise by the last pixel of
+  // its last line.
   task automatic read_preemption(input int display, input int channel, input int first_be, input int second_be,
-                                 input int page, input int blocker, input int settle = 0);
+                                 input int page, input int blocker, input int settle = 0, input bit line_step = 0);
     transfer items[$];
     transfer urgent;
     transfer held;
     longint sampled;
     memory_event entry;
+    if (line_step)
+      start_at_line_one(display);
     if (blocker >= 0) begin
       agents[blocker].hold_rready_low = 1;
       held = read_at(blocker, place(blocker, page, 0, channel), 15, 4'd3);
@@ -1265,12 +1307,14 @@ module madeleine_tb;
     if (settle > 0)
       wait_cycles(settle);
     if (urgent.first_data_cycle < 0) begin
-      place_position(display, 0, 65535);
+      place_position(display, line_step ? 1 : 0, line_step ? 0 : 65535);
       sampled = cycle;
       wait_cycles(PREEMPT_LIMIT + 1);
       if (urgent.first_data_cycle < 0 || urgent.first_data_cycle > sampled + PREEMPT_LIMIT)
-        fail($sformatf("urgent %s first R beat at cycle %0d on channel %0d, position sampled at %0d",
-                       port_name(display), urgent.first_data_cycle, channel, sampled));
+        fail($sformatf("urgent %s first R beat at cycle %0d on channel %0d, position sampled at %0d%s",
+                       port_name(display), urgent.first_data_cycle, channel, sampled,
+                       blocker >= 0 ? $sformatf(", %s holding rready low, %0d cycles after its data returned",
+                                                port_name(blocker), settle) : ""));
       config_check(display * 'h100 + REG_SLACK, {16'd0, idle_slack(display)}, 32'hFFFF_FFFF);
     end else
       note($sformatf("%s found a free lane on channel %0d before it turned urgent", port_name(display), channel));
@@ -1435,12 +1479,21 @@ module madeleine_tb;
     read_preemption(2, 0, 10, 9, 'h870, 0);
     read_preemption(0, 1, 10, 9, 'h880, 3);
 
-    // Known miss, run only with +known_misses: with one best-effort read on
-    // mem0, disp0's lane keeps room, so disp2's data, which waits 40 cycles
-    // before it turns urgent, is queued behind disp0 by the ordinary claim
-    // and never takes the best-effort lane
-    if ($test$plusargs("known_misses"))
-      read_preemption(2, 0, 10, -1, 'h890, 0, 40);
+    // One best-effort read beside a display that holds rready low leaves room
+    // in that display's lane, so the ordinary claim can queue the other
+    // display's returned data behind it. Once urgent, that display must still
+    // take the best-effort lane, whether it turns urgent as its data returns or
+    // up to 60 cycles later.
+    read_preemption(2, 0, 10, -1, 'h890, 0, 40);
+    for (int display = 0; display < 4; display++)
+      set_timing(display, 1000, 4, 2000, 16'd7680);
+    read_preemption(2, 0, 10, -1, 'h930, 0, 0, 1);
+    read_preemption(2, 0, 10, -1, 'h8D0, 0, 20, 1);
+    read_preemption(2, 0, 10, -1, 'h8E0, 0, 40, 1);
+    read_preemption(2, 0, 10, -1, 'h8F0, 0, 60, 1);
+    read_preemption(3, 1, 10, -1, 'h900, 1, 40, 1);
+    read_preemption(1, 1, 9, -1, 'h910, 3, 60, 1);
+    read_preemption(0, 0, 9, -1, 'h920, 2, 20, 1);
 
     // R14: write preemption with partial strobes. Two best-effort ports stop
     // their W in the middle of a memory burst, so both fill lanes wait, each with
@@ -1705,6 +1758,35 @@ module madeleine_tb;
     wait_all(held, 3000, "camera write held beside an urgent camera");
   endtask
 
+  // Moves a camera from line 1 to line 3 and watches its wready for 60 edges
+  // from the edge that samples the change. A fabric stalled on the channel is
+  // released `release_edge` edges after that edge (never if negative).
+  task automatic camera_turns_urgent(input int camera, input int channel, input int release_edge, input string what,
+                                     output longint sampled, output longint ready_cycle);
+    ready_cycle = -1;
+    if (media_wready[camera])
+      fail($sformatf("%s wready high on channel %0d before it was urgent, so the case is not exercised",
+                     port_name(camera), channel));
+    position_line[camera] <= 12'd3;
+    @(posedge clk);
+    sampled = cycle;
+    for (int edge_count = 0; edge_count < 60; edge_count++) begin
+      if (ready_cycle < 0 && media_wready[camera])
+        ready_cycle = cycle;
+      if (edge_count == release_edge)
+        fabric_stall(channel, 0);
+      @(posedge clk);
+    end
+    if (idle_slack(camera) != 1000)
+      fail($sformatf("%s slack %0d, not 1000", port_name(camera), idle_slack(camera)));
+    if (ready_cycle < 0 || ready_cycle > sampled + PREEMPT_LIMIT)
+      fail($sformatf("urgent %s saw no wready on channel %0d within %0d cycles of the position sampled at %0d, first at %0d, %s",
+                     port_name(camera), channel, PREEMPT_LIMIT, sampled, ready_cycle, what));
+    else
+      note($sformatf("urgent %s wready %0d cycles after the position was sampled, channel %0d, %s", port_name(camera),
+                     ready_cycle - sampled, channel, what));
+  endtask
+
   // URGENT CAMERA BESIDE A LANE WHOSE TWO STROBE GROUPS ARE HELD
   // be1 writes 32 beats with partial strobes, two memory bursts, and stops after
   // ten beats; be2 fills the other lane with partial strobes at about one beat in
@@ -1719,12 +1801,9 @@ module madeleine_tb;
     transfer held[$];
     transfer waiting;
     longint sampled;
-    longint ready_cycle = -1;
-    set_position(4, 0, 0);
-    rearm(4);
-    set_position(4, 1, 0);
-    if (idle_slack(4) != 3000)
-      fail($sformatf("cam0 slack %0d, not 3000", idle_slack(4)));
+    longint ready_cycle;
+    string what;
+    start_at_line_one(4);
 
     agents[10].wvalid_percent = 3;
     held.push_back(write_at(9, place(9, page, 0, channel), 31, 4'd4, 2));
@@ -1740,50 +1819,106 @@ module madeleine_tb;
       fail($sformatf("cam0 moved %0d W beats on channel %0d before it was urgent, so the case is not exercised",
                      waiting.w_beats_sent, channel));
 
-    if (stall) begin
-      if (channel == 0) begin
-        u_fabric0.awready_percent = 0;
-        u_fabric0.wready_percent = 0;
-      end else begin
-        u_fabric1.awready_percent = 0;
-        u_fabric1.wready_percent = 0;
-      end
-    end
+    if (stall)
+      fabric_stall(channel, 1);
     agents[9].wvalid_percent = 100;
     while (held[0].w_beats_sent < 17)
       @(posedge clk);
     agents[9].wvalid_percent = 0;
     wait_cycles(delay);
-    if (media_wready[4])
-      fail($sformatf("cam0 wready high on channel %0d before it was urgent, so the case is not exercised", channel));
-
-    position_line[4] <= 12'd3;
-    @(posedge clk);
-    sampled = cycle;
-    for (int edge_count = 0; edge_count < 60; edge_count++) begin
-      if (ready_cycle < 0 && media_wready[4])
-        ready_cycle = cycle;
-      if (edge_count == 40) begin
-        u_fabric0.awready_percent = 100;
-        u_fabric0.wready_percent = 100;
-        u_fabric1.awready_percent = 100;
-        u_fabric1.wready_percent = 100;
-      end
-      @(posedge clk);
-    end
-    if (idle_slack(4) != 1000)
-      fail($sformatf("cam0 slack %0d, not 1000", idle_slack(4)));
-    if (ready_cycle < 0 || ready_cycle > sampled + PREEMPT_LIMIT)
-      fail($sformatf("urgent cam0 saw no wready on channel %0d within %0d cycles of the position sampled at %0d, be1 at beat %0d, first at %0d%s",
-                     channel, PREEMPT_LIMIT, sampled, held[0].w_beats_sent, ready_cycle, stall ? ", fabric stalled" : ""));
-    else
-      note($sformatf("urgent cam0 wready %0d cycles after the position was sampled, channel %0d%s", ready_cycle - sampled,
-                     channel, stall ? ", fabric stalled" : ""));
+    what = $sformatf("be1 at beat %0d", held[0].w_beats_sent);
+    if (stall)
+      what = {what, ", fabric stalled"};
+    camera_turns_urgent(4, channel, stall ? 40 : -1, what, sampled, ready_cycle);
 
     wait_done(waiting, 1000, "urgent camera write beside held strobe groups");
     agents[9].wvalid_percent = 100;
     agents[10].wvalid_percent = 100;
     wait_all(held, 3000, "best-effort write beside an urgent camera");
+  endtask
+
+  // SECOND URGENT CAMERA IN A LANE
+  // The channel's fabric holds awready and wready low from the start. be1, then
+  // be2, writes 32 beats with partial strobes and stops after beat 17, so each
+  // fill lane holds a filled memory burst that cannot drain and a started one.
+  // cam0 waits with a granted write with partial strobes, turns urgent, takes a
+  // lane and fills its burst, which cannot drain either, and goes back to line
+  // 1. cam1 then does the same, and must see wready within the preemption limit
+  // although every strobe group it could wait for is held until the fabric is
+  // released, 40 cycles after its edge.
+  task automatic second_urgent_camera(input int channel, input int page);
+    transfer held[$];
+    transfer item;
+    transfer waiting[2];
+    longint sampled;
+    longint ready_cycle;
+    for (int camera = 4; camera < 6; camera++)
+      start_at_line_one(camera);
+    fabric_stall(channel, 1);
+
+    for (int port = 9; port < 11; port++) begin
+      item = write_at(port, place(port, page, 0, channel), 31, 4'd3, 2);
+      held.push_back(item);
+      while (item.w_beats_sent < 17)
+        @(posedge clk);
+      agents[port].wvalid_percent = 0;
+    end
+
+    for (int camera = 0; camera < 2; camera++) begin
+      waiting[camera] = write_at(camera + 4, place(camera + 4, page, 0, channel), 15, 4'd3, 2);
+      wait_accepted(waiting[camera], 40, "beside the held best-effort writes");
+      camera_turns_urgent(camera + 4, channel, camera == 0 ? -1 : 40,
+                          camera == 0 ? "both lanes holding two best-effort bursts, fabric stalled"
+                                      : "after cam0 filled a burst in a lane, fabric stalled until 40 cycles after the edge",
+                          sampled, ready_cycle);
+      if (camera == 0) begin
+        if (waiting[0].w_beats_sent <= waiting[0].len)
+          fail($sformatf("urgent cam0 moved only %0d W beats on channel %0d with the fabric stalled",
+                         waiting[0].w_beats_sent, channel));
+        set_position(4, 1, 0);
+      end
+    end
+
+    foreach (waiting[camera])
+      wait_done(waiting[camera], 1000, "urgent camera write after a stalled fabric");
+    for (int port = 9; port < 11; port++)
+      agents[port].wvalid_percent = 100;
+    wait_all(held, 3000, "best-effort write stopped for two urgent cameras");
+  endtask
+
+  // URGENT CAMERA QUEUED BEHIND ANOTHER CAMERA
+  // cam2 writes 16 beats and stops its W after five, so one fill lane serves a
+  // real-time port, and be3 fills the other lane with partial strobes at about
+  // one beat in 33 cycles. cam3's granted write waits 40 cycles, long enough for
+  // the ordinary claim to queue it behind cam2's burst, and then turns urgent.
+  // It must take be3's lane within the preemption limit, and every write must
+  // complete with its data once cam2 goes on.
+  task automatic camera_behind_camera(input int channel, input int page);
+    transfer held[$];
+    transfer item;
+    transfer waiting;
+    longint sampled;
+    longint ready_cycle;
+    for (int camera = 6; camera < 8; camera++)
+      start_at_line_one(camera);
+
+    item = write_at(6, place(6, page, 0, channel), 15, 4'd2, 0);
+    held.push_back(item);
+    while (item.w_beats_sent < 5)
+      @(posedge clk);
+    agents[6].wvalid_percent = 0;
+    agents[11].wvalid_percent = 3;
+    held.push_back(write_at(11, place(11, page, 0, channel), 200, 4'd2, 2));
+    wait_cycles(20);
+
+    waiting = write_at(7, place(7, page, 0, channel), 15, 4'd2, 0);
+    wait_accepted(waiting, 40, "beside cam2 and be3");
+    camera_turns_urgent(7, channel, -1, "cam2 holding one lane and be3 the other", sampled, ready_cycle);
+
+    agents[6].wvalid_percent = 100;
+    agents[11].wvalid_percent = 100;
+    wait_done(waiting, 1000, "urgent camera write beside a held camera write");
+    wait_all(held, 3000, "write beside an urgent camera");
   endtask
 
   task automatic test_preempt_cameras();
@@ -1798,6 +1933,12 @@ module madeleine_tb;
     group_held_preemption(1, 'hD90, 1, 0);
     group_held_preemption(0, 'hDA0, 3, 1);
     group_held_preemption(1, 'hDB0, 2, 1);
+    second_urgent_camera(0, 'hDC0);
+    second_urgent_camera(1, 'hDD0);
+    for (int camera = 6; camera < 8; camera++)
+      set_timing(camera, 1000, 4, 2000, 16'd7680);
+    camera_behind_camera(0, 'hDE0);
+    camera_behind_camera(1, 'hDF0);
     finish_run(3000);
   endtask
 
