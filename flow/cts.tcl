@@ -73,7 +73,8 @@ proc net_driver_xy {net} {
 # own, the tree's strongest, beside the pin and fed from the net that feeds
 # the nearest leaf buffer, so that it arrives with that leaf's registers.
 proc attach_macro_clocks {detached} {
-  global cts_root_buffer
+  global cts_root_buffer cts_buffers
+  set feeds [dict create]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set leaves [dict create]
@@ -118,9 +119,30 @@ proc attach_macro_clocks {detached} {
     $iterm connect $net
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
+    dict set feeds [$parent getName] 1
     puts [format "CTS %s on %s, fed from %s beside %s (%.1f um from the pin)" $pin_name $name [$parent getName] \
       [$best getName] [expr {$best_distance / double($dbu)}]]
     incr index
+  }
+
+  # The tree sized the drivers of these nets without the memory buffers. In
+  # freeze-10 the four register files of the first reorder buffer hung on one
+  # leaf-level BUFx6f that also fed a clock gate and two leaves, and arrived
+  # last in their group behind their own BUFx16f. A weaker driver of such a
+  # net becomes the root buffer.
+  set root_rank [lsearch -exact $cts_buffers $cts_root_buffer]
+  foreach name [dict keys $feeds] {
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {[string match BUF* $master] && [lsearch -exact $cts_buffers $master] < $root_rank} {
+        $driver swapMaster [[ord::get_db] findMaster $cts_root_buffer]
+        puts "CTS [$driver getName] $master -> $cts_root_buffer for the memory buffers on $name"
+      }
+    }
   }
 }
 
