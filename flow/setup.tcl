@@ -44,11 +44,13 @@ foreach master $macro_masters {
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
-# Hold repair, with the hold buffers free for it alone.
+# Hold repair, with the hold buffers free for it alone. Ends that already
+# meet the margin get no padding beyond it: in freeze-10 the repair at global
+# route put 4,544 hold buffers on 931 failing ends.
 proc repair_hold {margin} {
   global hold_cells dont_use_cells hold_setup_margin
   unset_dont_use [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin $margin -setup_margin $hold_setup_margin
+  repair_timing -hold -hold_margin $margin -setup_margin $hold_setup_margin -hold_missed_only
   set_dont_use $dont_use_cells
 }
 
