@@ -374,7 +374,9 @@ read_sdc $::env(PNR_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup
-repair_hold $cts_hold_margin
+# Hold waits for global route: repaired here on placement estimates, it put
+# about 650 um2 of hold buffers into freeze-11's tree stage, and the layout
+# ended 0.26 points over the utilization budget.
 set_placement_padding -global -right $legalize_padding_sites
 detailed_placement
 check_placement

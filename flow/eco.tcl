@@ -340,7 +340,10 @@ balance_clock_trees $eco_extract_args
 # is taken: on the layout of the repaired strobe groups the priced repair was
 # taken back at -6.1 ps on two endpoints, a camera tracker's clock gate
 # enable and a memory port's awready, with 26,945 um2 of the rows free.
-set eco_hold_margin 5
+# The sign-off timer reads hold at FF on the media ports' input paths up to
+# 8 ps below this stage's own extraction (-2.7 ps against +5.1 on freeze-11's
+# first ECO), so these ends are held to 12 ps here.
+set eco_hold_margin 12
 repair_routed_timing -rounds 3 -all_gains -hold_margin $eco_hold_margin \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
   -route_args [list -output_drc $build_dir/reports/eco.drc.rpt]
