@@ -157,12 +157,14 @@ Later findings
        A second lane can never start a full burst beside the first, which
        halves the write rate.
      - high
-     - Each lane has three strobe groups of 16 entries, and best-effort
-       bursts take only two of them, so a port that stops a best-effort
-       burst always finds the third free of best-effort bursts (A4).
+     - Each lane has two strobe groups of 16 entries for best-effort
+       bursts, and each channel two shared groups that a camera write takes
+       at its grant, so a camera that stops a best-effort burst brings its
+       own group and never waits for a burst to drain (A4).
      - ``+test=latency_preempt`` with partial strobes, also with both of a
-       lane's first two groups held by best-effort bursts and the fabric
-       taking no W, ``+test=write_full``
+       lane's groups held by best-effort bursts and the fabric taking no W,
+       and with a second urgent camera in the same lane while the fabric
+       takes no W (``second_urgent_camera``), ``+test=write_full``
    * - R15
      - be1's 16-beat AW is accepted and three W beats are taken when
        ``rst_n`` falls. With every ready low the master cannot finish, an
@@ -285,8 +287,9 @@ earlier rule failed.
      - high
      - ``+test=write_full``, ``+test=workload``
    * - A4
-     - 96 strobe-group entries per channel, three groups of 16 per lane,
-       the third for real-time bursts only.
+     - 96 strobe-group entries per channel: two groups of 16 per lane for
+       best-effort bursts and two shared groups taken by camera writes at
+       their grant.
      - R14.
      - high
      - ``+test=latency_preempt``, ``+test=write_full``
