@@ -481,7 +481,7 @@ module reorder_buffer
       queued_urgent[l] = lane_preemptable[l] & context_valid[l][1] & ~queued_port[l][2] & urgent[queued_port[l][1:0]];
       queued_behind[l] = context_valid[l][0] & ~lane_best_effort[l] & context_valid[l][1] & ~lane_pending[l]
                        & queued_movable[l] & ~queued_port[l][2] & urgent[queued_port[l][1:0]]
-                       & (queued_port[l] != context_port[l][0]) & (lane_preemptable[~l] | lane_idle[~l]);
+                       & (queued_port[l] != context_port[l][0]) & (lane_preemptable[l ^ 1] | lane_idle[l ^ 1]);
       stealable[l] = context_valid[l][0] & context_valid[l][1] & lane_fetching[l] & (context_port[l][1] != context_port[l][0]) & ~lane_pending[l];
     end
   end

@@ -446,7 +446,7 @@ module write_buffer
       queued_urgent[l] = lane_preemptable[l] & lane_next_valid[l] & ~queued_port[l][2] & urgent[queued_port[l][1:0]];
       queued_behind[l] = lane_running_valid[l] & ~lane_running_best_effort[l] & lane_next_valid[l] & ~lane_pending[l]
                        & ~queued_port[l][2] & urgent[queued_port[l][1:0]] & (queued_port[l] != lane_running_port[l])
-                       & (lane_preemptable[~l] | lane_open[~l]);
+                       & (lane_preemptable[l ^ 1] | lane_open[l ^ 1]);
       stealable[l] = lane_next_valid[l] & (queued_port[l] != lane_running_port[l]) & ~lane_pending[l];
     end
   end
