@@ -378,6 +378,69 @@ the clock tree.
      - 8,319 gcell edges over adjusted capacity, all with free tracks
      - 0 router markers
      - die 519.9 x 133.1 um, 58.25% utilization, 192,446 instances; clock report 33.4 ps
+   * - flow-a
+     - netlist of freeze-10, flow of commit c8e9893 with the memory clock drivers, hold only on missed ends and flops put back as deep as they strayed (``runs/freeze-11.rst``)
+     - ECO on the routed design, GDS
+     - +4.8
+     - 0.00
+     - +8.2 (FF)
+     - n/r
+     - n/r
+     - 58.09% utilization; 42 bins over the density cap, worst 79.9%; clock report 35.4 ps over all groups
+   * - flow-b
+     - as flow-a, flops put back where the first placement had them (``runs/freeze-11.rst``)
+     - detailed route; stopped
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - worst density bin 80.5% at placement
+   * - f11a
+     - RTL of commit 465443d, flow of commit 4f749e4 (``runs/freeze-11.rst``)
+     - ECO on the routed design, GDS
+     - +3.8
+     - 0.00
+     - +5.9 (FF)
+     - 6,130 gcell edges over adjusted capacity, all with free tracks
+     - 0 router markers
+     - 58.31% utilization, 198,181 instances; clock report passes
+   * - f11b
+     - RTL of commit 465443d, flow of commit 7fdc6ed (``runs/freeze-11.rst``)
+     - ECO on the routed design, GDS
+     - +1.3
+     - 0.00
+     - +10.3 (FF)
+     - 6,191 gcell edges over adjusted capacity, all with free tracks
+     - 0 router markers
+     - 58.26% utilization, 196,440 instances
+   * - f11c
+     - RTL of commit 465443d, flow of commit 7fdc6ed without hold repair at the tree stage (``runs/freeze-11.rst``)
+     - ECO on the routed design, GDS
+     - +0.6
+     - 0.00
+     - +5.1 (FF); the sign-off timer -2.7 on three port ends
+     - 6,472 gcell edges over adjusted capacity, all with free tracks
+     - 0 router markers
+     - 57.73% utilization
+   * - f11c2
+     - RTL of commit 465443d, flow of commit 8ca84b0 (``runs/freeze-11.rst``)
+     - ECO on the routed design, GDS
+     - +2.1
+     - 0.00
+     - +12.0 (FF)
+     - 6,472 gcell edges over adjusted capacity, all with free tracks
+     - 0 router markers
+     - 57.80% utilization, 193,818 instances
+   * - freeze-11
+     - RTL of commit cc6d322, flow of commit 8ca84b0 (``runs/freeze-11.rst``)
+     - ECO on the routed design, GDS
+     - +8.9
+     - 0.00
+     - +12.3 (FF)
+     - 8,486 gcell edges over adjusted capacity, all with free tracks
+     - 0 router markers
+     - die 519.9 x 133.1 um, 58.40% utilization, 200,107 instances
 
 Up to freeze-4, the route stage's own timing line was read without the
 routed wires (``runs/freeze-4.rst``); no route-stage figure in this table
