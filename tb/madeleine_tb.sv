@@ -1759,8 +1759,9 @@ module madeleine_tb;
   endtask
 
   // Moves a camera from line 1 to line 3 and watches its wready for 60 edges
-  // from the edge that samples the change. A fabric stalled on the channel is
-  // released `release_edge` edges after that edge (never if negative).
+  // from the edge that samples the change, and up to 300 if it has not risen by
+  // then. A fabric stalled on the channel is released `release_edge` edges after
+  // that edge (never if negative).
   task automatic camera_turns_urgent(input int camera, input int channel, input int release_edge, input string what,
                                      output longint sampled, output longint ready_cycle);
     ready_cycle = -1;
@@ -1777,11 +1778,21 @@ module madeleine_tb;
         fabric_stall(channel, 0);
       @(posedge clk);
     end
+
+    // How late a missing wready comes
+    for (int edge_count = 60; edge_count < 300 && ready_cycle < 0; edge_count++) begin
+      if (media_wready[camera])
+        ready_cycle = cycle;
+      @(posedge clk);
+    end
     if (idle_slack(camera) != 1000)
       fail($sformatf("%s slack %0d, not 1000", port_name(camera), idle_slack(camera)));
-    if (ready_cycle < 0 || ready_cycle > sampled + PREEMPT_LIMIT)
-      fail($sformatf("urgent %s saw no wready on channel %0d within %0d cycles of the position sampled at %0d, first at %0d, %s",
-                     port_name(camera), channel, PREEMPT_LIMIT, sampled, ready_cycle, what));
+    if (ready_cycle < 0)
+      fail($sformatf("urgent %s saw no wready on channel %0d in the 300 cycles from the position sampled at %0d, limit %0d, %s",
+                     port_name(camera), channel, sampled, PREEMPT_LIMIT, what));
+    else if (ready_cycle > sampled + PREEMPT_LIMIT)
+      fail($sformatf("urgent %s saw no wready on channel %0d within %0d cycles of the position sampled at %0d, first at %0d (s + %0d), %s",
+                     port_name(camera), channel, PREEMPT_LIMIT, sampled, ready_cycle, ready_cycle - sampled, what));
     else
       note($sformatf("urgent %s wready %0d cycles after the position was sampled, channel %0d, %s", port_name(camera),
                      ready_cycle - sampled, channel, what));
@@ -1837,22 +1848,25 @@ module madeleine_tb;
     wait_all(held, 3000, "best-effort write beside an urgent camera");
   endtask
 
-  // SECOND URGENT CAMERA IN A LANE
+  // THIRD URGENT CAMERA IN A CHANNEL
   // The channel's fabric holds awready and wready low from the start. be1, then
   // be2, writes 32 beats with partial strobes and stops after beat 17, so each
   // fill lane holds a filled memory burst that cannot drain and a started one.
   // cam0 waits with a granted write with partial strobes, turns urgent, takes a
   // lane and fills its burst, which cannot drain either, and goes back to line
-  // 1. cam1 then does the same, and must see wready within the preemption limit
-  // although every strobe group it could wait for is held until the fabric is
-  // released, 40 cycles after its edge.
-  task automatic second_urgent_camera(input int channel, input int page);
+  // 1. 20 cycles later cam1 does the same, and then cam2. Each must see wready
+  // within the preemption limit, however many real-time bursts wait to drain
+  // before it. The fabric is released only 40 cycles after cam2's edge.
+  task automatic urgent_cameras_in_turn(input int channel, input int page);
     transfer held[$];
     transfer item;
-    transfer waiting[2];
+    transfer waiting[3];
     longint sampled;
     longint ready_cycle;
-    for (int camera = 4; camera < 6; camera++)
+    string what[3] = '{"both lanes holding two best-effort bursts, fabric stalled",
+                       "after cam0 filled a burst, fabric stalled",
+                       "after cam0 and cam1 filled a burst each, fabric stalled until 40 cycles after the edge"};
+    for (int camera = 4; camera < 7; camera++)
       start_at_line_one(camera);
     fabric_stall(channel, 1);
 
@@ -1864,18 +1878,16 @@ module madeleine_tb;
       agents[port].wvalid_percent = 0;
     end
 
-    for (int camera = 0; camera < 2; camera++) begin
+    for (int camera = 0; camera < 3; camera++) begin
       waiting[camera] = write_at(camera + 4, place(camera + 4, page, 0, channel), 15, 4'd3, 2);
       wait_accepted(waiting[camera], 40, "beside the held best-effort writes");
-      camera_turns_urgent(camera + 4, channel, camera == 0 ? -1 : 40,
-                          camera == 0 ? "both lanes holding two best-effort bursts, fabric stalled"
-                                      : "after cam0 filled a burst in a lane, fabric stalled until 40 cycles after the edge",
-                          sampled, ready_cycle);
-      if (camera == 0) begin
-        if (waiting[0].w_beats_sent <= waiting[0].len)
-          fail($sformatf("urgent cam0 moved only %0d W beats on channel %0d with the fabric stalled",
-                         waiting[0].w_beats_sent, channel));
-        set_position(4, 1, 0);
+      camera_turns_urgent(camera + 4, channel, camera == 2 ? 40 : -1, what[camera], sampled, ready_cycle);
+      if (camera < 2) begin
+        if (waiting[camera].w_beats_sent <= waiting[camera].len)
+          fail($sformatf("urgent %s moved only %0d W beats on channel %0d with the fabric stalled",
+                         port_name(camera + 4), waiting[camera].w_beats_sent, channel));
+        set_position(camera + 4, 1, 0);
+        wait_cycles(20);
       end
     end
 
@@ -1883,7 +1895,7 @@ module madeleine_tb;
       wait_done(waiting[camera], 1000, "urgent camera write after a stalled fabric");
     for (int port = 9; port < 11; port++)
       agents[port].wvalid_percent = 100;
-    wait_all(held, 3000, "best-effort write stopped for two urgent cameras");
+    wait_all(held, 3000, "best-effort write stopped for three urgent cameras");
   endtask
 
   // URGENT CAMERA QUEUED BEHIND ANOTHER CAMERA
@@ -1921,6 +1933,41 @@ module madeleine_tb;
     wait_all(held, 3000, "write beside an urgent camera");
   endtask
 
+  // URGENT CAMERA BESIDE A CAMERA THAT PAUSES TWO BURSTS
+  // cam0 writes 32 beats, two memory bursts, and stops its W after five. be3
+  // fills the other lane with partial strobes at about one beat in 33 cycles.
+  // cam3's write waits 40 cycles beside them and then turns urgent: it must take
+  // be3's lane within the preemption limit, although cam0's second burst is
+  // granted and not filled.
+  task automatic camera_behind_paused_camera(input int channel, input int page);
+    transfer held[$];
+    transfer item;
+    transfer waiting;
+    longint sampled;
+    longint ready_cycle;
+    start_at_line_one(4);
+    start_at_line_one(7);
+
+    item = write_at(4, place(4, page, 0, channel), 31, 4'd1, 0);
+    held.push_back(item);
+    while (item.w_beats_sent < 5)
+      @(posedge clk);
+    agents[4].wvalid_percent = 0;
+    agents[11].wvalid_percent = 3;
+    held.push_back(write_at(11, place(11, page, 0, channel), 200, 4'd1, 2));
+    wait_cycles(20);
+
+    waiting = write_at(7, place(7, page, 0, channel), 15, 4'd1, 0);
+    wait_accepted(waiting, 40, "beside cam0's paused write and be3");
+    camera_turns_urgent(7, channel, -1, "cam0 paused in its first of two memory bursts, be3 in the other lane",
+                        sampled, ready_cycle);
+
+    agents[4].wvalid_percent = 100;
+    agents[11].wvalid_percent = 100;
+    wait_done(waiting, 1000, "urgent camera write beside a paused camera write");
+    wait_all(held, 3000, "write beside an urgent camera");
+  endtask
+
   task automatic test_preempt_cameras();
     fabric_settings(1, 1, 16, 24);
     for (int camera = 4; camera < 6; camera++)
@@ -1933,12 +1980,14 @@ module madeleine_tb;
     group_held_preemption(1, 'hD90, 1, 0);
     group_held_preemption(0, 'hDA0, 3, 1);
     group_held_preemption(1, 'hDB0, 2, 1);
-    second_urgent_camera(0, 'hDC0);
-    second_urgent_camera(1, 'hDD0);
     for (int camera = 6; camera < 8; camera++)
       set_timing(camera, 1000, 4, 2000, 16'd7680);
+    urgent_cameras_in_turn(0, 'hDC0);
+    urgent_cameras_in_turn(1, 'hDD0);
     camera_behind_camera(0, 'hDE0);
     camera_behind_camera(1, 'hDF0);
+    camera_behind_paused_camera(0, 'hE00);
+    camera_behind_paused_camera(1, 'hE10);
     finish_run(3000);
   endtask
 
