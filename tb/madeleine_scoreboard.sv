@@ -176,6 +176,7 @@ package madeleine_scoreboard;
     int min_len;
     int max_len;
     bit block_bursts;          // whole 256-byte blocks, 16 beats each
+    int min_blocks;
     int max_blocks;
     int channel_mode;          // -1 random, 0 or 1 fixed, 2 alternate
     int next_channel;
@@ -213,6 +214,7 @@ package madeleine_scoreboard;
       min_len = 0;
       max_len = 15;
       block_bursts = 0;
+      min_blocks = 1;
       max_blocks = 1;
       channel_mode = -1;
       next_channel = 0;
@@ -258,7 +260,7 @@ package madeleine_scoreboard;
       logic [39:0] page;
       logic [39:0] address;
       if (block_bursts) begin
-        bytes = $urandom_range(1, max_blocks);
+        bytes = $urandom_range(min_blocks, max_blocks);
         len = 16 * bytes - 1;
         offset = $urandom_range(0, 16 - bytes) * 256;
       end else begin

@@ -13,6 +13,7 @@ module madeleine_tb;
   localparam int BIST_START_LIMIT = 4;         // bist_mode high at an edge to the start, which clears bist_done
   localparam int BIST_CLOSE_LIMIT = 4;         // bist_mode high at an edge to arready and awready low
   localparam int BIST_OPEN_LIMIT = 4;          // bist_mode low at an edge to the ports open
+  localparam real WRITE_ONLY_BEATS_PCT = 82.0; // write-only channel_beats_pct (specification, Known limits)
 
   // CLOCKS
   real period_ns = 1.176;
@@ -1065,13 +1066,20 @@ module madeleine_tb;
     return first;
   endfunction
 
-  // Both channels' R and W beats over a window, as a share of the window's cycles
-  task automatic measure_throughput(input int warmup, input int window);
+  // Both channels' R and W beats over a window, as a share of the window's cycles.
+  // The lower share is printed as the figure named.
+  real channel_share[2];
+
+  task automatic measure_throughput(input int warmup, input int window, input string figure);
     real share[2];
     real lowest;
     wait_cycles(warmup);
     channel_beats[0] = 0;
     channel_beats[1] = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      agents[port].window_beats = 0;
+      agents[port].window_stalls = 0;
+    end
     u_fabric0.outstanding_sum = 0;
     u_fabric1.outstanding_sum = 0;
     count_beats = 1;
@@ -1089,7 +1097,8 @@ module madeleine_tb;
     note($sformatf("window of %0d cycles from cycle %0d: mem0 %0d beats, mem1 %0d beats, %0.1f and %0.1f bursts outstanding on average",
                    window, cycle - window, channel_beats[0], channel_beats[1],
                    real'(u_fabric0.outstanding_sum) / real'(window), real'(u_fabric1.outstanding_sum) / real'(window)));
-    $display("FIGURE channel_beats_pct %0.1f", lowest);
+    channel_share = share;
+    $display("FIGURE %s %0.1f", figure, lowest);
   endtask
 
   function automatic void fabric_settings(input int order, input bit interleave, input int read_low,
@@ -1134,7 +1143,7 @@ module madeleine_tb;
       if (port < 4)
         agents[port].read_base = agents[port + 4].write_base;
     end
-    measure_throughput(2000, 8000);
+    measure_throughput(2000, 8000, "channel_beats_pct");
     finish_run(20000);
   endtask
 
@@ -1142,7 +1151,7 @@ module madeleine_tb;
     fabric_settings(1, 0, 16, 48);
     for (int port = 0; port < PORTS; port++)
       full_load(port, 1, 0);
-    measure_throughput(2000, 8000);
+    measure_throughput(2000, 8000, "channel_beats_pct");
     finish_run(20000);
   endtask
 
@@ -1153,7 +1162,38 @@ module madeleine_tb;
       full_load(port, 0, 1);
       agents[port].strobe_mode = (port >= 8) ? 2 : 0;
     end
-    measure_throughput(2000, 8000);
+    measure_throughput(2000, 8000, "channel_beats_pct");
+    finish_run(20000);
+  endtask
+
+  // CAMERA WRITE LOAD
+  // The four cameras alone, with the reset configuration, each keeping three
+  // 4 KB writes outstanding that alternate channels write by write. Masters send
+  // W beats without gaps and the fabric answers B 2 to 6 cycles after the last
+  // beat. A camera write is granted whenever its channel has a slot, whatever
+  // the other cameras' strobes, so each channel must carry at least the stated
+  // write-only figure.
+  task automatic test_camera_writes(input int strobe_mode, input string figure, input string what);
+    u_fabric0.write_latency_min = 2;
+    u_fabric1.write_latency_min = 2;
+    u_fabric0.write_latency_max = 6;
+    u_fabric1.write_latency_max = 6;
+    for (int port = 4; port < 8; port++) begin
+      agents[port].random_writes = 1;
+      agents[port].block_bursts = 1;
+      agents[port].min_blocks = 16;
+      agents[port].max_blocks = 16;
+      agents[port].channel_mode = 2;
+      agents[port].next_channel = port % 2;
+      agents[port].max_writes = 3;
+      agents[port].window_pages = 128;
+      agents[port].strobe_mode = strobe_mode;
+    end
+    measure_throughput(2500, 6000, figure);
+    for (int channel = 0; channel < 2; channel++)
+      if (channel_share[channel] < WRITE_ONLY_BEATS_PCT)
+        fail($sformatf("cameras alone with %s: mem%0d carried %0.1f beats per 100 cycles over the 6000 cycles to cycle %0d, below the stated write-only %0.1f",
+                       what, channel, channel_share[channel], cycle, WRITE_ONLY_BEATS_PCT));
     finish_run(20000);
   endtask
 
@@ -3734,8 +3774,12 @@ module madeleine_tb;
 
   initial begin
     wait (started);
-    if (test_name == "write_full")
+    if (test_name == "write_full") begin
+      parts_left = 2;
       test_write_full();
+      test_camera_writes(0, "camera_write_beats_pct", "whole strobes");
+      test_camera_writes(2, "camera_strobe_write_beats_pct", "random strobes");
+    end
   end
 
   initial begin
