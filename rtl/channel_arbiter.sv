@@ -12,7 +12,6 @@ module channel_arbiter
   input  logic [PORTS-1:0]        grant_other,    // grant register of the other channel
   input  logic [1:0]              tag_release,    // reorder tags freed this cycle, one per lane
   input  logic                    slot_release,   // write-buffer slot freed this cycle
-  input  logic [2:0]              shared_release, // shared strobe groups freed this cycle
   input  logic                    ar_pop,         // AR accepted at the memory port
   output logic [PORTS-1:0]        grant,
   output logic                    best_effort_read_open,
@@ -38,7 +37,6 @@ module channel_arbiter
   logic tag_best_effort_ok;
   logic slot_ok;
   logic slot_best_effort_ok;
-  logic shared_ok;
   logic ar_ok;
   logic [PORTS-1:0] competes;
 
@@ -47,7 +45,7 @@ module channel_arbiter
       if (request[p].write & request[p].best_effort) begin
         competes[p] = request[p].valid & (request[p].channel == CHANNEL[0]) & slot_best_effort_ok;
       end else if (request[p].write) begin
-        competes[p] = request[p].valid & (request[p].channel == CHANNEL[0]) & slot_ok & shared_ok;
+        competes[p] = request[p].valid & (request[p].channel == CHANNEL[0]) & slot_ok;
       end else if (request[p].best_effort) begin
         competes[p] = request[p].valid & (request[p].channel == CHANNEL[0]) & tag_best_effort_ok & ar_ok;
       end else begin
@@ -120,11 +118,6 @@ module channel_arbiter
   // grant picks one, which counts every grant in flight exactly.
   logic read_granted;
   logic write_granted;
-  logic camera_granted;
-  logic [1:0] free_shared;
-  logic [1:0] free_shared_next;
-  logic [1:0] shared_ok_after;
-  logic wins_camera;
   logic [4:0] free_tags;
   logic [4:0] free_tags_next;
   logic [4:0] free_slots;
@@ -141,11 +134,9 @@ module channel_arbiter
   always_comb begin
     wins_read = 1'b0;
     wins_write = 1'b0;
-    wins_camera = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
       wins_read = wins_read | (wins[p] & ~request[p].write);
       wins_write = wins_write | (wins[p] & request[p].write);
-      wins_camera = wins_camera | (wins[p] & request[p].write & ~request[p].best_effort);
     end
   end
 
@@ -153,35 +144,15 @@ module channel_arbiter
     if (reset) begin
       read_granted <= 1'b0;
       write_granted <= 1'b0;
-      camera_granted <= 1'b0;
     end else begin
       read_granted <= wins_read;
       write_granted <= wins_write;
-      camera_granted <= wins_camera;
     end
   end
 
   assign free_tags_next = free_tags - {4'd0, read_granted} + {4'd0, tag_release[0]} + {4'd0, tag_release[1]};
   assign free_slots_next = free_slots - {4'd0, write_granted} + {4'd0, slot_release};
   assign ar_used_next = ar_used + {2'd0, read_granted} - {2'd0, ar_pop};
-  assign free_shared_next = free_shared - {1'b0, camera_granted} + {1'b0, shared_release[0]} + {1'b0, shared_release[1]}
-                          + {1'b0, shared_release[2]};
-
-  // Each camera write takes one of the two shared strobe groups of the channel at its grant.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      free_shared <= 2'd2;
-      shared_ok_after <= '0;
-    end else begin
-      free_shared <= free_shared_next;
-      shared_ok_after[0] <= ~drain & (free_shared_next >= 2'd1);
-      shared_ok_after[1] <= ~drain & (free_shared_next >= 2'd2);
-    end
-  end
-
-  assign shared_ok = shared_ok_after[camera_granted];
-
-  assert property (@(posedge clk) disable iff (reset) free_shared <= 2'd2);
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -10,13 +10,10 @@ module fill_lane
   input  logic [4:0]              claim_start,        // start_half
   input  logic [4:0]              claim_end,          // start_half + halves
   input  logic                    claim_best_effort,
-  input  logic                    claim_shared,       // shared group of a real-time burst, taken at its grant
   input  logic                    stop,               // preempted: save the running burst
   input  logic                    drop_next,          // the queued burst moves to the other lane
   input  w_beat_t                 bus,                // W beat of the port that fill_sel selects
   input  logic [WRITE_PORTS-1:0]  beat_valid,         // W beat valid of every write port
-  input  logic [WRITE_PORTS-1:0]  beat_all,           // every strobe of the port's W beat set
-  input  logic [WRITE_PORTS-1:0]  beat_none,          // no strobe of the port's W beat set
   output logic [WRITE_PORTS-1:0]  fill_sel,
   input  logic [1:0]              buffer_written,     // holding register written to the RAM this cycle
   output logic [1:0]              buffer_pending,
@@ -26,18 +23,9 @@ module fill_lane
   output logic                    code_write,
   output logic [3:0]              code_slot,
   output logic [3:0]              code_half,
-  output logic [1:0]              code,
-  output logic                    group_write,
-  output logic [1:0]              group_index,        // 0, 1: the lane's own groups; 2, 3: shared groups 0, 1
-  output logic [3:0]              group_entry,
-  output logic [15:0]             group_strobe,
-  input  logic [1:0]              group_release,
+  output logic [7:0]              code,
   output logic                    filled,             // last beat of the running burst taken
   output logic [3:0]              filled_slot,
-  output logic                    filled_has_group,
-  output logic [1:0]              filled_group,
-  output logic                    shared_release,     // a real-time burst filled without a partial half
-  output logic                    shared_index,
   output logic                    complete,           // last row of a burst written to the RAM
   output logic [3:0]              complete_slot,
   output logic                    running_valid,
@@ -64,15 +52,11 @@ module fill_lane
     logic       best_effort;
     logic       has_buffer;
     logic       buffer;
-    logic       has_group;
-    logic [1:0] group;
-    logic       partial;                            // a partial half was taken
   } fill_context_t;
 
   fill_context_t running;
   fill_context_t next;
   fill_context_t stopped;
-  logic [1:0] group_busy;
 
   assign running_valid = running.valid;
   assign running_best_effort = running.best_effort;
@@ -89,25 +73,15 @@ module fill_lane
 
   // TAKE
   logic take;
-  logic strobe_all;
-  logic strobe_none;
-  logic take_partial;
-  logic free_group;
   logic [4:0] position_next;
   logic row_done;
   logic burst_done;
 
-  // The fill select drives the wide W bus, so a copy of it decides the take and the strobe
-  // kind from flags of every port, which keeps that fan-out off the lane's own loop.
+  // The fill select drives the wide W bus, so a copy of it decides the take from the valid
+  // flags of every port, which keeps that fan-out off the lane's own loop.
   logic [WRITE_PORTS-1:0] take_sel;
 
   assign take = |(take_sel & beat_valid);
-  assign strobe_all = |(take_sel & beat_all);
-  assign strobe_none = |(take_sel & beat_none);
-  assign take_partial = take & ~strobe_all & ~strobe_none;
-  // The lane's two groups serve best-effort bursts. A real-time burst brings the shared group
-  // that its channel set aside at the grant, so it never waits for a burst to drain.
-  assign free_group = group_busy[0];
   assign position_next = running.position + 5'd1;
   assign row_done = take & ((running.position[1:0] == 2'd3) | running.final_half);
   assign burst_done = take & running.final_half;
@@ -115,18 +89,10 @@ module fill_lane
   assign code_write = take;
   assign code_slot = running.slot;
   assign code_half = running.position[3:0];
-  assign code = strobe_all ? STROBE_ALL : (strobe_none ? STROBE_NONE : STROBE_PARTIAL);
-  assign group_write = take_partial;
-  assign group_index = running.has_group ? running.group : {1'b0, free_group};
-  assign group_entry = running.position[3:0];
-  assign group_strobe = bus.strb;
+  assign code = bus.code;
 
   assign filled = burst_done;
   assign filled_slot = running.slot;
-  assign filled_has_group = running.partial | take_partial;
-  assign filled_group = group_index;
-  assign shared_release = burst_done & ~running.best_effort & ~running.partial & ~take_partial;
-  assign shared_index = running.group[0];
 
   // HOLDING REGISTERS
   // A burst is complete only when its last row has reached the RAM, so the drain never
@@ -169,29 +135,8 @@ module fill_lane
     end
   end
 
-  // STROBE GROUPS
-  logic [1:0] group_busy_after;
-
-  always_comb begin
-    for (int g = 0; g < 2; g++) begin
-      group_busy_after[g] = (group_busy[g] & ~group_release[g]) | (take_partial & ~running.has_group & (free_group == 1'(g)));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      group_busy <= '0;
-    end else begin
-      group_busy <= group_busy_after;
-    end
-  end
-
-  // Only a best-effort burst takes a lane group, and only while one is free.
-  assert property (@(posedge clk) disable iff (reset)
-                   take_partial & ~running.has_group |-> ~(&group_busy) & running.best_effort);
-
   // CONTEXTS
-  // A stopped burst keeps its holding register and group and resumes before any queued burst.
+  // A stopped burst keeps its holding register and resumes before any queued burst.
   fill_context_t advanced;
   fill_context_t claimed;
   fill_context_t running_next;
@@ -199,20 +144,12 @@ module fill_lane
   fill_context_t next_next;
   fill_context_t stopped_next;
   logic [1:0] spare;
-  logic group_ready;
 
   always_comb begin
     advanced = running;
     if (take) begin
       advanced.position = position_next;
       advanced.final_half = running.position + 5'd2 == running.end_half;
-    end
-    if (take_partial) begin
-      advanced.partial = 1'b1;
-    end
-    if (take_partial & ~running.has_group) begin
-      advanced.has_group = 1'b1;
-      advanced.group = {1'b0, free_group};
     end
     if (row_done) begin
       advanced.has_buffer = 1'b0;
@@ -226,8 +163,6 @@ module fill_lane
     claimed.end_half = claim_end;
     claimed.final_half = claim_start + 5'd1 == claim_end;
     claimed.best_effort = claim_best_effort;
-    claimed.has_group = ~claim_best_effort;
-    claimed.group = {1'b1, claim_shared};
 
     next_kept = drop_next ? '0 : next;
     running_next = advanced;
@@ -257,8 +192,6 @@ module fill_lane
       running_next.has_buffer = 1'b1;
       running_next.buffer = ~spare[0];
     end
-
-    group_ready = running_next.has_group | ~group_busy_after[0] | ~group_busy_after[1];
   end
 
   // A stop acts only at the registers: the running burst, as advanced by this cycle's beat,
@@ -289,8 +222,8 @@ module fill_lane
       next <= next_next;
       stopped <= stopped_next;
       for (int i = 0; i < WRITE_PORTS; i++) begin
-        fill_sel[i] <= running_next.valid & running_next.has_buffer & group_ready & (running_next.port == 3'(i));
-        take_sel[i] <= running_next.valid & running_next.has_buffer & group_ready & (running_next.port == 3'(i));
+        fill_sel[i] <= running_next.valid & running_next.has_buffer & (running_next.port == 3'(i));
+        take_sel[i] <= running_next.valid & running_next.has_buffer & (running_next.port == 3'(i));
       end
     end
   end

@@ -415,7 +415,6 @@ module madeleine_arb
   slot_write_t [1:0] slot_write;
   release_t [1:0][1:0] tag_release;    // channel, lane
   release_t [1:0] slot_release;
-  logic [1:0][2:0] shared_release;
   logic [1:0] ar_pop;
 
   // CONFIGURATION AND STATUS
@@ -1089,7 +1088,6 @@ module madeleine_arb
     .grant_other(grant[1]),
     .tag_release({tag_release[0][1].valid, tag_release[0][0].valid}),
     .slot_release(slot_release[0].valid),
-    .shared_release(shared_release[0]),
     .ar_pop(ar_pop[0]),
     .grant(grant[0]),
     .best_effort_read_open(best_effort_read_open[0]),
@@ -1163,7 +1161,6 @@ module madeleine_arb
     .other_write_port(slot_write[1].port),
     .memory_hold(memory_hold),
     .slot_release(slot_release[0]),
-    .shared_release(shared_release[0]),
     .w_head(w_head),
     .w_beat(w_beat),
     .fill_sel(fill_sel[0]),
@@ -1208,7 +1205,6 @@ module madeleine_arb
     .grant_other(grant[0]),
     .tag_release({tag_release[1][1].valid, tag_release[1][0].valid}),
     .slot_release(slot_release[1].valid),
-    .shared_release(shared_release[1]),
     .ar_pop(ar_pop[1]),
     .grant(grant[1]),
     .best_effort_read_open(best_effort_read_open[1]),
@@ -1282,7 +1278,6 @@ module madeleine_arb
     .other_write_port(slot_write[0].port),
     .memory_hold(memory_hold),
     .slot_release(slot_release[1]),
-    .shared_release(shared_release[1]),
     .w_head(w_head),
     .w_beat(w_beat),
     .fill_sel(fill_sel[1]),

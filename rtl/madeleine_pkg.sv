@@ -90,7 +90,7 @@ package madeleine_pkg;
   typedef struct packed {
     logic         valid;
     logic [127:0] data;
-    logic [15:0]  strb;
+    logic [7:0]   code;                          // strobe code, see strobe_encode
     logic         last;
   } w_beat_t;
 
@@ -133,10 +133,78 @@ package madeleine_pkg;
     logic [3:0] index;
   } release_t;
 
-  // Strobe code of one 128-bit half in the write buffer
-  localparam logic [1:0] STROBE_NONE = 2'b00;
-  localparam logic [1:0] STROBE_ALL = 2'b01;
-  localparam logic [1:0] STROBE_PARTIAL = 2'b10;
+  // STROBE CODES
+  // The write buffer keeps 8 bits of strobe code per 128-bit half, {first, second}. With first
+  // above second the half has no strobe (second even) or every strobe (second odd). With both
+  // equal, only byte first is off. With first below second, bytes first and second are the
+  // half's two lowest bytes that are off, and they carry the half's 16 strobes, low byte in
+  // byte first, so no strobe table is needed beside the buffer.
+  localparam logic [7:0] STROBE_CODE_NONE = 8'h10;
+  localparam logic [7:0] STROBE_CODE_ALL = 8'h21;
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic [7:0]   code;
+  } strobe_coded_t;
+
+  function automatic strobe_coded_t strobe_encode(logic [127:0] data, logic [15:0] strobe);
+    logic [15:0] off;
+    logic [16:0] one_below;                        // a byte below b is off
+    logic [16:0] two_below;                        // two bytes below b are off
+    logic [15:0] first;
+    logic [15:0] second;
+    logic [3:0] first_index;
+    logic [3:0] second_index;
+
+    off = ~strobe;
+    one_below[0] = 1'b0;
+    two_below[0] = 1'b0;
+    for (int b = 0; b < 16; b++) begin
+      one_below[b+1] = one_below[b] | off[b];
+      two_below[b+1] = two_below[b] | (one_below[b] & off[b]);
+    end
+
+    first_index = '0;
+    second_index = '0;
+    strobe_encode.data = data;
+    for (int b = 0; b < 16; b++) begin
+      first[b] = off[b] & ~one_below[b];
+      second[b] = off[b] & one_below[b] & ~two_below[b];
+      first_index = first_index | ({4{first[b]}} & 4'(b));
+      second_index = second_index | ({4{second[b]}} & 4'(b));
+      if (first[b]) begin
+        strobe_encode.data[b*8 +: 8] = strobe[7:0];
+      end
+      if (second[b]) begin
+        strobe_encode.data[b*8 +: 8] = strobe[15:8];
+      end
+    end
+
+    if (~one_below[16]) begin
+      strobe_encode.code = STROBE_CODE_ALL;
+    end else if (&off) begin
+      strobe_encode.code = STROBE_CODE_NONE;
+    end else if (~two_below[16]) begin
+      strobe_encode.code = {first_index, first_index};
+    end else begin
+      strobe_encode.code = {first_index, second_index};
+    end
+  endfunction
+
+  function automatic logic [15:0] strobe_decode(logic [7:0] code, logic [127:0] data);
+    logic [3:0] first_index;
+    logic [3:0] second_index;
+
+    first_index = code[7:4];
+    second_index = code[3:0];
+    if (first_index > second_index) begin
+      strobe_decode = {16{second_index[0]}};
+    end else if (first_index == second_index) begin
+      strobe_decode = ~(16'd1 << first_index);
+    end else begin
+      strobe_decode = {data[second_index*8 +: 8], data[first_index*8 +: 8]};
+    end
+  endfunction
 
   // Memory burst waiting in a port's request queue
   typedef struct packed {

@@ -12,7 +12,6 @@ module write_buffer
   input  logic [3:0]                 other_write_port,
   input  logic                       memory_hold,
   output release_t                   slot_release,
-  output logic [2:0]                 shared_release, // shared strobe groups freed, one bit per source
   input  w_head_t [WRITE_PORTS-1:0]  w_head,         // write port order: cam0..3, be0..3
   input  w_beat_t [WRITE_PORTS-1:0]  w_beat,
   output logic [1:0][WRITE_PORTS-1:0] fill_sel,      // per fill lane, one-hot over the write ports
@@ -55,23 +54,16 @@ module write_buffer
   logic [SLOTS-1:0][3:0] slot_id;
   logic [SLOTS-1:0][4:0] slot_start;
   logic [SLOTS-1:0][4:0] slot_end;
-  logic [SLOTS-1:0][31:0] slot_code;
-  logic [SLOTS-1:0] slot_has_group;
-  logic [SLOTS-1:0][2:0] slot_group;             // {lane, group index of the lane}
-  logic [SLOTS-1:0] slot_shared;                 // shared group of a real-time slot
+  logic [SLOTS-1:0][15:0][7:0] slot_code;       // strobe code per 128-bit half
 
   logic [1:0] lane_filled;
   logic [1:0][3:0] lane_filled_slot;
-  logic [1:0] lane_filled_has_group;
-  logic [1:0][1:0] lane_filled_group;
-  logic [1:0] lane_shared_release;
-  logic [1:0] lane_shared_index;
   logic [1:0] lane_complete;
   logic [1:0][3:0] lane_complete_slot;
   logic [1:0] lane_code_write;
   logic [1:0][3:0] lane_code_slot;
   logic [1:0][3:0] lane_code_half;
-  logic [1:0][1:0] lane_code;
+  logic [1:0][7:0] lane_code;
   logic drained;
   logic [3:0] drained_slot;
 
@@ -105,113 +97,25 @@ module write_buffer
         slot_id[s] <= slot_write.id;
         slot_start[s] <= {4'd0, slot_write.start_half};
         slot_end[s] <= {4'd0, slot_write.start_half} + slot_write.halves;
-        slot_code[s] <= '0;
-        slot_has_group[s] <= 1'b0;
-      end else begin
-        for (int l = 0; l < 2; l++) begin
-          // One decoded enable per half keeps every code field at a constant position.
-          for (int h = 0; h < 16; h++) begin
-            if (lane_code_write[l] & (lane_code_slot[l] == 4'(s)) & (lane_code_half[l] == 4'(h))) begin
-              slot_code[s][h*2 +: 2] <= lane_code[l];
-            end
-          end
-          if (lane_filled[l] & (lane_filled_slot[l] == 4'(s))) begin
-            slot_has_group[s] <= lane_filled_has_group[l];
-            slot_group[s] <= {1'(l), lane_filled_group[l]};
-          end
-        end
       end
     end
   end
 
-  // STROBE GROUPS
-  // group_strobes[lane][g] is group g of fill lane "lane" and shared_strobes[g] shared group g;
-  // entry k holds the strobes of half k. A shared group belongs to one real-time slot from its
-  // grant, so one lane at most writes it.
-  logic [1:0][1:0][15:0][15:0] group_strobes;
-  logic [1:0][15:0][15:0] shared_strobes;
-  logic [1:0] lane_group_write;
-  logic [1:0][1:0] lane_group_index;
-  logic [1:0][3:0] lane_group_entry;
-  logic [1:0][15:0] lane_group_strobe;
-
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < 2; l++) begin
-      for (int g = 0; g < 2; g++) begin
-        for (int k = 0; k < 16; k++) begin
-          if (lane_group_write[l] & (lane_group_index[l] == 2'(g)) & (lane_group_entry[l] == 4'(k))) begin
-            group_strobes[l][g][k] <= lane_group_strobe[l];
-          end
-        end
-      end
-    end
-    for (int g = 0; g < 2; g++) begin
-      for (int k = 0; k < 16; k++) begin
-        if (shared_write[g] & (shared_entry[g] == 4'(k))) begin
-          shared_strobes[g][k] <= shared_strobe[g];
-        end
-      end
-    end
-  end
-
-  // One lane at most writes a shared group, so each group takes its entry and strobes once.
-  logic [1:0] shared_write;
-  logic [1:0] shared_from;
-  logic [1:0][3:0] shared_entry;
-  logic [1:0][15:0] shared_strobe;
-
-  always_comb begin
-    for (int g = 0; g < 2; g++) begin
-      shared_from[g] = lane_group_write[1] & (lane_group_index[1] == 2'(2 + g));
-      shared_write[g] = shared_from[g] | (lane_group_write[0] & (lane_group_index[0] == 2'(2 + g)));
-      shared_entry[g] = lane_group_entry[shared_from[g]];
-      shared_strobe[g] = lane_group_strobe[shared_from[g]];
-    end
-  end
-
-  // SHARED GROUPS
-  // The arbiter grants a camera write only while its count of free shared groups allows, so a
-  // granted real-time slot always finds one here. A slot gives its group back when its burst
-  // fills without a partial half, or else when its last W beat has left.
-  logic [1:0] shared_busy;
-  logic shared_take;
-  logic shared_free;
-  logic [1:0] shared_freed;
-  logic drained_shared;
-
-  assign shared_take = slot_write.valid & (slot_write.port < 4'd8);
-  assign shared_free = shared_busy[0];
-  assign drained_shared = drained & slot_has_group[drained_slot] & slot_group[drained_slot][1];
-
-  always_comb begin
-    for (int g = 0; g < 2; g++) begin
-      shared_freed[g] = (drained_shared & (slot_group[drained_slot][0] == 1'(g)))
-                      | (lane_shared_release[0] & (lane_shared_index[0] == 1'(g)))
-                      | (lane_shared_release[1] & (lane_shared_index[1] == 1'(g)));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      shared_busy <= '0;
-      shared_release <= '0;
-    end else begin
-      for (int g = 0; g < 2; g++) begin
-        shared_busy[g] <= (shared_busy[g] & ~shared_freed[g]) | (shared_take & (shared_free == 1'(g)));
-      end
-      shared_release <= {drained_shared, lane_shared_release};
-    end
-  end
-
+  // STROBE CODES
+  // A slot's codes are not cleared at the grant. The drain takes only the halves between the
+  // burst's start and end, and every one of them has been written by a lane before it drains.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (shared_take & (slot_write.slot == 4'(s))) begin
-        slot_shared[s] <= shared_free;
+      for (int h = 0; h < 16; h++) begin
+        for (int l = 0; l < 2; l++) begin
+          if (lane_code_write[l] & (lane_code_slot[l] == 4'(s)) & (lane_code_half[l] == 4'(h))) begin
+            slot_code[s][h] <= lane_code[l];
+          end
+        end
       end
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) shared_take |-> ~(&shared_busy));
 
   // WRITE HEADS
   // The heads arrive over long wires and are registered here before the slot lookups. The
@@ -580,17 +484,12 @@ module write_buffer
   logic [1:0][1:0][511:0] buffer_data;
   logic [1:0] buffer_first;
   logic [1:0][1:0] buffer_written;
-  logic [1:0][1:0] group_release;
   w_beat_t [1:0] bus;
   logic [WRITE_PORTS-1:0] beat_valid;
-  logic [WRITE_PORTS-1:0] beat_all;
-  logic [WRITE_PORTS-1:0] beat_none;
 
   always_comb begin
     for (int i = 0; i < WRITE_PORTS; i++) begin
       beat_valid[i] = w_beat[i].valid;
-      beat_all[i] = &w_beat[i].strb;
-      beat_none[i] = ~(|w_beat[i].strb);
     end
     for (int l = 0; l < 2; l++) begin
       bus[l] = '0;
@@ -610,13 +509,10 @@ module write_buffer
       .claim_start        (chain_pending[l] ? chain_start[l] : claim_start),
       .claim_end          (chain_pending[l] ? chain_end[l] : claim_end),
       .claim_best_effort  (chain_pending[l] ? chain_best_effort[l] : claim_best_effort),
-      .claim_shared       (slot_shared[chain_pending[l] ? chain_slot[l] : claim_slot]),
       .stop               (lane_stop[l]),
       .drop_next          (drop_next[l]),
       .bus                (bus[l]),
       .beat_valid         (beat_valid),
-      .beat_all           (beat_all),
-      .beat_none          (beat_none),
       .fill_sel           (fill_sel[l]),
       .buffer_written     (buffer_written[l]),
       .buffer_pending     (buffer_pending[l]),
@@ -627,17 +523,8 @@ module write_buffer
       .code_slot          (lane_code_slot[l]),
       .code_half          (lane_code_half[l]),
       .code               (lane_code[l]),
-      .group_write        (lane_group_write[l]),
-      .group_index        (lane_group_index[l]),
-      .group_entry        (lane_group_entry[l]),
-      .group_strobe       (lane_group_strobe[l]),
-      .group_release      (group_release[l]),
       .filled             (lane_filled[l]),
       .filled_slot        (lane_filled_slot[l]),
-      .filled_has_group   (lane_filled_has_group[l]),
-      .filled_group       (lane_filled_group[l]),
-      .shared_release     (lane_shared_release[l]),
-      .shared_index       (lane_shared_index[l]),
       .complete           (lane_complete[l]),
       .complete_slot      (lane_complete_slot[l]),
       .running_valid      (lane_running_valid[l]),
@@ -845,8 +732,7 @@ module write_buffer
   logic [2:0] source_beat;
   logic [1:0] row_left;
   logic [31:0] source_strobe;
-  logic [3:0] source_code;
-  logic [2:0] source_group;
+  logic [1:0][7:0] source_code;
 
   // The W slice takes a beat whenever its skid register is empty, so wready reaches no
   // further than the slice's own load enables.
@@ -877,25 +763,33 @@ module write_buffer
     end
   end
 
+  // The row's four strobe codes are read with the row, and a half outside the burst reads as
+  // no strobe.
+  logic [3:0][7:0] row_code;
+  logic [3:0][7:0] fetch_code;
+  logic [3:0][4:0] fetch_half;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      fetch_half[q] = {1'b0, fetch_beat[2:1], 2'(q)};
+      fetch_code[q] = ((fetch_half[q] >= slot_start[fetch_slot]) & (fetch_half[q] < slot_end[fetch_slot]))
+                    ? slot_code[fetch_slot][fetch_half[q][3:0]] : STROBE_CODE_NONE;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (fetch) begin
       row_slot <= fetch_slot;
       row_beat <= fetch_beat;
+      row_code <= fetch_code;
     end
   end
 
-  // Strobes of the beat: two codes, and a group entry for a partial half.
+  // Strobes of the beat, from the codes of its two halves and the bytes that they name
   always_comb begin
-    source_code = slot_code[source_slot][source_beat*4 +: 4];
-    source_group = slot_group[source_slot];
+    source_code = source_index ? row_code[3:2] : row_code[1:0];
     for (int h = 0; h < 2; h++) begin
-      case (source_code[h*2 +: 2])
-        STROBE_ALL: source_strobe[h*16 +: 16] = 16'hFFFF;
-        STROBE_PARTIAL: source_strobe[h*16 +: 16] = source_group[1]
-          ? shared_strobes[source_group[0]][{source_beat, 1'(h)}]
-          : group_strobes[source_group[2]][source_group[0]][{source_beat, 1'(h)}];
-        default: source_strobe[h*16 +: 16] = 16'h0000;
-      endcase
+      source_strobe[h*16 +: 16] = strobe_decode(source_code[h], source_data[h*128 +: 128]);
     end
   end
 
@@ -972,14 +866,6 @@ module write_buffer
 
   assign slot_release.valid = drained;
   assign slot_release.index = drained_slot;
-
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      for (int g = 0; g < 2; g++) begin
-        group_release[l][g] = drained & slot_has_group[drained_slot] & (slot_group[drained_slot] == {1'(l), 2'(g)});
-      end
-    end
-  end
 
   // RAM
   logic ram_enable;

@@ -43,7 +43,7 @@ module write_tracker import madeleine_pkg::*; #(
 );
 
   localparam int ENTRIES = WRITE_FIFO_DEPTH;
-  localparam int BEAT = 145;
+  localparam int BEAT = 141;
 
   // WRITE FIFO STATE
   logic [ENTRIES-1:0]        head_pointer;
@@ -96,7 +96,12 @@ module write_tracker import madeleine_pkg::*; #(
 
   assign w_handshake = wvalid & wready_q;
   assign wready = wready_q;
-  assign pin_beat = {wdata, wstrb, wlast};
+  // The strobe code is made at the pins, where it has most of the cycle. The configuration
+  // window keeps the first four strobes as they came.
+  strobe_coded_t pin_coded;
+
+  assign pin_coded = strobe_encode(wdata, wstrb);
+  assign pin_beat = {pin_coded.data, pin_coded.code, CONFIG_WINDOW ? wstrb[3:0] : 4'd0, wlast};
 
   assign first_kept = first_valid & ~take;
   assign first_load = ~first_kept & (second_valid | w_handshake);
@@ -193,7 +198,7 @@ module write_tracker import madeleine_pkg::*; #(
   assign local_take = CONFIG_WINDOW & first_valid & ~port_close & (data_waiting != 4'd0) & data_local
                     & (config_ready | ~any_strobe);
   assign config_offset = CONFIG_WINDOW ? (data_offset + {7'd0, data_beats}) : 12'd0;
-  assign config_data = CONFIG_WINDOW ? first_beat[48:17] : 32'd0;
+  assign config_data = CONFIG_WINDOW ? first_beat[44:13] : 32'd0;
   assign config_strobe = CONFIG_WINDOW ? first_beat[4:1] : 4'd0;
 
   // Beats are dropped while the port is closed. A lane bound before the close may still take some,
@@ -212,8 +217,8 @@ module write_tracker import madeleine_pkg::*; #(
   end
 
   assign w_beat.valid = first_valid;
-  assign w_beat.data = first_beat[144:17];
-  assign w_beat.strb = first_beat[16:1];
+  assign w_beat.data = first_beat[140:13];
+  assign w_beat.code = first_beat[12:5];
   assign w_beat.last = first_beat[0];
 
   // FIFO POINTERS

@@ -1,5 +1,6 @@
 module port_best_effort_tb;
   import madeleine_pkg::*;
+  `include "strobe_code.svh"
   logic clk = 0;
   always #5 clk = ~clk;
   logic core_reset, port_close, scan_en;
@@ -258,7 +259,7 @@ module port_best_effort_tb;
           int beat;
           m = slots[c][fill_slot[c]];
           beat = m.first_beat + fill_taken[c];
-          if (w_beat.data !== w_pattern(m.burst, beat) || w_beat.strb !== s_pattern(m.burst, beat)
+          if (!bench_beat_matches(w_beat.data, w_beat.code, w_pattern(m.burst, beat), s_pattern(m.burst, beat))
               || w_beat.last !== (beat == write_plan[m.burst].len - 1)) begin
             $display("FAIL W beat %0d of burst %0d cycle %0d close %b data %h", beat, m.burst, cycle, port_close, w_beat.data); errors++;
           end

@@ -10,7 +10,7 @@ UNIT_RUNS := $(addprefix unit-run-,$(UNIT_BENCHES))
 # The package files come first, and the kit cells that the RTL places by name
 # are all in one file. Every other module is found by its file name.
 UNIT_SOURCES := rtl/madeleine_pkg.sv tests/models/sram_fault_pkg.sv tests/models/asap7_cells.sv
-UNIT_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -y rtl -y tests/models
+UNIT_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -y rtl -y tests/models -Itests/unit
 
 # A bench passes when it exits with 0, never prints BENCH FAIL, and its own
 # last line is BENCH PASS. The simulator's closing lines come after that line
