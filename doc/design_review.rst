@@ -157,14 +157,17 @@ Later findings
        A second lane can never start a full burst beside the first, which
        halves the write rate.
      - high
-     - Each lane has two strobe groups of 16 entries for best-effort
-       bursts, and each channel two shared groups that a camera write takes
-       at its grant, so a camera that stops a best-effort burst brings its
-       own group and never waits for a burst to drain (A4).
-     - ``+test=latency_preempt`` with partial strobes, also with both of a
-       lane's groups held by best-effort bursts and the fabric taking no W,
-       and with a second urgent camera in the same lane while the fabric
-       takes no W (``second_urgent_camera``), ``+test=write_full``
+     - No strobe table. Each half of a slot keeps an 8-bit strobe code,
+       and a half with two or more bytes off carries its 16 strobes in the
+       two lowest of those bytes, so every slot holds its own strobes and
+       no burst waits for another to drain (A4).
+     - ``+test=latency_preempt`` with partial strobes, with the fabric
+       taking no W, with three cameras turning urgent in turn on a channel
+       while the fabric takes no W (``urgent_cameras_in_turn``), and with a
+       camera whose W pauses in its second memory burst beside an urgent
+       camera's write (``camera_behind_paused_camera``);
+       ``+test=write_full``, also with the cameras alone at full load with
+       whole and with random strobes
    * - R15
      - be1's 16-beat AW is accepted and three W beats are taken when
        ``rst_n`` falls. With every ready low the master cannot finish, an
@@ -287,9 +290,8 @@ earlier rule failed.
      - high
      - ``+test=write_full``, ``+test=workload``
    * - A4
-     - 96 strobe-group entries per channel: two groups of 16 per lane for
-       best-effort bursts and two shared groups taken by camera writes at
-       their grant.
+     - An 8-bit strobe code per 128-bit half of each slot, 2,048 bits
+       per channel, and no strobe table.
      - R14.
      - high
      - ``+test=latency_preempt``, ``+test=write_full``

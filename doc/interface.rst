@@ -498,11 +498,11 @@ Where requests meet
    * - Best-effort masters that send AW and hold back their W beats
      - Their writes hold at most 14 slots of a channel, so the two slots left
        keep a camera's writes from being blocked at the grant.
-   * - Camera writes on a channel whose fabric takes no W
-     - A channel grants a camera write only while one of its two shared
-       strobe groups is free. A write gives its group back when its burst
-       has filled without a partial half, or else when its last W beat has
-       left, so two camera writes with partial strobes wait there at most.
+   * - Camera writes on a channel whose fabric takes no W, or whose
+       masters pause their W beats
+     - A camera write competes for its channel's grant whenever the
+       channel has a free slot, whatever the strobes and W beats of other
+       writes are.
    * - A read port with 8 memory bursts outstanding, or a write port with 8
      - It presents no further request of that kind until one completes, and
        its ready goes low once its queue fills.

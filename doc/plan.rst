@@ -338,31 +338,25 @@ the pin register, so ``wvalid`` for its first beat never rises before that
 burst's ``awvalid``. A fabric that holds ``awready`` low may still take the W
 beats first, as AXI4 allows.
 
-Strobes are kept as codes. Each 128-bit half of a slot has a two-bit code
-(all bytes, no bytes, partial), 32 bits per slot. A half with partial strobes
-keeps its 16 strobe bits in a strobe group of 16 entries of 16 bits, and half
-k of a burst uses entry k of its group. Each channel has six groups: two in
-each lane for best-effort bursts, and two shared groups for camera writes.
+Strobes are kept as codes, 8 bits for each 128-bit half of a slot, which the
+write port makes from the W beat's 16 strobes as it takes the beat. Write a
+code as two 4-bit byte numbers, first and second.
 
-- A best-effort burst takes a group of its lane at its first partial half. A
-  lane lets a best-effort burst fill only while the burst holds a group or one
-  of the lane's two is free, and because a drain never waits for a fill this
-  wait always ends.
-- A camera write takes a shared group when it is granted. The arbiter counts
-  the free shared groups and lets a camera write compete only while one is
-  free, in the same way as it counts slots. The group is given back when the
-  burst has filled without a partial half, or else when its last W beat has
-  left.
+- first above second: no byte on when second is even (``8'h10``), every byte
+  on when it is odd (``8'h21``)
+- first equal to second: only byte first is off
+- first below second: bytes first and second are the half's two lowest bytes
+  that are off, and they carry the half's strobes, bits 7 to 0 in byte first
+  and bits 15 to 8 in byte second
 
-A group with partial strobes is freed only when its burst has drained, so a
-burst that is filled but still waits to drain keeps its group. A granted
-camera write brings its group, so a camera that stops a best-effort burst
-never waits for any burst to drain, whatever the fabric does and however many
-real-time bursts filled before it. A third camera write on a channel whose
-two shared groups wait to drain is not granted until one drains. Lane groups
-are sized for a whole burst, because a burst's strobes are unknown until its W
-arrives, and a table sized by beats could leave a stopped burst and the burst
-that stopped it each waiting for the other.
+Bytes that are off carry no data, so the strobes need no room beside the
+buffer. Every slot keeps its own strobes from the grant to the drain, and a
+burst never waits for another to drain before it may fill, whatever its
+strobes are. The codes take 2,048 bits per channel. The drain reads a row's
+four codes with the row, takes the strobes of a half outside the burst as
+zero, and rebuilds the strobes of each beat from its codes and the bytes that
+they name. A camera write competes for the grant whenever its channel has a
+free slot.
 
 B from the fabric (``bid = {port, awid}``) goes to the port named by
 ``bid[7:4]``. The port's write FIFO (8 entries, in grant order) marks its
@@ -389,7 +383,7 @@ Every lane that the urgent ports need stops in the same cycle, so with two
 urgent displays, or two urgent cameras, both best-effort lanes of the channel
 stop together.
 The stopped read keeps its count of beats sent and resumes later. The stopped
-write keeps its holding register, position and strobe group, and resumes after
+write keeps its holding register and position, and resumes after
 the urgent burst. An urgent port never takes a lane from another real-time
 port. A real-time port that was queued behind another real-time port's burst
 before it turned urgent moves to the channel's other lane once urgent, and
@@ -805,14 +799,14 @@ that this specification fixes:
      - 1,600
    * - R buffers, 8 ports x 8 entries x 135 bits
      - 8,640
-   * - W skid registers, 8 ports x 2 x 146 bits
-     - 2,300
+   * - W skid registers, 8 ports x 2 x 137 bits, 8 more at be0
+     - 2,200
    * - response and write FIFOs
      - 1,200
    * - reorder tag tables, entry responses and response lanes
      - 2,000
-   * - write lanes (4 x 1,024), strobe groups (3,072), codes (1,024), slot
-       tables (1,600)
+   * - write lanes (4 x 1,024), strobe codes (4,096), slot tables (1,600),
+       row codes (64)
      - 9,800
    * - issue queues, arbiters, BIST and reset control
      - 1,000

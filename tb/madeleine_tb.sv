@@ -1155,8 +1155,7 @@ module madeleine_tb;
     finish_run(20000);
   endtask
 
-  // The best-effort ports send partial strobes on every beat, so the strobe
-  // groups are always in use.
+  // The best-effort ports send partial strobes on every beat (R14).
   task automatic test_write_full();
     for (int port = 0; port < PORTS; port++) begin
       full_load(port, 0, 1);
@@ -1414,12 +1413,11 @@ module madeleine_tb;
     set_position(camera, 0, 0);
   endtask
 
-  // A write with full strobes on every beat needs no strobe group. The fabric
-  // takes no W beat on the channel, so no burst leaves the write buffer and no
-  // group is freed; a best-effort write stopped after five beats holds one fill
-  // lane, and four full bursts of the camera, one more than a lane has groups,
-  // fill through the other. Once urgent, the camera must still move a W beat of
-  // any burst left within the preemption limit.
+  // The fabric takes no W beat on the channel, so no burst leaves the write
+  // buffer; a best-effort write stopped after five beats holds one fill lane,
+  // and four full-strobe bursts of the camera fill through the other. Once
+  // urgent, the camera must still move a W beat of any burst left within the
+  // preemption limit.
   task automatic full_strobe_preemption(input int camera, input int channel, input int best_effort, input int page);
     transfer items[$];
     transfer held;
@@ -1536,8 +1534,7 @@ module madeleine_tb;
     read_preemption(0, 0, 9, -1, 'h920, 2, 20, 1);
 
     // R14: write preemption with partial strobes. Two best-effort ports stop
-    // their W in the middle of a memory burst, so both fill lanes wait, each with
-    // a strobe group in use; the camera's write waits until it turns urgent. On
+    // their W in the middle of a memory burst, so both fill lanes wait; the camera's write waits until it turns urgent. On
     // channel 1 cam1 turns urgent with its slack 16 below its threshold (1984
     // against 2000), and cam2 with a negative slack against a threshold of 1.
     write_preemption(4, 0, 9, 10, 'h850, 0, 65535);
@@ -1546,7 +1543,7 @@ module madeleine_tb;
     threshold[6] = 16'd1;
     write_preemption(6, 1, 10, 9, 'h870, 0, 5);
 
-    // Full-strobe writes beside a held best-effort write, with no group freed
+    // Full-strobe writes beside a held best-effort write, with no W taken by the fabric
     full_strobe_preemption(7, 0, 9, 'h8A0);
     full_strobe_preemption(7, 1, 9, 'h8B0);
 
@@ -1838,13 +1835,12 @@ module madeleine_tb;
                      ready_cycle - sampled, channel, what));
   endtask
 
-  // URGENT CAMERA BESIDE A LANE WHOSE TWO STROBE GROUPS ARE HELD
+  // URGENT CAMERA BESIDE A LANE WHOSE FIRST BURST WAITS TO DRAIN
   // be1 writes 32 beats with partial strobes, two memory bursts, and stops after
   // ten beats; be2 fills the other lane with partial strobes at about one beat in
   // 30 cycles. cam0's granted write, also with partial strobes, waits behind both
   // lanes. be1 then sends beats 11 to 17 and stops: its first memory burst is
-  // filled and keeps its group until it has drained, and its second has taken the
-  // lane's other group. `delay` cycles later one edge moves cam0 from line 1 to
+  // filled and waits to drain, and its second has started. `delay` cycles later one edge moves cam0 from line 1 to
   // line 3 (slack 1,000 against 2,000). Whichever lane it takes, wready must rise
   // within the preemption limit; with `stall` the channel's fabric holds awready
   // and wready low until 40 cycles after that edge, so no burst drains.
@@ -1882,7 +1878,7 @@ module madeleine_tb;
       what = {what, ", fabric stalled"};
     camera_turns_urgent(4, channel, stall ? 40 : -1, what, sampled, ready_cycle);
 
-    wait_done(waiting, 1000, "urgent camera write beside held strobe groups");
+    wait_done(waiting, 1000, "urgent camera write beside a burst waiting to drain");
     agents[9].wvalid_percent = 100;
     agents[10].wvalid_percent = 100;
     wait_all(held, 3000, "best-effort write beside an urgent camera");
