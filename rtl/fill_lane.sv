@@ -129,7 +129,7 @@ module fill_lane
       end
       for (int q = 0; q < 4; q++) begin
         if (take & (running.buffer == 1'(b)) & (running.position[1:0] == 2'(q))) begin
-          buffer_data[b][q*128 +: 128] <= bus.data;
+          buffer_data[b][q*128 +: 128] <= strobe_spread(bus.data, bus.strb, bus.code, bus.spread);
         end
       end
     end

@@ -90,7 +90,9 @@ package madeleine_pkg;
   typedef struct packed {
     logic         valid;
     logic [127:0] data;
-    logic [7:0]   code;                          // strobe code, see strobe_encode
+    logic [15:0]  strb;
+    logic [7:0]   code;                          // strobe code, see STROBE CODES
+    logic         spread;                        // the strobes go into two bytes that are off
     logic         last;
   } w_beat_t;
 
@@ -143,16 +145,14 @@ package madeleine_pkg;
   localparam logic [7:0] STROBE_CODE_ALL = 8'h21;
 
   typedef struct packed {
-    logic [127:0] data;
-    logic [7:0]   code;
-  } strobe_coded_t;
+    logic [7:0] code;
+    logic       spread;
+  } strobe_code_t;
 
-  function automatic strobe_coded_t strobe_encode(logic [127:0] data, logic [15:0] strobe);
+  function automatic strobe_code_t strobe_encode(logic [15:0] strobe);
     logic [15:0] off;
     logic [16:0] one_below;                        // a byte below b is off
     logic [16:0] two_below;                        // two bytes below b are off
-    logic [15:0] first;
-    logic [15:0] second;
     logic [3:0] first_index;
     logic [3:0] second_index;
 
@@ -166,20 +166,12 @@ package madeleine_pkg;
 
     first_index = '0;
     second_index = '0;
-    strobe_encode.data = data;
     for (int b = 0; b < 16; b++) begin
-      first[b] = off[b] & ~one_below[b];
-      second[b] = off[b] & one_below[b] & ~two_below[b];
-      first_index = first_index | ({4{first[b]}} & 4'(b));
-      second_index = second_index | ({4{second[b]}} & 4'(b));
-      if (first[b]) begin
-        strobe_encode.data[b*8 +: 8] = strobe[7:0];
-      end
-      if (second[b]) begin
-        strobe_encode.data[b*8 +: 8] = strobe[15:8];
-      end
+      first_index = first_index | ({4{off[b] & ~one_below[b]}} & 4'(b));
+      second_index = second_index | ({4{off[b] & one_below[b] & ~two_below[b]}} & 4'(b));
     end
 
+    strobe_encode.spread = 1'b0;
     if (~one_below[16]) begin
       strobe_encode.code = STROBE_CODE_ALL;
     end else if (&off) begin
@@ -188,6 +180,21 @@ package madeleine_pkg;
       strobe_encode.code = {first_index, first_index};
     end else begin
       strobe_encode.code = {first_index, second_index};
+      strobe_encode.spread = 1'b1;
+    end
+  endfunction
+
+  // The W beat's data as the buffer keeps it
+  function automatic logic [127:0] strobe_spread(logic [127:0] data, logic [15:0] strobe, logic [7:0] code,
+                                                 logic spread);
+    strobe_spread = data;
+    for (int b = 0; b < 16; b++) begin
+      if (spread & (code[7:4] == 4'(b))) begin
+        strobe_spread[b*8 +: 8] = strobe[7:0];
+      end
+      if (spread & (code[3:0] == 4'(b))) begin
+        strobe_spread[b*8 +: 8] = strobe[15:8];
+      end
     end
   endfunction
 

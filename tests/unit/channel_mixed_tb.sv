@@ -274,8 +274,9 @@ module channel_mixed_tb;
         w_head[w].start_half = b.start_half;
         if (!bubble[w]) begin
           w_beat[w].valid = 1;
-          bench_strobe_code(pattern({b.addr, 5'd0} + 40'((32'(b.start_half) + taken[w]) * 16), b.serial),
-                            b.strobe[taken[w]], w_beat[w].data, w_beat[w].code);
+          w_beat[w].data = pattern({b.addr, 5'd0} + 40'((32'(b.start_half) + taken[w]) * 16), b.serial);
+          w_beat[w].strb = b.strobe[taken[w]];
+          bench_strobe_code(b.strobe[taken[w]], w_beat[w].code, w_beat[w].spread);
           w_beat[w].last = taken[w] + 1 == int'(b.halves);
         end
       end

@@ -259,7 +259,8 @@ module port_best_effort_tb;
           int beat;
           m = slots[c][fill_slot[c]];
           beat = m.first_beat + fill_taken[c];
-          if (!bench_beat_matches(w_beat.data, w_beat.code, w_pattern(m.burst, beat), s_pattern(m.burst, beat))
+          if (!bench_beat_matches(w_beat.data, w_beat.strb, w_beat.code, w_beat.spread, w_pattern(m.burst, beat),
+                                  s_pattern(m.burst, beat))
               || w_beat.last !== (beat == write_plan[m.burst].len - 1)) begin
             $display("FAIL W beat %0d of burst %0d cycle %0d close %b data %h", beat, m.burst, cycle, port_close, w_beat.data); errors++;
           end

@@ -160,7 +160,8 @@ module port_write_tb;
           int beat;
           m = slot_info[c][lane_slot[c]];
           beat = m.first_beat + lane_taken[c];
-          if (!bench_beat_matches(w_beat.data, w_beat.code, w_pattern(m.burst, beat), s_pattern(m.burst, beat))
+          if (!bench_beat_matches(w_beat.data, w_beat.strb, w_beat.code, w_beat.spread, w_pattern(m.burst, beat),
+                                  s_pattern(m.burst, beat))
               || w_beat.last !== (beat == plan[m.burst].len - 1)) begin
             $display("FAIL W beat %0d of burst %0d: %h cycle %0d lane %0d slot %0d close %b", beat, m.burst, w_beat.data, cycle, c, lane_slot[c], port_close); errors++;
           end
