@@ -149,37 +149,39 @@ package madeleine_pkg;
     logic       spread;
   } strobe_code_t;
 
+  // The two lowest bytes that are off are found by a tree over pairs, fours, eights and the
+  // half, so the code is about eight gates deep behind the strobe pins.
   function automatic strobe_code_t strobe_encode(logic [15:0] strobe);
-    logic [15:0] off;
-    logic [16:0] one_below;                        // a byte below b is off
-    logic [16:0] two_below;                        // two bytes below b are off
-    logic [3:0] first_index;
-    logic [3:0] second_index;
+    logic [15:0] found;
+    logic [15:0] two;
+    logic [15:0][3:0] first;
+    logic [15:0][3:0] second;
 
-    off = ~strobe;
-    one_below[0] = 1'b0;
-    two_below[0] = 1'b0;
-    for (int b = 0; b < 16; b++) begin
-      one_below[b+1] = one_below[b] | off[b];
-      two_below[b+1] = two_below[b] | (one_below[b] & off[b]);
+    for (int i = 0; i < 16; i++) begin
+      found[i] = ~strobe[i];
+      two[i] = 1'b0;
+      first[i] = 4'(i);
+      second[i] = 4'(i);
     end
 
-    first_index = '0;
-    second_index = '0;
-    for (int b = 0; b < 16; b++) begin
-      first_index = first_index | ({4{off[b] & ~one_below[b]}} & 4'(b));
-      second_index = second_index | ({4{off[b] & one_below[b] & ~two_below[b]}} & 4'(b));
+    for (int width = 8; width >= 1; width = width / 2) begin
+      for (int j = 0; j < width; j++) begin
+        second[j] = two[2*j] ? second[2*j] : (found[2*j] ? first[2*j+1] : second[2*j+1]);
+        first[j] = found[2*j] ? first[2*j] : first[2*j+1];
+        two[j] = two[2*j] | (found[2*j] & found[2*j+1]) | two[2*j+1];
+        found[j] = found[2*j] | found[2*j+1];
+      end
     end
 
     strobe_encode.spread = 1'b0;
-    if (~one_below[16]) begin
+    if (~found[0]) begin
       strobe_encode.code = STROBE_CODE_ALL;
-    end else if (&off) begin
+    end else if (strobe == 16'h0000) begin
       strobe_encode.code = STROBE_CODE_NONE;
-    end else if (~two_below[16]) begin
-      strobe_encode.code = {first_index, first_index};
+    end else if (~two[0]) begin
+      strobe_encode.code = {first[0], first[0]};
     end else begin
-      strobe_encode.code = {first_index, second_index};
+      strobe_encode.code = {first[0], second[0]};
       strobe_encode.spread = 1'b1;
     end
   endfunction

@@ -314,6 +314,24 @@ module port_write_tb;
       b.addr = 40'h00_0000_3000; b.len = 128; b.id = 3; plan.push_back(b);
     end
     plan_bursts(150);
+    // STROBE CODES
+    // Every strobe pattern gets the code of the plan, and the lane's bytes give the strobes back.
+    for (int value = 0; value < 65536; value++) begin
+      logic [7:0] expected_code;
+      logic expected_spread;
+      strobe_code_t made;
+      logic [127:0] spread_data;
+
+      bench_strobe_code(16'(value), expected_code, expected_spread);
+      made = strobe_encode(16'(value));
+      spread_data = strobe_spread({4{$urandom}}, 16'(value), made.code, made.spread);
+      if (made.code !== expected_code || made.spread !== expected_spread
+          || bench_strobe_decode(spread_data, made.code) !== 16'(value)) begin
+        if (errors < 20) $display("FAIL strobes %h: code %h spread %b", 16'(value), made.code, made.spread);
+        errors++;
+      end
+    end
+
     repeat (30000) @(negedge clk);
     $display("normal traffic: %0d planned, %0d AWs accepted, %0d B, %0d grants", plan.size(), addresses_accepted, response_next, grants);
     if (response_next != plan.size()) begin $display("FAIL not all bursts completed"); errors++; end

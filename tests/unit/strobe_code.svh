@@ -20,6 +20,17 @@ function automatic void bench_strobe_code(input logic [15:0] strobe, output logi
   end
 endfunction
 
+function automatic logic [15:0] bench_strobe_decode(input logic [127:0] data, input logic [7:0] code);
+  int first;
+  int second;
+
+  first = code[7:4];
+  second = code[3:0];
+  if (first > second) return second[0] ? 16'hFFFF : 16'h0000;
+  if (first == second) return ~(16'd1 << first);
+  return {data[second*8 +: 8], data[first*8 +: 8]};
+endfunction
+
 // The port hands on its W beat unchanged, with the code of its strobes.
 function automatic bit bench_beat_matches(input logic [127:0] data, input logic [15:0] strobe, input logic [7:0] code,
                                           input logic spread, input logic [127:0] expected_data,
