@@ -43,7 +43,7 @@ module write_tracker import madeleine_pkg::*; #(
 );
 
   localparam int ENTRIES = WRITE_FIFO_DEPTH;
-  localparam int BEAT = 154;
+  localparam int BEAT = 145;
 
   // WRITE FIFO STATE
   logic [ENTRIES-1:0]        head_pointer;
@@ -96,11 +96,7 @@ module write_tracker import madeleine_pkg::*; #(
 
   assign w_handshake = wvalid & wready_q;
   assign wready = wready_q;
-  // The strobe code is made at the pins, where it has most of the cycle.
-  strobe_code_t pin_code;
-
-  assign pin_code = strobe_encode(wstrb);
-  assign pin_beat = {wdata, wstrb, pin_code.code, pin_code.spread, wlast};
+  assign pin_beat = {wdata, wstrb, wlast};
 
   assign first_kept = first_valid & ~take;
   assign first_load = ~first_kept & (second_valid | w_handshake);
@@ -149,6 +145,25 @@ module write_tracker import madeleine_pkg::*; #(
     second_beat <= pin_beat;
   end
 
+  // STROBE CODE
+  // The code is made at the pins, where it has most of the cycle, and its registers take the
+  // ungated clock with an enable: behind the beat's clock gates they capture about 80 ps early,
+  // more than the code's depth leaves.
+  strobe_code_t pin_code;
+  strobe_code_t first_code;
+  strobe_code_t second_code;
+
+  assign pin_code = strobe_encode(wstrb);
+
+  always_ff @(posedge clk) begin
+    if (first_load) begin
+      first_code <= second_valid ? second_code : pin_code;
+    end
+    if (second_load) begin
+      second_code <= pin_code;
+    end
+  end
+
   // DATA ENTRY
   logic        data_local;
   logic [4:0]  data_halves;
@@ -191,14 +206,14 @@ module write_tracker import madeleine_pkg::*; #(
   end
 
   assign data_final = data_beats == (data_halves - 5'd1);
-  assign any_strobe = first_beat[13:10] != 4'd0;
+  assign any_strobe = first_beat[4:1] != 4'd0;
   assign lane_take = first_valid & (|fill_sel);
   assign config_valid = CONFIG_WINDOW & first_valid & ~port_close & (data_waiting != 4'd0) & data_local & any_strobe;
   assign local_take = CONFIG_WINDOW & first_valid & ~port_close & (data_waiting != 4'd0) & data_local
                     & (config_ready | ~any_strobe);
   assign config_offset = CONFIG_WINDOW ? (data_offset + {7'd0, data_beats}) : 12'd0;
-  assign config_data = CONFIG_WINDOW ? first_beat[57:26] : 32'd0;
-  assign config_strobe = CONFIG_WINDOW ? first_beat[13:10] : 4'd0;
+  assign config_data = CONFIG_WINDOW ? first_beat[48:17] : 32'd0;
+  assign config_strobe = CONFIG_WINDOW ? first_beat[4:1] : 4'd0;
 
   // Beats are dropped while the port is closed. A lane bound before the close may still take some,
   // and the channel discards them.
@@ -216,10 +231,10 @@ module write_tracker import madeleine_pkg::*; #(
   end
 
   assign w_beat.valid = first_valid;
-  assign w_beat.data = first_beat[153:26];
-  assign w_beat.strb = first_beat[25:10];
-  assign w_beat.code = first_beat[9:2];
-  assign w_beat.spread = first_beat[1];
+  assign w_beat.data = first_beat[144:17];
+  assign w_beat.strb = first_beat[16:1];
+  assign w_beat.code = first_code.code;
+  assign w_beat.spread = first_code.spread;
   assign w_beat.last = first_beat[0];
 
   // FIFO POINTERS
