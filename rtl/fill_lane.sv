@@ -86,13 +86,23 @@ module fill_lane
   assign row_done = take & ((running.position[1:0] == 2'd3) | running.final_half);
   assign burst_done = take & running.final_half;
 
-  assign code_write = take;
-  assign code_slot = running.slot;
-  assign code_half = running.position[3:0];
-  assign code = bus.code;
 
   assign filled = burst_done;
   assign filled_slot = running.slot;
+
+  // STROBE CODE
+  // The code reaches the slot a cycle after its beat is taken. The slot drains only after its
+  // last row has been written to the RAM, which comes later.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      code_write <= 1'b0;
+    end else begin
+      code_write <= take;
+    end
+    code_slot <= running.slot;
+    code_half <= running.position[3:0];
+    code <= strobe_encode(bus.strb);
+  end
 
   // HOLDING REGISTERS
   // A burst is complete only when its last row has reached the RAM, so the drain never
@@ -129,7 +139,7 @@ module fill_lane
       end
       for (int q = 0; q < 4; q++) begin
         if (take & (running.buffer == 1'(b)) & (running.position[1:0] == 2'(q))) begin
-          buffer_data[b][q*128 +: 128] <= strobe_spread(bus.data, bus.strb, bus.code, bus.spread);
+          buffer_data[b][q*128 +: 128] <= strobe_spread(bus.data, bus.strb);
         end
       end
     end

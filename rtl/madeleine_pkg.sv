@@ -91,8 +91,6 @@ package madeleine_pkg;
     logic         valid;
     logic [127:0] data;
     logic [15:0]  strb;
-    logic [7:0]   code;                          // strobe code, see STROBE CODES
-    logic         spread;                        // the strobes go into two bytes that are off
     logic         last;
   } w_beat_t;
 
@@ -144,14 +142,9 @@ package madeleine_pkg;
   localparam logic [7:0] STROBE_CODE_NONE = 8'h10;
   localparam logic [7:0] STROBE_CODE_ALL = 8'h21;
 
-  typedef struct packed {
-    logic [7:0] code;
-    logic       spread;
-  } strobe_code_t;
-
   // The two lowest bytes that are off are found by a tree over pairs, fours, eights and the
-  // half, so the code is about eight gates deep behind the strobe pins.
-  function automatic strobe_code_t strobe_encode(logic [15:0] strobe);
+  // half, which keeps the code about eight gates deep.
+  function automatic logic [7:0] strobe_encode(logic [15:0] strobe);
     logic [15:0] found;
     logic [15:0] two;
     logic [15:0][3:0] first;
@@ -173,28 +166,33 @@ package madeleine_pkg;
       end
     end
 
-    strobe_encode.spread = 1'b0;
     if (~found[0]) begin
-      strobe_encode.code = STROBE_CODE_ALL;
+      strobe_encode = STROBE_CODE_ALL;
     end else if (strobe == 16'h0000) begin
-      strobe_encode.code = STROBE_CODE_NONE;
+      strobe_encode = STROBE_CODE_NONE;
     end else if (~two[0]) begin
-      strobe_encode.code = {first[0], first[0]};
+      strobe_encode = {first[0], first[0]};
     end else begin
-      strobe_encode.code = {first[0], second[0]};
-      strobe_encode.spread = 1'b1;
+      strobe_encode = {first[0], second[0]};
     end
   endfunction
 
-  // The W beat's data as the buffer keeps it
-  function automatic logic [127:0] strobe_spread(logic [127:0] data, logic [15:0] strobe, logic [7:0] code,
-                                                 logic spread);
+  // The W beat's data as the buffer keeps it: the strobes go into the two lowest bytes that are
+  // off. With one byte off, or none on, those bytes carry no data either.
+  function automatic logic [127:0] strobe_spread(logic [127:0] data, logic [15:0] strobe);
+    logic [15:0] off;
+    logic [15:0] one_below;
+    logic [15:0] two_below;
+
+    off = ~strobe;
     strobe_spread = data;
     for (int b = 0; b < 16; b++) begin
-      if (spread & (code[7:4] == 4'(b))) begin
+      one_below[b] = |(off & ((16'd1 << b) - 16'd1));
+      two_below[b] = |(off & one_below & ((16'd1 << b) - 16'd1));
+      if (off[b] & ~one_below[b]) begin
         strobe_spread[b*8 +: 8] = strobe[7:0];
       end
-      if (spread & (code[3:0] == 4'(b))) begin
+      if (off[b] & one_below[b] & ~two_below[b]) begin
         strobe_spread[b*8 +: 8] = strobe[15:8];
       end
     end

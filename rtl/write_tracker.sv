@@ -145,25 +145,6 @@ module write_tracker import madeleine_pkg::*; #(
     second_beat <= pin_beat;
   end
 
-  // STROBE CODE
-  // The code is made at the pins, where it has most of the cycle, and its registers take the
-  // ungated clock with an enable: behind the beat's clock gates they capture about 80 ps early,
-  // more than the code's depth leaves.
-  strobe_code_t pin_code;
-  strobe_code_t first_code;
-  strobe_code_t second_code;
-
-  assign pin_code = strobe_encode(wstrb);
-
-  always_ff @(posedge clk) begin
-    if (first_load) begin
-      first_code <= second_valid ? second_code : pin_code;
-    end
-    if (second_load) begin
-      second_code <= pin_code;
-    end
-  end
-
   // DATA ENTRY
   logic        data_local;
   logic [4:0]  data_halves;
@@ -233,8 +214,6 @@ module write_tracker import madeleine_pkg::*; #(
   assign w_beat.valid = first_valid;
   assign w_beat.data = first_beat[144:17];
   assign w_beat.strb = first_beat[16:1];
-  assign w_beat.code = first_code.code;
-  assign w_beat.spread = first_code.spread;
   assign w_beat.last = first_beat[0];
 
   // FIFO POINTERS

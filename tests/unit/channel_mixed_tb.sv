@@ -1,6 +1,5 @@
 module channel_mixed_tb;
   import madeleine_pkg::*;
-  `include "strobe_code.svh"
 
   logic clk = 0;
   logic reset = 1;
@@ -276,7 +275,6 @@ module channel_mixed_tb;
           w_beat[w].valid = 1;
           w_beat[w].data = pattern({b.addr, 5'd0} + 40'((32'(b.start_half) + taken[w]) * 16), b.serial);
           w_beat[w].strb = b.strobe[taken[w]];
-          bench_strobe_code(b.strobe[taken[w]], w_beat[w].code, w_beat[w].spread);
           w_beat[w].last = taken[w] + 1 == int'(b.halves);
         end
       end

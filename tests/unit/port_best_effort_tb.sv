@@ -1,6 +1,5 @@
 module port_best_effort_tb;
   import madeleine_pkg::*;
-  `include "strobe_code.svh"
   logic clk = 0;
   always #5 clk = ~clk;
   logic core_reset, port_close, scan_en;
@@ -259,8 +258,7 @@ module port_best_effort_tb;
           int beat;
           m = slots[c][fill_slot[c]];
           beat = m.first_beat + fill_taken[c];
-          if (!bench_beat_matches(w_beat.data, w_beat.strb, w_beat.code, w_beat.spread, w_pattern(m.burst, beat),
-                                  s_pattern(m.burst, beat))
+          if (w_beat.data !== w_pattern(m.burst, beat) || w_beat.strb !== s_pattern(m.burst, beat)
               || w_beat.last !== (beat == write_plan[m.burst].len - 1)) begin
             $display("FAIL W beat %0d of burst %0d cycle %0d close %b data %h", beat, m.burst, cycle, port_close, w_beat.data); errors++;
           end

@@ -160,8 +160,7 @@ module port_write_tb;
           int beat;
           m = slot_info[c][lane_slot[c]];
           beat = m.first_beat + lane_taken[c];
-          if (!bench_beat_matches(w_beat.data, w_beat.strb, w_beat.code, w_beat.spread, w_pattern(m.burst, beat),
-                                  s_pattern(m.burst, beat))
+          if (w_beat.data !== w_pattern(m.burst, beat) || w_beat.strb !== s_pattern(m.burst, beat)
               || w_beat.last !== (beat == plan[m.burst].len - 1)) begin
             $display("FAIL W beat %0d of burst %0d: %h cycle %0d lane %0d slot %0d close %b", beat, m.burst, w_beat.data, cycle, c, lane_slot[c], port_close); errors++;
           end
@@ -315,19 +314,18 @@ module port_write_tb;
     end
     plan_bursts(150);
     // STROBE CODES
-    // Every strobe pattern gets the code of the plan, and the lane's bytes give the strobes back.
+    // Every strobe pattern gets the code of the plan, and the bytes that the fill lane writes
+    // give the strobes back.
     for (int value = 0; value < 65536; value++) begin
       logic [7:0] expected_code;
-      logic expected_spread;
-      strobe_code_t made;
+      logic [7:0] made;
       logic [127:0] spread_data;
 
-      bench_strobe_code(16'(value), expected_code, expected_spread);
+      expected_code = bench_strobe_code(16'(value));
       made = strobe_encode(16'(value));
-      spread_data = strobe_spread({4{$urandom}}, 16'(value), made.code, made.spread);
-      if (made.code !== expected_code || made.spread !== expected_spread
-          || bench_strobe_decode(spread_data, made.code) !== 16'(value)) begin
-        if (errors < 20) $display("FAIL strobes %h: code %h spread %b", 16'(value), made.code, made.spread);
+      spread_data = strobe_spread({4{$urandom}}, 16'(value));
+      if (made !== expected_code || bench_strobe_decode(spread_data, made) !== 16'(value)) begin
+        if (errors < 20) $display("FAIL strobes %h: code %h", 16'(value), made);
         errors++;
       end
     end

@@ -1,6 +1,5 @@
 module write_path_tb;
   import madeleine_pkg::*;
-  `include "strobe_code.svh"
 
   logic clk = 0;
   logic reset = 1;
@@ -131,7 +130,6 @@ module write_path_tb;
           w_beat[w].valid = 1;
           w_beat[w].data = pattern({b.addr, 5'd0} + 40'((32'(b.start_half) + taken[w]) * 16), b.serial);
           w_beat[w].strb = b.strobe[taken[w]];
-          bench_strobe_code(b.strobe[taken[w]], w_beat[w].code, w_beat[w].spread);
           w_beat[w].last = taken[w] + 1 == int'(b.halves);
         end
       end
@@ -423,6 +421,7 @@ module write_path_tb;
     // TWO URGENT CAMERAS
     // Both lanes fill best-effort bursts while cam0 and cam1 each have a granted write whose
     // data waits. Both turn urgent at one edge, and both lanes must stop in the compare cycle.
+    // The best-effort strobes are full, so that no lane waits for a free strobe group.
     for (int w = 4; w < 8; w++) add_bursts(w, 30, 0);
     hold_head[1:0] = 2'b11;
     key_class[0] = 2'd0;
