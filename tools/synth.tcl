@@ -40,9 +40,6 @@ set_keep_registers
 # CLOCK GATING
 # Inferred gates (clockgate$N) have SE tied low; the scan step connects them to scan_en.
 set_clock_gating -cells ICGx1_ASAP7_75t_R
-# The write ports' strobe-code registers keep their multiplexers: a gate would bring back the
-# early capture that their ungated clock avoids.
-set_clock_gating -except {*.first_code* *.second_code*}
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
