@@ -339,8 +339,9 @@ burst's ``awvalid``. A fabric that holds ``awready`` low may still take the W
 beats first, as AXI4 allows.
 
 Strobes are kept as codes, 8 bits for each 128-bit half of a slot, which the
-write port makes from the W beat's 16 strobes as it takes the beat. Write a
-code as two 4-bit byte numbers, first and second.
+fill lane makes from the W beat's 16 strobes as it takes the beat and writes
+to the slot a cycle later. Write a code as two 4-bit byte numbers, first and
+second.
 
 - first above second: no byte on when second is even (``8'h10``), every byte
   on when it is odd (``8'h21``)
@@ -349,10 +350,11 @@ code as two 4-bit byte numbers, first and second.
   that are off, and they carry the half's strobes, bits 7 to 0 in byte first
   and bits 15 to 8 in byte second
 
-Bytes that are off carry no data, so the strobes need no room beside the
-buffer. Every slot keeps its own strobes from the grant to the drain, and a
-burst never waits for another to drain before it may fill, whatever its
-strobes are. The codes take 2,048 bits per channel. The drain reads a row's
+The fill lane writes the strobes into those two bytes as it loads the
+holding register. Bytes that are off carry no data, so the strobes need no
+room beside the buffer. Every slot keeps its own strobes from the grant to
+the drain, and a burst never waits for another to drain before it may fill,
+whatever its strobes are. The codes take 2,048 bits per channel. The drain reads a row's
 four codes with the row, takes the strobes of a half outside the burst as
 zero, and rebuilds the strobes of each beat from its codes and the bytes that
 they name. A camera write competes for the grant whenever its channel has a
@@ -799,14 +801,14 @@ that this specification fixes:
      - 1,600
    * - R buffers, 8 ports x 8 entries x 135 bits
      - 8,640
-   * - W skid registers, 8 ports x 2 x 137 bits, 8 more at be0
-     - 2,200
+   * - W skid registers, 8 ports x 2 x 146 bits
+     - 2,300
    * - response and write FIFOs
      - 1,200
    * - reorder tag tables, entry responses and response lanes
      - 2,000
    * - write lanes (4 x 1,024), strobe codes (4,096), slot tables (1,600),
-       row codes (64)
+       row codes and lane codes (112)
      - 9,800
    * - issue queues, arbiters, BIST and reset control
      - 1,000
