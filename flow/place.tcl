@@ -82,7 +82,8 @@ proc cap_pin_channels {} {
 # GLOBAL PLACEMENT
 # The first pass places the swapped flops; the chains follow from it.
 set channel_caps [cap_pin_channels]
-global_placement -timing_driven -virtual_cts -density $place_density -overflow $place_overflow -random_seed $place_seed
+global_placement -timing_driven -virtual_cts -density $place_density -overflow $place_overflow -random_seed $place_seed \
+  -routability_max_density $place_max_density
 estimate_parasitics -placement
 report_stage_timing global_place_unstitched
 
@@ -92,7 +93,8 @@ hold_clock_nets 1
 
 # A second, incremental pass places and sizes the chains and the scan enable
 # tree with the rest. Flops that it pushes over a group boundary are put back.
-global_placement -incremental -timing_driven -density $place_density -overflow $place_overflow -random_seed $place_seed
+global_placement -incremental -timing_driven -density $place_density -overflow $place_overflow -random_seed $place_seed \
+  -routability_max_density $place_max_density
 keep_flops_in_groups
 foreach cap $channel_caps {
   odb::dbBlockage_destroy $cap

@@ -136,6 +136,11 @@ set scan_enable_top_master BUFx12f_ASAP7_75t_R
 set signal_layers M2-M7                   ;# M1 carries rails and cell pins
 set clock_layers M4-M7
 set place_density 0.50
+# The placer raises its target density where it foresees crowded routes, by
+# default up to the target plus 0.05. In freeze-11 it reached 0.57 on the
+# second pass, and the regions away from the crowded middle of the die ended
+# at 57 to 67% once legalized.
+set place_max_density 0.55
 set legalize_padding_sites 2              ;# sites of padding on the right of each cell in legalization
 set place_overflow 0.05
 set region_density_limit 0.60
