@@ -102,10 +102,11 @@ hold_clock_nets 1
 buffer_ports -inputs -outputs
 
 # A second, incremental pass places and sizes the chains and the scan enable
-# tree with the rest. Flops that it pushes over a group boundary are put back.
+# tree with the rest. Flops that it pushes over a group boundary take the
+# clock of the group they lie in.
 global_placement -incremental -timing_driven -density $place_density -overflow $place_overflow -random_seed $place_seed \
   -routability_max_density $place_max_density
-keep_flops_in_groups
+regroup_strays
 foreach cap $channel_caps {
   odb::dbBlockage_destroy $cap
 }

@@ -439,82 +439,93 @@ if {$longest > $scan_max_chain || ($longest - $shortest) > $scan_balance * $long
   puts "WARNING: chains of $shortest to $longest flops miss the limit of $scan_max_chain flops within [expr {int($scan_balance * 100)}] %"
 }
 
-# Legalization may push a flop over a group boundary. It is put back inside
-# its group, clear of the macros, and legalized again by the caller; each
-# round reaches further in.
-proc keep_flops_in_groups {{round 1}} {
-  global block dbu group_bounds macro_halo group_of_net
-  set macro_boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      set halo [expr {int(($macro_halo + 1.0) * $dbu)}]
-      lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    }
-  }
+# The clock nets are held against repair until the tree; a flop changes
+# clock with both nets let go for the moment.
+proc reclock {clock_pin net} {
+  set old [$clock_pin getNet]
+  set held [list [$old isDoNotTouch] [$net isDoNotTouch]]
+  $old setDoNotTouch 0
+  $net setDoNotTouch 0
+  $clock_pin disconnect
+  $clock_pin connect $net
+  $old setDoNotTouch [lindex $held 0]
+  $net setDoNotTouch [lindex $held 1]
+}
+
+# Placement may push a flop over a group boundary. It keeps its place and
+# moves to the clock of the group it now lies in, through a copy of its clock
+# gate where it has one. Put back 2 um inside its own group instead, the 700
+# flops that the second global placement had pushed over filled the columns
+# beside the boundaries to 70%.
+proc regroup_strays {} {
+  global block db group_nets group_of_net
   set moved 0
+  set copies 0
   foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm CLK]
-    if {[$inst findITerm SI] eq "NULL" || $clock_pin eq "NULL"} {
+    if {[$inst findITerm SI] eq "NULL" || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
       continue
     }
     set net [$clock_pin getNet]
-    set group -1
-    while {$net ne "NULL" && $group < 0} {
-      if {[dict exists $group_of_net [$net getName]]} {
-        set group [dict get $group_of_net [$net getName]]
-        break
+    set group [group_of [centre_x $inst]]
+    if {[dict exists $group_of_net [$net getName]]} {
+      if {[dict get $group_of_net [$net getName]] != $group} {
+        reclock $clock_pin [dict get $group_nets $group]
+        incr moved
       }
-      set gate [driver_inst $net]
-      if {$gate eq "NULL" || [$gate findITerm GCLK] eq "NULL"} {
-        break
-      }
-      set net [[$gate findITerm CLK] getNet]
-    }
-    if {$group < 0 || [group_of [centre_x $inst]] == $group} {
       continue
     }
-    set box [$inst getBBox]
-    set width [$box getDX]
-    set y0 [$box yMin]
-    set y1 [$box yMax]
-    set west [expr {int([lindex $group_bounds $group] * $dbu)}]
-    set east [expr {int([lindex $group_bounds [expr {$group + 1}]] * $dbu)}]
-    set step [expr {[centre_x $inst] * $dbu < $west ? 1 : -1}]
-    for {set reach [expr {2 * $round * $dbu}]} {$reach < 60 * $dbu} {incr reach [expr {int($dbu / 2)}]} {
-      set x [expr {$step > 0 ? $west + $reach : $east - $width - $reach}]
-      set clear 1
-      foreach macro $macro_boxes {
-        lassign $macro mx0 my0 mx1 my1
-        if {$x < $mx1 && $x + $width > $mx0 && $y0 < $my1 && $y1 > $my0} {
-          set clear 0
-          break
+    set gate [driver_inst $net]
+    if {$gate eq "NULL" || [$gate findITerm GCLK] eq "NULL"} {
+      continue
+    }
+    set gate_clock [[$gate findITerm CLK] getNet]
+    if {$gate_clock eq "NULL" || ![dict exists $group_of_net [$gate_clock getName]]
+        || [dict get $group_of_net [$gate_clock getName]] == $group} {
+      continue
+    }
+    # The gate of the same enable on the new group's clock, or a new copy.
+    regsub {_g[0-9]+$} [$gate getName] "" original
+    set target NULL
+    foreach name [list $original ${original}_g$group] {
+      set candidate [$block findInst $name]
+      if {$candidate ne "NULL" && [[$candidate findITerm CLK] getNet] eq [dict get $group_nets $group]} {
+        set target $candidate
+      }
+    }
+    if {$target eq "NULL"} {
+      set target [odb::dbInst_create $block [$gate getMaster] ${original}_g$group]
+      foreach iterm [$gate getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && $pin ne "CLK" && [$iterm getNet] ne "NULL"} {
+          [$target findITerm $pin] connect [$iterm getNet]
         }
       }
-      if {$clear} {
-        break
-      }
+      set group_net [dict get $group_nets $group]
+      set held [$group_net isDoNotTouch]
+      $group_net setDoNotTouch 0
+      [$target findITerm CLK] connect $group_net
+      $group_net setDoNotTouch $held
+      set gated_net [odb::dbNet_create $block ${original}_g${group}_gclk]
+      [$target findITerm GCLK] connect $gated_net
+      $gated_net setDoNotTouch $held
+      set box [$inst getBBox]
+      $target setLocation [$box xMin] [$box yMin]
+      $target setPlacementStatus PLACED
+      incr copies
     }
-    if {$round >= 6} {
-      puts [format "SCAN %s of group %d still at x %.2f um" [$inst getName] $group [centre_x $inst]]
-    }
-    $inst setLocation $x $y0
+    reclock $clock_pin [[$target findITerm GCLK] getNet]
     incr moved
   }
+  puts "SCAN $moved flops moved to the clock of the group they lie in, $copies clock gates copied"
   return $moved
 }
 
-# Legalizes, putting back each time the flops that legalization pushed over
-# a group boundary.
+# Legalizes; flops that legalization pushed over a group boundary then take
+# the clock of the group they lie in.
 proc legalize_in_groups {} {
   detailed_placement
-  for {set round 1} {$round <= 8} {incr round} {
-    set strays [keep_flops_in_groups $round]
-    puts "SCAN $strays flops put back into their group"
-    if {$strays == 0} {
-      break
-    }
+  if {[regroup_strays] > 0} {
     detailed_placement
   }
 }
