@@ -13,6 +13,7 @@ module madeleine_tb;
   localparam int BIST_START_LIMIT = 4;         // bist_mode high at an edge to the start, which clears bist_done
   localparam int BIST_CLOSE_LIMIT = 4;         // bist_mode high at an edge to arready and awready low
   localparam int BIST_OPEN_LIMIT = 4;          // bist_mode low at an edge to the ports open
+  localparam real WRITE_ONLY_BEATS_PCT = 82.0; // write-only channel_beats_pct (specification, Known limits)
 
   // CLOCKS
   real period_ns = 1.176;
@@ -1065,13 +1066,20 @@ module madeleine_tb;
     return first;
   endfunction
 
-  // Both channels' R and W beats over a window, as a share of the window's cycles
-  task automatic measure_throughput(input int warmup, input int window);
+  // Both channels' R and W beats over a window, as a share of the window's cycles.
+  // The lower share is printed as the figure named.
+  real channel_share[2];
+
+  task automatic measure_throughput(input int warmup, input int window, input string figure);
     real share[2];
     real lowest;
     wait_cycles(warmup);
     channel_beats[0] = 0;
     channel_beats[1] = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      agents[port].window_beats = 0;
+      agents[port].window_stalls = 0;
+    end
     u_fabric0.outstanding_sum = 0;
     u_fabric1.outstanding_sum = 0;
     count_beats = 1;
@@ -1089,7 +1097,8 @@ module madeleine_tb;
     note($sformatf("window of %0d cycles from cycle %0d: mem0 %0d beats, mem1 %0d beats, %0.1f and %0.1f bursts outstanding on average",
                    window, cycle - window, channel_beats[0], channel_beats[1],
                    real'(u_fabric0.outstanding_sum) / real'(window), real'(u_fabric1.outstanding_sum) / real'(window)));
-    $display("FIGURE channel_beats_pct %0.1f", lowest);
+    channel_share = share;
+    $display("FIGURE %s %0.1f", figure, lowest);
   endtask
 
   function automatic void fabric_settings(input int order, input bit interleave, input int read_low,
@@ -1134,7 +1143,7 @@ module madeleine_tb;
       if (port < 4)
         agents[port].read_base = agents[port + 4].write_base;
     end
-    measure_throughput(2000, 8000);
+    measure_throughput(2000, 8000, "channel_beats_pct");
     finish_run(20000);
   endtask
 
@@ -1142,18 +1151,48 @@ module madeleine_tb;
     fabric_settings(1, 0, 16, 48);
     for (int port = 0; port < PORTS; port++)
       full_load(port, 1, 0);
-    measure_throughput(2000, 8000);
+    measure_throughput(2000, 8000, "channel_beats_pct");
     finish_run(20000);
   endtask
 
-  // The best-effort ports send partial strobes on every beat, so the strobe
-  // groups are always in use.
+  // The best-effort ports send partial strobes on every beat (R14).
   task automatic test_write_full();
     for (int port = 0; port < PORTS; port++) begin
       full_load(port, 0, 1);
       agents[port].strobe_mode = (port >= 8) ? 2 : 0;
     end
-    measure_throughput(2000, 8000);
+    measure_throughput(2000, 8000, "channel_beats_pct");
+    finish_run(20000);
+  endtask
+
+  // CAMERA WRITE LOAD
+  // The four cameras alone, with the reset configuration, each keeping three
+  // 4 KB writes outstanding that alternate channels write by write. Masters send
+  // W beats without gaps and the fabric answers B 2 to 6 cycles after the last
+  // beat. A camera write is granted whenever its channel has a slot, whatever
+  // the other cameras' strobes, so each channel must carry at least the stated
+  // write-only figure.
+  task automatic test_camera_writes(input int strobe_mode, input string figure, input string what);
+    u_fabric0.write_latency_min = 2;
+    u_fabric1.write_latency_min = 2;
+    u_fabric0.write_latency_max = 6;
+    u_fabric1.write_latency_max = 6;
+    for (int port = 4; port < 8; port++) begin
+      agents[port].random_writes = 1;
+      agents[port].block_bursts = 1;
+      agents[port].min_blocks = 16;
+      agents[port].max_blocks = 16;
+      agents[port].channel_mode = 2;
+      agents[port].next_channel = port % 2;
+      agents[port].max_writes = 3;
+      agents[port].window_pages = 128;
+      agents[port].strobe_mode = strobe_mode;
+    end
+    measure_throughput(2500, 6000, figure);
+    for (int channel = 0; channel < 2; channel++)
+      if (channel_share[channel] < WRITE_ONLY_BEATS_PCT)
+        fail($sformatf("cameras alone with %s: mem%0d carried %0.1f beats per 100 cycles over the 6000 cycles to cycle %0d, below the stated write-only %0.1f",
+                       what, channel, channel_share[channel], cycle, WRITE_ONLY_BEATS_PCT));
     finish_run(20000);
   endtask
 
@@ -1374,12 +1413,11 @@ module madeleine_tb;
     set_position(camera, 0, 0);
   endtask
 
-  // A write with full strobes on every beat needs no strobe group. The fabric
-  // takes no W beat on the channel, so no burst leaves the write buffer and no
-  // group is freed; a best-effort write stopped after five beats holds one fill
-  // lane, and four full bursts of the camera, one more than a lane has groups,
-  // fill through the other. Once urgent, the camera must still move a W beat of
-  // any burst left within the preemption limit.
+  // The fabric takes no W beat on the channel, so no burst leaves the write
+  // buffer; a best-effort write stopped after five beats holds one fill lane,
+  // and four full-strobe bursts of the camera fill through the other. Once
+  // urgent, the camera must still move a W beat of any burst left within the
+  // preemption limit.
   task automatic full_strobe_preemption(input int camera, input int channel, input int best_effort, input int page);
     transfer items[$];
     transfer held;
@@ -1496,8 +1534,7 @@ module madeleine_tb;
     read_preemption(0, 0, 9, -1, 'h920, 2, 20, 1);
 
     // R14: write preemption with partial strobes. Two best-effort ports stop
-    // their W in the middle of a memory burst, so both fill lanes wait, each with
-    // a strobe group in use; the camera's write waits until it turns urgent. On
+    // their W in the middle of a memory burst, so both fill lanes wait; the camera's write waits until it turns urgent. On
     // channel 1 cam1 turns urgent with its slack 16 below its threshold (1984
     // against 2000), and cam2 with a negative slack against a threshold of 1.
     write_preemption(4, 0, 9, 10, 'h850, 0, 65535);
@@ -1506,7 +1543,7 @@ module madeleine_tb;
     threshold[6] = 16'd1;
     write_preemption(6, 1, 10, 9, 'h870, 0, 5);
 
-    // Full-strobe writes beside a held best-effort write, with no group freed
+    // Full-strobe writes beside a held best-effort write, with no W taken by the fabric
     full_strobe_preemption(7, 0, 9, 'h8A0);
     full_strobe_preemption(7, 1, 9, 'h8B0);
 
@@ -1759,8 +1796,9 @@ module madeleine_tb;
   endtask
 
   // Moves a camera from line 1 to line 3 and watches its wready for 60 edges
-  // from the edge that samples the change. A fabric stalled on the channel is
-  // released `release_edge` edges after that edge (never if negative).
+  // from the edge that samples the change, and up to 300 if it has not risen by
+  // then. A fabric stalled on the channel is released `release_edge` edges after
+  // that edge (never if negative).
   task automatic camera_turns_urgent(input int camera, input int channel, input int release_edge, input string what,
                                      output longint sampled, output longint ready_cycle);
     ready_cycle = -1;
@@ -1777,23 +1815,32 @@ module madeleine_tb;
         fabric_stall(channel, 0);
       @(posedge clk);
     end
+
+    // How late a missing wready comes
+    for (int edge_count = 60; edge_count < 300 && ready_cycle < 0; edge_count++) begin
+      if (media_wready[camera])
+        ready_cycle = cycle;
+      @(posedge clk);
+    end
     if (idle_slack(camera) != 1000)
       fail($sformatf("%s slack %0d, not 1000", port_name(camera), idle_slack(camera)));
-    if (ready_cycle < 0 || ready_cycle > sampled + PREEMPT_LIMIT)
-      fail($sformatf("urgent %s saw no wready on channel %0d within %0d cycles of the position sampled at %0d, first at %0d, %s",
-                     port_name(camera), channel, PREEMPT_LIMIT, sampled, ready_cycle, what));
+    if (ready_cycle < 0)
+      fail($sformatf("urgent %s saw no wready on channel %0d in the 300 cycles from the position sampled at %0d, limit %0d, %s",
+                     port_name(camera), channel, sampled, PREEMPT_LIMIT, what));
+    else if (ready_cycle > sampled + PREEMPT_LIMIT)
+      fail($sformatf("urgent %s saw no wready on channel %0d within %0d cycles of the position sampled at %0d, first at %0d (s + %0d), %s",
+                     port_name(camera), channel, PREEMPT_LIMIT, sampled, ready_cycle, ready_cycle - sampled, what));
     else
       note($sformatf("urgent %s wready %0d cycles after the position was sampled, channel %0d, %s", port_name(camera),
                      ready_cycle - sampled, channel, what));
   endtask
 
-  // URGENT CAMERA BESIDE A LANE WHOSE TWO STROBE GROUPS ARE HELD
+  // URGENT CAMERA BESIDE A LANE WHOSE FIRST BURST WAITS TO DRAIN
   // be1 writes 32 beats with partial strobes, two memory bursts, and stops after
   // ten beats; be2 fills the other lane with partial strobes at about one beat in
   // 30 cycles. cam0's granted write, also with partial strobes, waits behind both
   // lanes. be1 then sends beats 11 to 17 and stops: its first memory burst is
-  // filled and keeps its group until it has drained, and its second has taken the
-  // lane's other group. `delay` cycles later one edge moves cam0 from line 1 to
+  // filled and waits to drain, and its second has started. `delay` cycles later one edge moves cam0 from line 1 to
   // line 3 (slack 1,000 against 2,000). Whichever lane it takes, wready must rise
   // within the preemption limit; with `stall` the channel's fabric holds awready
   // and wready low until 40 cycles after that edge, so no burst drains.
@@ -1831,28 +1878,31 @@ module madeleine_tb;
       what = {what, ", fabric stalled"};
     camera_turns_urgent(4, channel, stall ? 40 : -1, what, sampled, ready_cycle);
 
-    wait_done(waiting, 1000, "urgent camera write beside held strobe groups");
+    wait_done(waiting, 1000, "urgent camera write beside a burst waiting to drain");
     agents[9].wvalid_percent = 100;
     agents[10].wvalid_percent = 100;
     wait_all(held, 3000, "best-effort write beside an urgent camera");
   endtask
 
-  // SECOND URGENT CAMERA IN A LANE
+  // THIRD URGENT CAMERA IN A CHANNEL
   // The channel's fabric holds awready and wready low from the start. be1, then
   // be2, writes 32 beats with partial strobes and stops after beat 17, so each
   // fill lane holds a filled memory burst that cannot drain and a started one.
   // cam0 waits with a granted write with partial strobes, turns urgent, takes a
   // lane and fills its burst, which cannot drain either, and goes back to line
-  // 1. cam1 then does the same, and must see wready within the preemption limit
-  // although every strobe group it could wait for is held until the fabric is
-  // released, 40 cycles after its edge.
-  task automatic second_urgent_camera(input int channel, input int page);
+  // 1. 20 cycles later cam1 does the same, and then cam2. Each must see wready
+  // within the preemption limit, however many real-time bursts wait to drain
+  // before it. The fabric is released only 40 cycles after cam2's edge.
+  task automatic urgent_cameras_in_turn(input int channel, input int page);
     transfer held[$];
     transfer item;
-    transfer waiting[2];
+    transfer waiting[3];
     longint sampled;
     longint ready_cycle;
-    for (int camera = 4; camera < 6; camera++)
+    string what[3] = '{"both lanes holding two best-effort bursts, fabric stalled",
+                       "after cam0 filled a burst, fabric stalled",
+                       "after cam0 and cam1 filled a burst each, fabric stalled until 40 cycles after the edge"};
+    for (int camera = 4; camera < 7; camera++)
       start_at_line_one(camera);
     fabric_stall(channel, 1);
 
@@ -1864,18 +1914,16 @@ module madeleine_tb;
       agents[port].wvalid_percent = 0;
     end
 
-    for (int camera = 0; camera < 2; camera++) begin
+    for (int camera = 0; camera < 3; camera++) begin
       waiting[camera] = write_at(camera + 4, place(camera + 4, page, 0, channel), 15, 4'd3, 2);
       wait_accepted(waiting[camera], 40, "beside the held best-effort writes");
-      camera_turns_urgent(camera + 4, channel, camera == 0 ? -1 : 40,
-                          camera == 0 ? "both lanes holding two best-effort bursts, fabric stalled"
-                                      : "after cam0 filled a burst in a lane, fabric stalled until 40 cycles after the edge",
-                          sampled, ready_cycle);
-      if (camera == 0) begin
-        if (waiting[0].w_beats_sent <= waiting[0].len)
-          fail($sformatf("urgent cam0 moved only %0d W beats on channel %0d with the fabric stalled",
-                         waiting[0].w_beats_sent, channel));
-        set_position(4, 1, 0);
+      camera_turns_urgent(camera + 4, channel, camera == 2 ? 40 : -1, what[camera], sampled, ready_cycle);
+      if (camera < 2) begin
+        if (waiting[camera].w_beats_sent <= waiting[camera].len)
+          fail($sformatf("urgent %s moved only %0d W beats on channel %0d with the fabric stalled",
+                         port_name(camera + 4), waiting[camera].w_beats_sent, channel));
+        set_position(camera + 4, 1, 0);
+        wait_cycles(20);
       end
     end
 
@@ -1883,7 +1931,7 @@ module madeleine_tb;
       wait_done(waiting[camera], 1000, "urgent camera write after a stalled fabric");
     for (int port = 9; port < 11; port++)
       agents[port].wvalid_percent = 100;
-    wait_all(held, 3000, "best-effort write stopped for two urgent cameras");
+    wait_all(held, 3000, "best-effort write stopped for three urgent cameras");
   endtask
 
   // URGENT CAMERA QUEUED BEHIND ANOTHER CAMERA
@@ -1921,6 +1969,41 @@ module madeleine_tb;
     wait_all(held, 3000, "write beside an urgent camera");
   endtask
 
+  // URGENT CAMERA BESIDE A CAMERA THAT PAUSES TWO BURSTS
+  // cam0 writes 32 beats, two memory bursts, and stops its W after five. be3
+  // fills the other lane with partial strobes at about one beat in 33 cycles.
+  // cam3's write waits 40 cycles beside them and then turns urgent: it must take
+  // be3's lane within the preemption limit, although cam0's second burst is
+  // granted and not filled.
+  task automatic camera_behind_paused_camera(input int channel, input int page);
+    transfer held[$];
+    transfer item;
+    transfer waiting;
+    longint sampled;
+    longint ready_cycle;
+    start_at_line_one(4);
+    start_at_line_one(7);
+
+    item = write_at(4, place(4, page, 0, channel), 31, 4'd1, 0);
+    held.push_back(item);
+    while (item.w_beats_sent < 5)
+      @(posedge clk);
+    agents[4].wvalid_percent = 0;
+    agents[11].wvalid_percent = 3;
+    held.push_back(write_at(11, place(11, page, 0, channel), 200, 4'd1, 2));
+    wait_cycles(20);
+
+    waiting = write_at(7, place(7, page, 0, channel), 15, 4'd1, 0);
+    wait_accepted(waiting, 40, "beside cam0's paused write and be3");
+    camera_turns_urgent(7, channel, -1, "cam0 paused in its first of two memory bursts, be3 in the other lane",
+                        sampled, ready_cycle);
+
+    agents[4].wvalid_percent = 100;
+    agents[11].wvalid_percent = 100;
+    wait_done(waiting, 1000, "urgent camera write beside a paused camera write");
+    wait_all(held, 3000, "write beside an urgent camera");
+  endtask
+
   task automatic test_preempt_cameras();
     fabric_settings(1, 1, 16, 24);
     for (int camera = 4; camera < 6; camera++)
@@ -1933,12 +2016,14 @@ module madeleine_tb;
     group_held_preemption(1, 'hD90, 1, 0);
     group_held_preemption(0, 'hDA0, 3, 1);
     group_held_preemption(1, 'hDB0, 2, 1);
-    second_urgent_camera(0, 'hDC0);
-    second_urgent_camera(1, 'hDD0);
     for (int camera = 6; camera < 8; camera++)
       set_timing(camera, 1000, 4, 2000, 16'd7680);
+    urgent_cameras_in_turn(0, 'hDC0);
+    urgent_cameras_in_turn(1, 'hDD0);
     camera_behind_camera(0, 'hDE0);
     camera_behind_camera(1, 'hDF0);
+    camera_behind_paused_camera(0, 'hE00);
+    camera_behind_paused_camera(1, 'hE10);
     finish_run(3000);
   endtask
 
@@ -3685,8 +3770,12 @@ module madeleine_tb;
 
   initial begin
     wait (started);
-    if (test_name == "write_full")
+    if (test_name == "write_full") begin
+      parts_left = 2;
       test_write_full();
+      test_camera_writes(0, "camera_write_beats_pct", "whole strobes");
+      test_camera_writes(2, "camera_strobe_write_beats_pct", "random strobes");
+    end
   end
 
   initial begin
