@@ -454,11 +454,11 @@ proc reclock {clock_pin net} {
 
 # Placement may push a flop over a group boundary. It keeps its place and
 # moves to the clock of the group it now lies in, through a copy of its clock
-# gate where it has one. Put back 2 um inside its own group instead, the 700
-# flops that the second global placement had pushed over filled the columns
-# beside the boundaries to 70%.
+# gate where it has one. Flops put back inside their own group piled up at
+# its edge: about 700 lay over a boundary after the second global placement,
+# and the columns beside the boundaries filled to 70%.
 proc regroup_strays {} {
-  global block db group_nets group_of_net
+  global block group_nets group_of_net
   set moved 0
   set copies 0
   foreach inst [$block getInsts] {
