@@ -91,16 +91,6 @@ hold_clock_nets 0
 source [file join [file dirname [info script]] scan_stitch.tcl]
 hold_clock_nets 1
 
-# PORT BUFFERS
-# Every port that switches meets a buffer beside its pin, so that the load
-# seen from outside and the drive into the pad ring are those of one cell
-# (the electrical check of the sign-off run of freeze-2 found 883 ports
-# that met logic directly). The clock ports keep their tree roots. The
-# buffers go in ahead of the second pass, which spreads them with the rest:
-# legalized beside their pins after it, they added 6 to 7 points to every
-# 10 um region along the north edge.
-buffer_ports -inputs -outputs
-
 # A second, incremental pass places and sizes the chains and the scan enable
 # tree with the rest. Flops that it pushes over a group boundary take the
 # clock of the group they lie in.
@@ -126,8 +116,17 @@ legalize_in_groups
 # each link runs to a neighbour.
 lassign [stitch_chains] shortest longest
 puts "SCAN chains stitched again: $shortest to $longest flops"
+
+# PORT BUFFERS
+# Every port that switches meets a buffer beside its pin, so that the load
+# seen from outside and the drive into the pad ring are those of one cell
+# (the electrical check of the sign-off run of freeze-2 found 883 ports
+# that met logic directly). The clock ports keep their tree roots. The
+# buffers go in after the last stitch, which reconnects the scan ports'
+# gates, and are legalized with the rest below.
+buffer_ports -inputs -outputs
 repair_design
-legalize_in_groups
+legalize_in_groups 1
 check_placement
 estimate_parasitics -placement
 report_stage_timing place

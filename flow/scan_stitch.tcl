@@ -521,11 +521,89 @@ proc regroup_strays {} {
   return $moved
 }
 
-# Legalizes; flops that legalization pushed over a group boundary then take
-# the clock of the group they lie in.
-proc legalize_in_groups {} {
+# Once the chains are final, a flop that legalization pushes over a group
+# boundary is put back inside its group, clear of the macros, and legalized
+# again by the caller; each round reaches further in. Only a few move there.
+proc keep_flops_in_groups {{round 1}} {
+  global block dbu group_bounds macro_halo group_of_net
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set halo [expr {int(($macro_halo + 1.0) * $dbu)}]
+      lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {[$inst findITerm SI] eq "NULL" || $clock_pin eq "NULL"} {
+      continue
+    }
+    set net [$clock_pin getNet]
+    set group -1
+    while {$net ne "NULL" && $group < 0} {
+      if {[dict exists $group_of_net [$net getName]]} {
+        set group [dict get $group_of_net [$net getName]]
+        break
+      }
+      set gate [driver_inst $net]
+      if {$gate eq "NULL" || [$gate findITerm GCLK] eq "NULL"} {
+        break
+      }
+      set net [[$gate findITerm CLK] getNet]
+    }
+    if {$group < 0 || [group_of [centre_x $inst]] == $group} {
+      continue
+    }
+    set box [$inst getBBox]
+    set width [$box getDX]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    set west [expr {int([lindex $group_bounds $group] * $dbu)}]
+    set east [expr {int([lindex $group_bounds [expr {$group + 1}]] * $dbu)}]
+    set step [expr {[centre_x $inst] * $dbu < $west ? 1 : -1}]
+    for {set reach [expr {2 * $round * $dbu}]} {$reach < 60 * $dbu} {incr reach [expr {int($dbu / 2)}]} {
+      set x [expr {$step > 0 ? $west + $reach : $east - $width - $reach}]
+      set clear 1
+      foreach macro $macro_boxes {
+        lassign $macro mx0 my0 mx1 my1
+        if {$x < $mx1 && $x + $width > $mx0 && $y0 < $my1 && $y1 > $my0} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        break
+      }
+    }
+    if {$round >= 6} {
+      puts [format "SCAN %s of group %d still at x %.2f um" [$inst getName] $group [centre_x $inst]]
+    }
+    $inst setLocation $x $y0
+    incr moved
+  }
+  return $moved
+}
+
+# Legalizes. Before the chains are final, flops that legalization pushed over
+# a group boundary take the clock of the group they lie in; after, they are
+# put back into their own group.
+proc legalize_in_groups {{chains_final 0}} {
   detailed_placement
-  if {[regroup_strays] > 0} {
+  if {!$chains_final} {
+    if {[regroup_strays] > 0} {
+      detailed_placement
+    }
+    return
+  }
+  for {set round 1} {$round <= 8} {incr round} {
+    set strays [keep_flops_in_groups $round]
+    puts "SCAN $strays flops put back into their group"
+    if {$strays == 0} {
+      break
+    }
     detailed_placement
   }
 }
