@@ -82,7 +82,8 @@ proc cap_pin_channels {} {
 # GLOBAL PLACEMENT
 # The first pass places the swapped flops; the chains follow from it.
 set channel_caps [cap_pin_channels]
-global_placement -timing_driven -virtual_cts -density $place_density -overflow $place_overflow -random_seed $place_seed
+global_placement -timing_driven -virtual_cts -density $place_density -overflow $place_overflow -random_seed $place_seed \
+  -routability_max_density $place_max_density
 estimate_parasitics -placement
 report_stage_timing global_place_unstitched
 
@@ -91,9 +92,11 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 hold_clock_nets 1
 
 # A second, incremental pass places and sizes the chains and the scan enable
-# tree with the rest. Flops that it pushes over a group boundary are put back.
-global_placement -incremental -timing_driven -density $place_density -overflow $place_overflow -random_seed $place_seed
-keep_flops_in_groups
+# tree with the rest. Flops that it pushes over a group boundary take the
+# clock of the group they lie in.
+global_placement -incremental -timing_driven -density $place_density -overflow $place_overflow -random_seed $place_seed \
+  -routability_max_density $place_max_density
+regroup_strays
 foreach cap $channel_caps {
   odb::dbBlockage_destroy $cap
 }
@@ -123,7 +126,7 @@ puts "SCAN chains stitched again: $shortest to $longest flops"
 # gates, and are legalized with the rest below.
 buffer_ports -inputs -outputs
 repair_design
-legalize_in_groups
+legalize_in_groups 1
 check_placement
 estimate_parasitics -placement
 report_stage_timing place
