@@ -441,6 +441,24 @@ the clock tree.
      - 8,486 gcell edges over adjusted capacity, all with free tracks
      - 0 router markers
      - die 519.9 x 133.1 um, 58.40% utilization, 200,107 instances
+   * - f12a
+     - RTL of commit 6085d3f, flow of freeze-11 (``runs/freeze-12.rst``)
+     - ECO on the routed design, GDS
+     - +8.7
+     - 0.00
+     - +12.1
+     - 13,471 gcell edges over adjusted capacity, all with free tracks
+     - 0 router markers
+     - 59.89% utilization, 205,725 instances; 70 density bins over the cap, worst 67.4%
+   * - freeze-12
+     - RTL of commit 6085d3f, flow of commit c11e344 (``runs/freeze-12.rst``)
+     - ECO on the routed design, GDS
+     - +1.9
+     - 0.00
+     - +13.3
+     - 12,581 gcell edges over adjusted capacity, all with free tracks
+     - 0 router markers
+     - die 519.9 x 133.1 um, 59.75% utilization, 203,543 instances; 40 density bins over the cap, worst 66.0%; clock report 38.3 ps over all groups, g2 35.2 ps
 
 Up to freeze-4, the route stage's own timing line was read without the
 routed wires (``runs/freeze-4.rst``); no route-stage figure in this table
