@@ -93,10 +93,12 @@ hold_clock_nets 1
 
 # A second, incremental pass places and sizes the chains and the scan enable
 # tree with the rest. Flops that it pushes over a group boundary take the
-# clock of the group they lie in.
+# clock of the group they lie in, and the copied clock gates get their
+# supply pins.
 global_placement -incremental -timing_driven -density $place_density -overflow $place_overflow -random_seed $place_seed \
   -routability_max_density $place_max_density
 regroup_strays
+global_connect
 foreach cap $channel_caps {
   odb::dbBlockage_destroy $cap
 }
