@@ -2,7 +2,7 @@ freeze-12: strobe codes in place of strobe tables
 ===================================================
 
 freeze-12 is a new layout of the RTL of commit 6085d3f with the flow of
-commit c11e344, built on 2026-12-25 at the freeze outline (die 519.858 x
+commit c11e344, rebuilt with that of commit 971324f, built on 2026-12-25 at the freeze outline (die 519.858 x
 133.110 um) on 8 threads. The RTL of freeze-11 broke two rules of
 Madeleine-ARB ports and registers, both caused by the shared strobe groups
 of commit 465443d, and the change below mends them at that cause. The bench
@@ -200,3 +200,9 @@ above (35087cf and 241a7c7). Nothing was tried against it in this run.
 Not run on freeze-12: ``make scan-sim``, ``make bist-sim``, ``make
 reset-x``, ``make shift-ir``, ``make power-corner`` and the command's early
 run; their figures in the README are those of freeze-10.
+
+Commit 971324f connects the supply pins of the 13 clock gates that the
+stray regrouping copies, which ``make check-design`` found off their nets
+(26 pins) on the first build. The rebuild repeats every stage's timing
+(ECO +1.9 ps setup, +13.3 ps hold), 59.75% utilization and the 40 density
+bins, and ``check-design`` passes; signoff-14 ran on the first build.
